@@ -310,6 +310,7 @@ def trace_module(library, module):
         length = 0
         inverts = False
         flops = []
+        own_flops = []
         seen = set()
         while net not in inputs:
             found = drivers.get(net, [])
@@ -322,6 +323,7 @@ def trace_module(library, module):
             (previous, bit), flop_count, inversion = library.through(cell, pin)
             if flop_count and cell not in library.modules:
                 flops.append(name)
+                own_flops.append(name)
             elif flop_count:
                 flops.append(f"{name} ({flop_count} {'flop' if flop_count == 1 else 'flops'})")
             length += flop_count
@@ -344,6 +346,8 @@ def trace_module(library, module):
             "inverts": inverts,
             "first": flops[-1] if flops else "",
             "last": flops[0] if flops else "",
+            "own_length": len(own_flops),
+            "own_last": own_flops[0] if own_flops else "",
         }
     used = [chain["source"] for chain in chains.values()]
     if len(set(used)) != len(used):
@@ -359,6 +363,65 @@ def count_scan_flops(library, name):
         elif cell in library.modules:
             total += count_scan_flops(library, cell)
     return total
+
+
+def count_own_flops(library, name):
+    return sum(1 for cell, _, _ in library.modules[name].instances if re.match(r"SDF[HL]x\d+_ASAP7_75t_", cell))
+
+
+# Read the held inputs
+def read_ties(entries, module, driven):
+    ties = {}
+    for entry in entries:
+        port, _, value = entry.partition("=")
+        if module.directions.get(port) != "input":
+            raise NetlistError(f"{module.name} has no input {port} to hold")
+        if port in driven:
+            raise NetlistError(f"{port} is driven by the bench and cannot be held")
+        if not value.isdigit():
+            raise NetlistError(f"{entry} gives no value to hold {port} at")
+        ties[port] = int(value)
+    return ties
+
+
+def plain_name(name):
+    return name.lstrip("\\").replace("\\", "")
+
+
+# Check chains against the stitch's record
+# The stitch logs each chain it builds with the count and the last of the module's own flops. Every chain that holds
+# a flop of the module must be in the record, with the same count and the same last flop.
+STITCH_LINE = re.compile(r"^scan: chain (\d+) on (\S+) holds (\d+) flops, ending at (\S+)\s*$")
+
+
+def compare_stitch(name, chains, log, own_flops):
+    if not log.is_file():
+        raise NetlistError(f"no stitch record {log} for {name}")
+    recorded = {}
+    for line in log.read_text().splitlines():
+        match = STITCH_LINE.match(line)
+        if match:
+            recorded[int(match.group(1))] = (int(match.group(3)), plain_name(match.group(4)))
+        elif re.match(r"scan: chain \d+ on ", line):
+            raise NetlistError(f"{log}: unreadable chain line {line!r}")
+    if not recorded:
+        raise NetlistError(f"{log} records no chain")
+    for index, (length, last) in sorted(recorded.items()):
+        if index not in chains:
+            raise NetlistError(f"{log} records chain {index}, which {name} does not have")
+        chain = chains[index]
+        if chain["own_length"] != length:
+            raise NetlistError(f"{name} chain {index} holds {chain['own_length']} of its flops, "
+                               f"the stitch recorded {length}")
+        if plain_name(chain["own_last"]) != last:
+            raise NetlistError(f"{name} chain {index} ends at {chain['own_last']}, the stitch recorded {last}")
+    own_chains = [index for index, chain in chains.items() if chain["own_length"]]
+    missing = [index for index in own_chains if index not in recorded]
+    if missing or sum(length for length, _ in recorded.values()) != own_flops:
+        raise NetlistError(f"{log} records chains {sorted(recorded)} with "
+                           f"{sum(length for length, _ in recorded.values())} flops, while {name} has "
+                           f"{own_flops} scan flops of its own in chains {own_chains}")
+    progress(f"{len(recorded)} chains of {name} match the stitch record {log}")
 
 
 def write_parameters(path, top, netlists, chains, scan_in_width):
@@ -379,13 +442,16 @@ def write_parameters(path, top, netlists, chains, scan_in_width):
 
 
 # Write the bench's instance
-def write_instance(path, module, clock, scan_enable, scan_in, scan_out, ties):
+# Every clock port follows the bench's one shift clock.
+def write_instance(path, module, clocks, scan_enable, scan_in, scan_out, ties):
     lines = [f"// Instance of {module.name}, written by tests/scan/scan_chains.py", f"{module.name} dut ("]
     connections = []
     for port in module.ports:
         direction = module.directions.get(port)
         width = len(port_bits(module, port))
-        if port in (clock, scan_enable, scan_in, scan_out):
+        if port in clocks:
+            connections.append(f"  .{port}(clk)")
+        elif port in (scan_enable, scan_in, scan_out):
             connections.append(f"  .{port}({port})")
         elif direction == "input":
             value = ties.get(port, 0)
@@ -402,24 +468,27 @@ def main():
     parser.add_argument("--netlist", action="append", required=True, type=Path)
     parser.add_argument("--cells", action="append", default=[], type=Path, help="cell or macro models")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--clock", action="append", help="a clock port that shifts, clk unless given")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--tie", action="append", default=[], help="PORT=VALUE for an input held during shift")
+    parser.add_argument("--stitch-log", action="append", default=[], help="MODULE=LOG, the stitch's record of MODULE")
     parser.add_argument("--report", required=True, type=Path)
     parser.add_argument("--parameters", required=True, type=Path)
     parser.add_argument("--instance", required=True, type=Path)
     arguments = parser.parse_args()
+    clocks = arguments.clock or ["clk"]
 
     try:
         modules = read_netlists(arguments.netlist)
         if arguments.top not in modules:
             raise NetlistError(f"no module {arguments.top} in {[str(path) for path in arguments.netlist]}")
         top = modules[arguments.top]
-        for port in (arguments.clock, arguments.scan_enable, arguments.scan_in, arguments.scan_out):
+        for port in clocks + [arguments.scan_enable, arguments.scan_in, arguments.scan_out]:
             if port not in top.directions:
                 raise NetlistError(f"{arguments.top} has no port {port}")
+        ties = read_ties(arguments.tie, top, clocks + [arguments.scan_enable, arguments.scan_in])
         cells = read_cell_directions(arguments.cells)
         progress(f"pins of {len(cells)} cells and macros read")
         library = Library(modules, cells, arguments.scan_in, arguments.scan_out)
@@ -447,13 +516,21 @@ def main():
         print(f"scan chains: FAIL, {flops - chained} scan flops are in no chain, or a chain is empty", flush=True)
         return 1
 
-    ties = {}
-    for tie in arguments.tie:
-        port, value = tie.split("=")
-        ties[port] = int(value)
+    # Compare with the stitch's record
+    for entry in arguments.stitch_log:
+        name, _, log = entry.partition("=")
+        if name not in library.chains:
+            print(f"scan chains: FAIL, no chain of the traced netlist passes through module {name}", flush=True)
+            return 1
+        try:
+            compare_stitch(name, library.chains[name], Path(log), count_own_flops(library, name))
+        except NetlistError as error:
+            print(f"scan chains: FAIL, {error}", flush=True)
+            return 1
+
     write_parameters(arguments.parameters, arguments.top, arguments.netlist, chains,
                      len(port_bits(top, arguments.scan_in)))
-    write_instance(arguments.instance, top, arguments.clock, arguments.scan_enable, arguments.scan_in,
+    write_instance(arguments.instance, top, clocks, arguments.scan_enable, arguments.scan_in,
                    arguments.scan_out, ties)
     progress(f"parameters in {arguments.parameters}, instance in {arguments.instance}")
     return 0
