@@ -59,9 +59,34 @@ module scan_shift_tb;
     return value[31];
   endfunction
 
+  // Find the length that explains a chain's output
+  // Returns the first length and polarity under which every bit seen after the flush matches, or 0 where none does.
+  localparam int LEAST_COMPARED = 64;
+
+  function automatic int measured_length(input int chain, output bit inverts);
+    int last_cycle;
+    bit agrees;
+    last_cycle = seen[chain].size() - 1;
+    for (int length = 1; last_cycle - length + 1 >= LEAST_COMPARED; length++) begin
+      for (int polarity = 0; polarity < 2; polarity++) begin
+        agrees = 1'b1;
+        for (int cycle = length - 1; cycle <= last_cycle && agrees; cycle++) begin
+          agrees = seen[chain][cycle] === (sent[chain][cycle - length + 1] ^ polarity[0]);
+        end
+        if (agrees) begin
+          inverts = polarity[0];
+          return length;
+        end
+      end
+    end
+    inverts = 1'b0;
+    return 0;
+  endfunction
+
   // Shift and compare
   // A bit sent before rising edge s leaves the chain's last flop after edge s + length - 1.
   bit sent [CHAIN_COUNT][$];
+  logic seen [CHAIN_COUNT][$];
   longint bits_checked [CHAIN_COUNT];
   longint mismatches [CHAIN_COUNT];
   longint total_mismatches = 0;
@@ -84,6 +109,7 @@ module scan_shift_tb;
     for (int cycle = 0; cycle < shift_cycles; cycle++) begin
       @(negedge clk);
       for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+        seen[chain].push_back(scan_out[chain]);
         if (cycle >= CHAIN_LENGTH[chain] - 1) begin
           expected = sent[chain][cycle - CHAIN_LENGTH[chain] + 1] ^ CHAIN_INVERTS[chain];
           bits_checked[chain]++;
@@ -108,6 +134,19 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
       $display("scan: chain %0d from scan_in[%0d], %0d flops, %0d bits checked, %0d mismatches", chain,
                CHAIN_SOURCE[chain], CHAIN_LENGTH[chain], bits_checked[chain], mismatches[chain]);
+      if (mismatches[chain] != 0) begin
+        bit inverts;
+        int length;
+        length = measured_length(chain, inverts);
+        if (length == 0) begin
+          $display("scan: chain %0d gives out no pattern that was shifted in, at any length up to %0d", chain,
+                   shift_cycles - LEAST_COMPARED + 1);
+        end else begin
+          $display("scan: chain %0d shifts through %0d flops, %s, where the netlist traces %0d, %s", chain, length,
+                   inverts ? "inverting" : "not inverting", CHAIN_LENGTH[chain],
+                   CHAIN_INVERTS[chain] ? "inverting" : "not inverting");
+        end
+      end
       if (bits_checked[chain] < CHAIN_LENGTH[chain]) begin
         $display("scan: chain %0d checked fewer bits than it holds, so it was never wholly flushed", chain);
       end
