@@ -11,7 +11,7 @@ KIT_SEQUENTIAL = $(wildcard $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_*.v)
 KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MEMORY_MODELS = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/partition_models.f)
 
-.PHONY: xcheck xcheck-broken scan-shift-partition scan-shift-partition-broken
+.PHONY: xcheck xcheck-broken scan-shift-partition scan-shift-partition-broken scan-shift-top scan-shift-top-broken
 
 # Kit model guard
 define require_kit_cells
@@ -53,19 +53,19 @@ xcheck-broken:
 	@$(call xcheck_refuse,no_ring_reset,a run without a ring reset,+ring_reset_cycles=0)
 
 # Scan shift of a stitched netlist
-# $(1) build folder, $(2) netlists, $(3) top module
+# $(1) build folder, $(2) netlists, $(3) top module, $(4) more options of the trace
 scan_prepare = \
 	mkdir -p $(1) && \
 	python3 tests/scan/cell_flavors.py $(addprefix --netlist ,$(2)) --kit-verilog $(KIT_CELLS) \
 		--liberty $(KIT_LIBERTY) --output $(1)/flavor_cells.v && \
 	python3 tests/scan/scan_chains.py $(addprefix --netlist ,$(2)) --top $(3) \
 		$(addprefix --cells ,$(KIT_CELL_FILES) $(1)/flavor_cells.v $(MEMORY_MODELS)) \
-		--report $(1)/chains.txt --parameters $(1)/scan_chains.svh --instance $(1)/scan_dut.svh
+		--report $(1)/chains.txt --parameters $(1)/scan_chains.svh --instance $(1)/scan_dut.svh $(4)
 
-# $(1) build folder, $(2) netlists, $(3) log
+# $(1) folder of the traced chains, $(2) netlists, $(3) log, $(4) cache folder when not the chains' own
 scan_run = poppy sim $(MEMORY_MODELS) $(1)/flavor_cells.v $(addprefix -v ,$(KIT_CELL_FILES)) $(2) \
 	tests/scan/scan_shift_tb.sv +incdir+$(1) -nospecify --top scan_shift_tb --threads $(THREADS) \
-	--build-threads $(THREADS) --cache $(1)/cache > $(3) 2>&1
+	--build-threads $(THREADS) --cache $(or $(4),$(1)/cache) > $(3) 2>&1
 
 PARTITION_SCAN_NETLIST := build/book_partition/6_scan_stitch.v
 SCAN_PARTITION_BUILD := $(CHECKS_BUILD)/scan_partition
@@ -113,4 +113,121 @@ scan-shift-partition-broken:
 		echo "scan: the stuck flop refused, as it must be"; \
 	else \
 		echo "scan: FAIL, the simulation failed for another reason, see $(SCAN_BROKEN_BUILD)/enable_shift.log"; exit 1; \
+	fi
+
+# Scan shift of the routed top
+# Both clocks shift together, and the resets stay released on their test bypass. The chains through the partition
+# copies are held against the partition's stitch record, since the top's record lists only the top's own chains.
+TOP_NETLIST := build/top/final/event_reconstructor.v
+PARTITION_NETLIST := build/book_partition/final/book_partition.v
+TOP_STITCH_LOG := build/top/6_scan_stitch.log
+PARTITION_STITCH_LOG := build/book_partition/6_scan_stitch.log
+SCAN_TOP_BUILD := $(CHECKS_BUILD)/scan_top
+TOP_SHIFT_OPTIONS := --clock clk --clock ring_clk --tie test_mode=1 --tie rst_n=1 --tie ring_rst_n=1
+top_stitch_records = --stitch-log event_reconstructor=$(1) --stitch-log book_partition=$(PARTITION_STITCH_LOG)
+
+# Required inputs
+define require_top_scan_inputs
+@for file in $(TOP_NETLIST):top-final $(PARTITION_NETLIST):partition-final \
+	$(TOP_STITCH_LOG):top-stitch $(PARTITION_STITCH_LOG):partition-stitch; do \
+	if [ ! -s "$${file%%:*}" ]; then \
+		echo "scan: FAIL, $${file%%:*} is missing; run make $${file##*:}"; exit 1; \
+	fi; \
+done
+endef
+
+# $(1) folder, $(2) top netlist, $(3) top's stitch record
+scan_top_prepare = ( $(call scan_prepare,$(1),$(2) $(PARTITION_NETLIST),event_reconstructor,\
+	$(TOP_SHIFT_OPTIONS) $(call top_stitch_records,$(3))) ) > $(1).trace.log 2>&1
+
+scan-shift-top:
+	$(require_kit_cells)
+	$(require_top_scan_inputs)
+	@mkdir -p $(SCAN_TOP_BUILD)
+	@echo "scan: chains of $(TOP_NETLIST) with $(PARTITION_NETLIST) in each copy"
+	@start=$$SECONDS; \
+	if ! $(call scan_top_prepare,$(SCAN_TOP_BUILD)/chains,$(TOP_NETLIST),$(TOP_STITCH_LOG)); then \
+		grep -v '^scan chains: chain ' $(SCAN_TOP_BUILD)/chains.trace.log | tail -n 5; \
+		if grep -q '^scan chains: FAIL, .*the stitch recorded' $(SCAN_TOP_BUILD)/chains.trace.log; then \
+			echo "scan: the netlist differs from its stitch record, as it does while the level is rebuilt"; \
+		fi; \
+		exit 1; \
+	fi; \
+	grep -v '^scan chains: chain ' $(SCAN_TOP_BUILD)/chains.trace.log; \
+	echo "scan: shift simulation in shift mode, log in $(SCAN_TOP_BUILD)/shift.log"; \
+	$(call scan_run,$(SCAN_TOP_BUILD)/chains,$(TOP_NETLIST) $(PARTITION_NETLIST),$(SCAN_TOP_BUILD)/shift.log); \
+	status=$$?; \
+	grep -E '^scan:|^ERROR' $(SCAN_TOP_BUILD)/shift.log | grep -v -E '^scan: chain .* 0 mismatches$$' | head -n 40; \
+	echo "scan: $$(grep -c '^scan: chain .* 0 mismatches$$' $(SCAN_TOP_BUILD)/shift.log) chains without a mismatch, \
+	$$((SECONDS - start)) s"; \
+	[ $$status -eq 0 ] && grep -q '^scan: PASS' $(SCAN_TOP_BUILD)/shift.log
+
+# Bad copies for the top's scan check
+# Each cut link must stop the trace, and the shift of the cut copy against the intact chains must fail on the cut
+# chain alone. A stitch record that disagrees with the netlist must stop the trace too, and a chain length that
+# disagrees must fail the shift.
+SCAN_TOP_BROKEN_BUILD := $(CHECKS_BUILD)/scan_top_broken
+LONG_RECORD := $(SCAN_TOP_BROKEN_BUILD)/long_record.log
+SHORT_CHAIN := $(SCAN_TOP_BROKEN_BUILD)/short_chain
+
+# $(1) case, $(2) what is cut, $(3) options of the cut
+scan_top_refuse = \
+	echo "scan: $(2), which the trace and the shift must refuse"; \
+	python3 tests/scan/break_netlist.py --netlist $(TOP_NETLIST) $(3) \
+		--output $(SCAN_TOP_BROKEN_BUILD)/$(1).v || exit 1; \
+	if $(call scan_top_prepare,$(SCAN_TOP_BROKEN_BUILD)/$(1),$(SCAN_TOP_BROKEN_BUILD)/$(1).v,$(TOP_STITCH_LOG)); then \
+		echo "scan: FAIL, the trace passed $(2)"; exit 1; \
+	fi; \
+	chain=$$(sed -n 's/^scan chains: FAIL, event_reconstructor chain \([0-9]*\): .* tied to 0$$/\1/p' \
+		$(SCAN_TOP_BROKEN_BUILD)/$(1).trace.log); \
+	if [ -z "$$chain" ]; then \
+		echo "scan: FAIL, the trace failed for another reason, see $(SCAN_TOP_BROKEN_BUILD)/$(1).trace.log"; exit 1; \
+	fi; \
+	grep '^scan chains: FAIL' $(SCAN_TOP_BROKEN_BUILD)/$(1).trace.log; \
+	if $(call scan_run,$(SCAN_TOP_BROKEN_BUILD)/intact,$(SCAN_TOP_BROKEN_BUILD)/$(1).v $(PARTITION_NETLIST),\
+		$(SCAN_TOP_BROKEN_BUILD)/$(1).shift.log,$(SCAN_TOP_BROKEN_BUILD)/$(1).cache); then \
+		echo "scan: FAIL, the shift passed $(2)"; exit 1; \
+	elif grep '^ERROR: .*scan: FAIL, 1 of ' $(SCAN_TOP_BROKEN_BUILD)/$(1).shift.log && \
+		grep -E "^scan: chain $$chain (from .* [1-9][0-9]* mismatches|gives out no pattern)" \
+			$(SCAN_TOP_BROKEN_BUILD)/$(1).shift.log; then \
+		echo "scan: $(2) refused by the trace and the shift, as it must be"; \
+	else \
+		echo "scan: FAIL, the shift did not fail on chain $$chain alone, see $(SCAN_TOP_BROKEN_BUILD)/$(1).shift.log"; \
+		exit 1; \
+	fi
+
+scan-shift-top-broken:
+	$(require_kit_cells)
+	$(require_top_scan_inputs)
+	@mkdir -p $(SCAN_TOP_BROKEN_BUILD)
+	@echo "scan: chains of the intact $(TOP_NETLIST)"
+	@if ! $(call scan_top_prepare,$(SCAN_TOP_BROKEN_BUILD)/intact,$(TOP_NETLIST),$(TOP_STITCH_LOG)); then \
+		echo "scan: FAIL, the intact netlist does not trace, see $(SCAN_TOP_BROKEN_BUILD)/intact.trace.log"; exit 1; \
+	fi
+	@$(call scan_top_refuse,partition_link,the link into u_partition_5 scan_in[5],\
+		--instance u_partition_5 --pin scan_in --bit 5)
+	@$(call scan_top_refuse,top_link,a link between two of the top's own flops,--pin SI --flop 1000)
+	@echo "scan: a stitch record one chain of which is longer than the netlist's, which the trace must refuse"
+	@sed -E '0,/^scan: chain [0-9]+ on \S+ holds [0-9]+ flops/s/holds ([0-9]+) flops/holds 1\1 flops/' \
+		$(TOP_STITCH_LOG) > $(LONG_RECORD)
+	@if $(call scan_top_prepare,$(SCAN_TOP_BROKEN_BUILD)/long_record,$(TOP_NETLIST),$(LONG_RECORD)); then \
+		echo "scan: FAIL, the trace passed a stitch record that disagrees"; exit 1; \
+	elif grep '^scan chains: FAIL, .* the stitch recorded' $(SCAN_TOP_BROKEN_BUILD)/long_record.trace.log; then \
+		echo "scan: the disagreeing record refused, as it must be"; \
+	else \
+		echo "scan: FAIL, the trace failed for another reason, see $(SCAN_TOP_BROKEN_BUILD)/long_record.trace.log"; \
+		exit 1; \
+	fi
+	@echo "scan: chain 0 one flop shorter in the bench than in the netlist, which the shift must refuse"
+	@mkdir -p $(SHORT_CHAIN)
+	@cp $(SCAN_TOP_BROKEN_BUILD)/intact/flavor_cells.v $(SCAN_TOP_BROKEN_BUILD)/intact/scan_dut.svh $(SHORT_CHAIN)/
+	@perl -pe 's/(CHAIN_LENGTH \[CHAIN_COUNT\] = .\{)(\d+)/$$1 . ($$2 - 1)/e' \
+		$(SCAN_TOP_BROKEN_BUILD)/intact/scan_chains.svh > $(SHORT_CHAIN)/scan_chains.svh
+	@if $(call scan_run,$(SHORT_CHAIN),$(TOP_NETLIST) $(PARTITION_NETLIST),$(SHORT_CHAIN).shift.log); then \
+		echo "scan: FAIL, the shift passed a chain length that disagrees"; exit 1; \
+	elif grep '^ERROR: .*scan: FAIL, 1 of ' $(SHORT_CHAIN).shift.log && \
+		grep '^scan: chain 0 shifts through [0-9]* flops, .* where the netlist traces ' $(SHORT_CHAIN).shift.log; then \
+		echo "scan: the disagreeing length refused, as it must be"; \
+	else \
+		echo "scan: FAIL, the shift did not fail on chain 0 alone, see $(SHORT_CHAIN).shift.log"; exit 1; \
 	fi
