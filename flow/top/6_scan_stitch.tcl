@@ -126,22 +126,36 @@ foreach chain $chains {
 }
 
 # Buffer the top's own scan ports, which meet logic only now
-# Each port moves to a net of its own beside the south edge, and the buffer joins it to the chain.
+# The port keeps the net that bears its name, and the buffer's side takes a new one. A netlist names a port's net
+# after the port, so a chain net left with the port's name would join the port to the chain past its buffer.
 proc buffer_port {bterm} {
   global port_buffer core_margin
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set name [string map {[ _ ] {}} [$bterm getName]]
-  set chain [$bterm getNet]
-  set outside [odb::dbNet_create $block ${name}_port]
-  $bterm disconnect
-  $bterm connect $outside
+  set port_name [$bterm getName]
+  set name [string map {[ _ ] {}} $port_name]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${name}_port_buffer]
   if {[$bterm getIoType] eq "INPUT"} {
+    set outside [$bterm getNet]
+    if {[$outside getName] ne $port_name} {
+      error "scan: port $port_name sits on net [$outside getName]"
+    }
+    set inside [odb::dbNet_create $block ${name}_buffered]
+    foreach iterm [$outside getITerms] {
+      $iterm disconnect
+      $iterm connect $inside
+    }
     [$buffer findITerm A] connect $outside
-    [$buffer findITerm Y] connect $chain
+    [$buffer findITerm Y] connect $inside
   } else {
-    [$buffer findITerm A] connect $chain
+    set inside [$bterm getNet]
+    set outside [odb::dbNet_create $block $port_name]
+    if {$outside eq "NULL"} {
+      error "scan: a net named $port_name is in the way of its port"
+    }
+    $bterm disconnect
+    $bterm connect $outside
+    [$buffer findITerm A] connect $inside
     [$buffer findITerm Y] connect $outside
   }
   set box [$bterm getBBox]
@@ -154,6 +168,18 @@ for {set bit $scan_chain_first} {$bit < $scan_chain_first + $scan_chain_count} {
   buffer_port [port_of "$scan_out_port\[$bit\]"]
 }
 puts "scan: [expr {2 * $scan_chain_count}] scan ports of the top's chains buffered"
+
+# Fail on a chain port whose net is not its own or meets anything but its buffer
+for {set bit $scan_chain_first} {$bit < $scan_chain_first + $scan_chain_count} {incr bit} {
+  foreach port [list "$scan_in_port\[$bit\]" "$scan_out_port\[$bit\]"] {
+    set net [[port_of $port] getNet]
+    set pins [lmap iterm [$net getITerms] { [$iterm getInst] getName }]
+    set buffer "[string map {[ _ ] {}} $port]_port_buffer"
+    if {[$net getName] ne $port || $pins ne [list $buffer]} {
+      error "scan: port $port is on net [$net getName] with $pins"
+    }
+  }
+}
 
 # Fail on a scan flop that still feeds itself
 foreach flop [instances_of $scan_masters] {
