@@ -194,7 +194,7 @@ report_slack "before repair"
 repair_design
 estimate_parasitics -placement
 report_slack "after design repair"
-repair_timing -setup
+repair_setup
 report_slack "after setup repair"
 
 # Legalize inside the fences
@@ -202,6 +202,7 @@ legalize
 check_placement -verbose
 estimate_parasitics -placement
 report_slack "after legalization"
+report_area placed
 
 save_stage 6_scan_stitch
 write_def $results/6_scan_stitch.def

@@ -34,7 +34,7 @@ report_groups balanced
 report_corners balanced
 
 # Repair setup and hold with the tree in place
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 legalize
 check_placement

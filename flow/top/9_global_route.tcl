@@ -42,7 +42,7 @@ report_groups routed
 # Repair on the routes, legalize, and route the changed nets again
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 legalize
 check_placement

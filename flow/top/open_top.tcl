@@ -9,11 +9,28 @@ proc read_slow_corner {} {
   read_liberty $::env(TOP_PARTITION_LIB)
 }
 
-# Open a stage with the top's wire estimates
+# Find the SLVT cells
+proc fast_cells {} {
+  get_lib_cells *_ASAP7_75t_SL
+}
+
+# Open a stage with the top's wire estimates, SLVT barred
 rename open_stage open_kit_stage
 proc open_stage {input} {
   open_kit_stage $input
   set_wire_rc -signal -layers $::estimate_layers
+  set_dont_use [fast_cells]
+}
+
+# Repair setup in LVT and RVT, then with SLVT for the ends that still miss
+# Repair left free took SLVT wherever it gained, 32% of the top's cells against the limit of 28%.
+proc repair_setup {args} {
+  repair_timing -setup {*}$args
+  report_slack "setup repair without SLVT"
+  unset_dont_use [fast_cells]
+  set_dont_use $::layout_dont_use
+  repair_timing -setup {*}$args
+  set_dont_use [fast_cells]
 }
 
 # Report setup and hold on the wires as they stand
@@ -112,6 +129,7 @@ proc open_corners {input} {
   }
   read_db $input
   set_dont_use $::layout_dont_use
+  set_dont_use [fast_cells]
   read_constraints $::env(FLOW_SDC)
   source $platform_dir/setRC.tcl
   set_wire_rc -signal -layers $::estimate_layers
@@ -143,11 +161,12 @@ proc report_tree {step} {
   }
 }
 
-# Report cell count and area, taps and partitions aside
+# Report cell count, area and SLVT share, taps and partitions aside
 proc report_area {step} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells 0
+  set fast 0
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -155,7 +174,10 @@ proc report_area {step} {
       continue
     }
     incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr fast
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
-  puts [format "area: %s %d cells, %.1f um2" $step $cells $area]
+  puts [format "area: %s %d cells, %.1f um2, SLVT %d (%.1f%%)" $step $cells $area $fast [expr {100.0 * $fast / $cells}]]
 }
