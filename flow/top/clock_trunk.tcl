@@ -234,6 +234,8 @@ proc port_mean {corner} {
 # Each round finds the leaf nets whose port registers arrive earlier than the latest leaf by more than the window,
 # and puts one buffer ahead of all their registers, so that a leaf keeps its own skew while it moves. Other leaves
 # stay early, since clock gates that their registers enable sit high in the tree and need the time.
+# Synchronizer stages stay on the leaf ahead of the pad. The core reset leaves its synchronizer in the north band
+# for the register ring in the south band, and a padded launch cost that path 155 ps at SS.
 proc pad_leaves {window rounds} {
   global leaf_pad_buffer port_clock_pins
   set clock_pins $port_clock_pins
@@ -253,7 +255,8 @@ proc pad_leaves {window rounds} {
       if {$mean < $latest - $window} {
         set loads {}
         foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-          if {[string match {*DF*} [get_property [$load instance] ref_name]]} {
+          set register [$load instance]
+          if {[string match {*DF*} [get_property $register ref_name]] && ![is_synchronizer [get_name $register]]} {
             lappend loads $load
           }
         }
