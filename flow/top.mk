@@ -97,10 +97,11 @@ $(T)/1_synth.v: $(T)/1_synth.stamp
 TOP_COMMON := flow/common/open_stage.tcl flow/top/open_top.tcl $(TOP_SETTINGS) $(TOP_SDCS) $(TOP_PARTITION_LIB)
 TOP_ENV = FLOW_RESULTS=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_SDC=$(TOP_SDC) \
 	TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) TOP_PARTITION_LIB=$(TOP_PARTITION_LIB)
-TOP_STAGES := 2_floorplan 3_scan_swap 4_power_grid 5_global_place 6_scan_stitch 8_cts 9_global_route 10_detail_route
+TOP_STAGES := 2_floorplan 3_scan_swap 4_power_grid 5_global_place 6_scan_stitch 8_cts 9_global_route 10_detail_route \
+	10_route_repair
 
 .PHONY: top-floorplan top-scan-swap top-grid top-place top-stitch top-placed-report top-cts top-global-route \
-	top-route top-final top-image
+	top-route top-route-repair top-final top-image
 top-floorplan: $(T)/2_floorplan.odb
 top-scan-swap: $(T)/3_scan_swap.odb
 top-grid: $(T)/4_power_grid.odb
@@ -110,6 +111,7 @@ top-placed-report: $(T)/7_placed_report.txt
 top-cts: $(T)/8_cts.odb
 top-global-route: $(T)/9_global_route.odb
 top-route: $(T)/10_detail_route.odb
+top-route-repair: $(T)/10_route_repair.odb
 top-final: $(T)/final/event_reconstructor.gds
 top-image: doc/images/top_routed.png
 
@@ -141,7 +143,11 @@ $(T)/9_global_route.stamp: $(T)/8_cts.odb flow/top/9_global_route.tcl flow/top/c
 $(T)/10_detail_route.stamp: $(T)/9_global_route.odb flow/top/10_detail_route.tcl $(TOP_COMMON) FORCE
 	$(refresh_stamp)
 
-$(T)/11_final.stamp: $(T)/10_detail_route.odb flow/top/11_final.tcl $(TOP_COMMON) FORCE
+$(T)/10_route_repair.stamp: $(T)/10_detail_route.odb flow/top/10_route_repair.tcl flow/top/extract_def.tcl \
+	$(TOP_COMMON) FORCE
+	$(refresh_stamp)
+
+$(T)/11_final.stamp: $(T)/10_route_repair.odb flow/top/11_final.tcl flow/top/extract_def.tcl $(TOP_COMMON) FORCE
 	$(refresh_stamp)
 
 $(foreach stage,$(TOP_STAGES),$(T)/$(stage).odb): $(T)/%.odb: $(T)/%.stamp

@@ -2,7 +2,7 @@
 
 source flow/top/open_top.tcl
 source tools/layout_hooks.tcl
-open_corners $results/10_detail_route.odb
+open_corners $results/10_route_repair.odb
 set final $results/final
 file mkdir $final
 
@@ -25,10 +25,19 @@ write_def $final/$design_name.def
 write_verilog -remove_cells [concat $tap_master $fills] $final/$design_name.v
 puts "final: wrote $final/$design_name.def"
 
-# Time the extracted layout
+# Time the layout on the router's own extraction
 time_with_tree
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[extraction_options]
-write_spef $results/11_final.spef
+write_spef $results/11_final.router.spef
+read_spef $results/11_final.router.spef
+report_corners "extracted by the router"
+
+# Time the layout as sign-off extracts it
+# The router's extraction cuts a long wire into short pieces and spreads its coupling along them, while OpenROAD's,
+# which sign-off runs on the DEF, keeps one resistor for each straight wire and lumps its coupling at one end. On the
+# core reset across the spine the two read 80 ps apart at SS, so the final figures come from OpenROAD's.
+exec env EXTRACT_DEF=$final/$design_name.def EXTRACT_SPEF=$results/11_final.spef \
+  openroad -exit -no_splash -threads 4 flow/top/extract_def.tcl > $results/11_extract.log 2>@1
 read_spef $results/11_final.spef
 report_corners extracted
 report_tree extracted

@@ -1,0 +1,110 @@
+# Top repair on the routed layout
+
+source flow/top/open_top.tcl
+open_corners $results/10_detail_route.odb
+set block [ord::get_db_block]
+time_with_tree
+
+# Extract the routes as sign-off does and time them
+# The router's own extraction reads the long spine wires faster than OpenROAD's, which sign-off runs, so each round
+# writes the DEF and times the SPEF that OpenROAD makes of it.
+proc time_as_signed_off {round} {
+  global results design_name
+  write_def $results/10_route_repair.def
+  exec env EXTRACT_DEF=$results/10_route_repair.def EXTRACT_SPEF=$results/10_route_repair.spef \
+    openroad -exit -no_splash -threads 4 flow/top/extract_def.tcl > $results/10_route_repair_extract.log 2>@1
+  read_spef $results/10_route_repair.spef
+  report_corners "repair round $round"
+  expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0}
+}
+
+# Repair one round on the extracted routes and route what changed
+# Cells that the repair leaves alone are locked while new and resized cells are legalized, so that the routes of
+# untouched nets stay valid, and each net that meets a new, resized, moved or removed cell loses its wires.
+proc repair_round {} {
+  global setup_margin hold_margin
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [lmap iterm [$inst getITerms] { if {[set net [$iterm getNet]] eq "NULL"} continue; $net getName }]]
+  }
+
+  global_route -start_incremental
+  repair_setup -setup_margin $setup_margin -skip_cell_moves
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+
+  # Legalize the changed cells alone
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  legalize
+  check_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Strip the wires of every net that a changed cell touches
+  set touched {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq $now} {
+      dict unset before $name
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] 1
+      }
+    }
+    if {[dict exists $before $name]} {
+      foreach net_name [lindex [dict get $before $name] 2] {
+        dict set touched $net_name 1
+      }
+      dict unset before $name
+    }
+  }
+  dict for {name entry} $before {
+    foreach net_name [lindex $entry 2] {
+      dict set touched $net_name 1
+    }
+  }
+  set stripped 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stripped
+    }
+  }
+  puts "repair: $changed cells changed, [dict size $before] removed, wires of $stripped nets taken up"
+  global_route -end_incremental
+  detailed_route -output_drc $::results/10_route_repair_drc.rpt -verbose 0
+}
+
+# Repair until timing is met, at most twice
+set met [time_as_signed_off 0]
+for {set round 1} {$round <= 2 && !$met} {incr round} {
+  repair_round
+  set met [time_as_signed_off $round]
+}
+report_area repaired
+set markers 0
+if {[file exists $results/10_route_repair_drc.rpt]} {
+  set report [open $results/10_route_repair_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+puts "route: $markers violations left"
+
+save_stage 10_route_repair
