@@ -46,3 +46,9 @@ top_closure_final,8e1cb29,top,signoff,-84.0,-2496,3.1,,2763,5196.0,electrical an
 partition_signoff_whole,74c6158,partition,signoff,-8.4,-12.4,4.5,0,0,8129.2,whole run OPEN: slack electrical record open; drc lvs routing ir power gatesim mutants pass
 ci_steps,8e1cb29,both,ci,,,,,,,the CI steps run by hand: 11 passed; the partition's early check failed on the SRAM views that CI did not make; fixed in the next commit
 top_signoff_partial,8e1cb29,top,signoff,-84.0,-2496,3.1,,3223,5196.0,ir 1.22%; electrical clocks power pass; structure slack routing lvs fail
+top_signoff_fixes,9141315,top,placed,16.5,0,12.2,,,4271.6,SLVT barred in the first setup repair; SLVT 22.5% of 30443 cells
+top_signoff_fixes,9141315,top,clock_tree,2.6,0,6.3,,,4718.1,synchronizer stages kept ahead of the leaf pads; SLVT 27.3%
+top_signoff_fixes,9141315,top,global_route,10.2,0,5.1,1,,4835.6,judged here: SLVT 18.5%
+top_signoff_fixes,9141315,top,signoff,-67.7,-1127,-2.0,,1752,4835.6,scan ports and SLVT pass; reset worst +7.3 ps (was -84.0); north-south buses miss on OpenROAD's extraction
+top_signoff_fixes,17ab512,top,final_extracted,1.4,0,5.2,,2804,4856.2,OpenROAD's extraction after one route repair round; the router's extraction reads +1.0 ps
+top_signoff_fixes,17ab512,top,signoff,1.9,0,5.2,,2804,4856.2,setup hold electrical clocks structure pass; reset worst +24.0 ps; partition view min period -20.5 ps
