@@ -18,6 +18,12 @@ proc time_as_signed_off {round} {
   expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0}
 }
 
+# Name a cell's master without its threshold voltage
+# The three Vt flavors share outline and pins, so a swap between them keeps the wires.
+proc flavorless {inst} {
+  regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}
+}
+
 # Repair one round on the extracted routes and route what changed
 # Cells that the repair leaves alone are locked while new and resized cells are legalized, so that the routes of
 # untouched nets stay valid, and each net that meets a new, resized, moved or removed cell loses its wires.
@@ -26,7 +32,7 @@ proc repair_round {} {
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    dict set before [$inst getName] [list [flavorless $inst] [$inst getLocation] \
       [lmap iterm [$inst getITerms] { if {[set net [$iterm getNet]] eq "NULL"} continue; $net getName }]]
   }
 
@@ -38,7 +44,7 @@ proc repair_round {} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        [lrange [dict get $before $name] 0 1] eq [list [flavorless $inst] [$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -55,7 +61,7 @@ proc repair_round {} {
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    set now [list [flavorless $inst] [$inst getLocation]]
     if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq $now} {
       dict unset before $name
       continue
