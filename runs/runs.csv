@@ -52,3 +52,5 @@ top_signoff_fixes,9141315,top,global_route,10.2,0,5.1,1,,4835.6,judged here: SLV
 top_signoff_fixes,9141315,top,signoff,-67.7,-1127,-2.0,,1752,4835.6,scan ports and SLVT pass; reset worst +7.3 ps (was -84.0); north-south buses miss on OpenROAD's extraction
 top_signoff_fixes,17ab512,top,final_extracted,1.4,0,5.2,,2804,4856.2,OpenROAD's extraction after one route repair round; the router's extraction reads +1.0 ps
 top_signoff_fixes,17ab512,top,signoff,1.9,0,5.2,,2804,4856.2,setup hold electrical clocks structure pass; reset worst +24.0 ps; partition view min period -20.5 ps
+top_signoff_fixes,d501abd,top,final_extracted,3.2,0,5.3,,2780,4856.2,Vt swaps keep their wires: 546 nets routed again (was 668); the router's extraction reads +2.7 ps
+top_signoff_fixes,d501abd,top,signoff,2.9,0,5.3,,2780,4856.2,structure electrical clocks pass; slack open on the partition view min period -20.5 ps alone; reset worst +20.8 ps

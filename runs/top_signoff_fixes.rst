@@ -119,21 +119,25 @@ Results
      - -2.0 (FF)
      - 1,752
    * - Route repair, OpenROAD's extraction
-     - 1.4
+     - 3.2
      - 0
-     - 5.2 (FF)
-     - 2,804
+     - 5.3 (FF)
+     - 2,780
    * - Sign-off on the repaired layout
-     - 1.9
+     - 2.9
      - 0
-     - 5.2 (FF)
-     - 2,804
+     - 5.3 (FF)
+     - 2,780
 
 Before the route repair, 65 endpoints missed in sign-off. They were the buses
 between the north band and the southern partitions, which suffer from the same
-extraction, and no longer the reset. One repair round sized 271 cells, added
-101 hold buffers and routed 668 nets again. On the repaired layout the worst
-core reset path has +24.0 ps in sign-off.
+extraction, and no longer the reset. One repair round changed 443 cells,
+among them 101 new hold buffers, and routed 546 nets again. A cell that the
+repair swaps only to another threshold voltage keeps its wires, since the
+three flavors share outline and pins; routing those nets again as well had
+taken 668 nets and left 2,804 markers. On the repaired layout the worst core
+reset path has +20.8 ps in sign-off, and the flow's final figure is within
+0.3 ps of sign-off's.
 
 The between-layout sign-off run (slack, electrical, clocks and structure) on the
 repaired layout passes electrical, clocks and structure, and every setup and
@@ -143,10 +147,11 @@ partition clock pin by 20.5 ps, from the partition's own setup miss.
 What is left
 ------------
 
-The repair round left 2,804 router markers, against 1,752 after the first
-detailed route. Nearly all lie on M6 and V6 at the partitions' pin edges,
+The repair round left 2,780 router markers, against 1,752 after the first
+detailed route. A time limit of 300 s for the repair's route changed nothing,
+since the router stops once its count no longer falls. Nearly all lie on M6 and V6 at the partitions' pin edges,
 where the partition abstract closes M6 around its own M6 pins, and the nets
 that the repair routed again reach more of those pins. The reset's margin of
-24 ps in sign-off is small for a wire of about 900 um. If a later layout loses
+21 ps in sign-off is small for a wire of about 900 um. If a later layout loses
 it, a register stage or a second synchronizer beside the ring is the next step,
 and that changes the RTL.
