@@ -37,6 +37,7 @@ step top-signoff signoff run signoff/event_reconstructor.toml -j 8
 # Run the project's own checks
 step flat-timing make flat-timing
 step scan-shift-partition make scan-shift-partition
+step scan-shift-top make scan-shift-top
 step xcheck make xcheck
 step targets make targets
 step grid-ir make top-grid-ir
