@@ -17,7 +17,7 @@ all: partition-ci
 
 .PHONY: partition-synth partition-floorplan partition-scan-swap partition-grid partition-place partition-stitch \
 	partition-report partition-image partition-check partition-check-broken equiv-partition partition-ci \
-	partition-detail-place partition-tree partition-tree-repair partition-global-route partition-route partition-final \
+	partition-detail-place partition-tree partition-tree-repair partition-global-route partition-route partition-eco partition-final \
 	partition-gds partition-views partition-early-views partition-layout partition-views-broken partition-routed-image
 
 partition-synth: $(P)/1_synth.v
@@ -33,7 +33,8 @@ partition-tree: $(P)/9_clock_tree.odb
 partition-tree-repair: $(P)/10_tree_repair.odb
 partition-global-route: $(P)/11_global_route.odb
 partition-route: $(P)/12_detail_route.odb
-partition-final: $(P)/13_final.odb
+partition-eco: $(P)/13_eco.odb
+partition-final: $(P)/14_final.odb
 partition-gds: $(P)/final/book_partition.gds
 
 # Route the partition, stream it and write its views for the top
@@ -85,11 +86,14 @@ $(P)/11_global_route.stamp: $(P)/10_tree_repair.odb flow/partition/11_global_rou
 $(P)/12_detail_route.stamp: $(P)/11_global_route.odb flow/partition/12_detail_route.tcl $(PARTITION_TIMED) FORCE
 	$(refresh_stamp)
 
-$(P)/13_final.stamp: $(P)/12_detail_route.odb flow/partition/13_final.tcl $(PARTITION_TIMED) FORCE
+$(P)/13_eco.stamp: $(P)/12_detail_route.odb flow/partition/13_eco.tcl $(PARTITION_TIMED) FORCE
+	$(refresh_stamp)
+
+$(P)/14_final.stamp: $(P)/13_eco.odb flow/partition/14_final.tcl $(PARTITION_TIMED) FORCE
 	$(refresh_stamp)
 
 # Detailed routing is the long stage, and alone takes eight threads
-$(P)/12_detail_route.odb: private THREADS = 8
+$(P)/12_detail_route.odb $(P)/13_eco.odb: private THREADS = 8
 
 $(P)/%.odb: $(P)/%.stamp
 	@echo "partition: stage $*"
@@ -133,7 +137,7 @@ equiv-partition: $(P)/6_scan_stitch.noscan.v
 	$(call equivalence,$(P)/equivalence,$(PARTITION_FILE_LIST),$(P)/6_scan_stitch.noscan.v,$(P)/stages,$(PARTITION_SETTINGS))
 
 # The final stage writes these beside its database, and the empty recipe has make look at their times again
-$(P)/final/book_partition.def $(P)/final/book_partition.v: $(P)/13_final.odb ;
+$(P)/final/book_partition.def $(P)/final/book_partition.v: $(P)/14_final.odb ;
 
 # Stream the final layout with the kit's cell layouts
 # The run-time technology file names its LEFs relative to the DEF's folder, where it is written, or the stream loses
@@ -159,12 +163,12 @@ $(P)/final/book_partition.gds: $(P)/final/book_partition.def $(P)/final/klayout.
 
 # Views for the top: an abstract and one timing view a corner, each corner in a session of its own
 # VIEW_SOURCE picks the database; the placed one with its tree gives early views until the routed one exists.
-VIEW_SOURCE ?= $(P)/13_final.odb
+VIEW_SOURCE ?= $(P)/14_final.odb
 VIEW_DIR := $(P)/views
 PARTITION_VIEWS := $(VIEW_DIR)/book_partition.lef $(foreach corner,SS TT FF,$(VIEW_DIR)/book_partition_$(corner).lib)
 
-partition-views: $(P)/13_final.odb
-	@$(MAKE) --no-print-directory write-partition-views VIEW_SOURCE=$(P)/13_final.odb
+partition-views: $(P)/14_final.odb
+	@$(MAKE) --no-print-directory write-partition-views VIEW_SOURCE=$(P)/14_final.odb
 
 partition-early-views: $(P)/10_tree_repair.odb
 	@$(MAKE) --no-print-directory write-partition-views VIEW_SOURCE=$(P)/10_tree_repair.odb
