@@ -17,7 +17,7 @@ FLAT_COPIES ?= $(foreach n,0 1 2 3 4 5 6 7,u_partition_$(n))
 FLAT_TOP_NETLIST ?= build/top/final/event_reconstructor.v
 FLAT_TOP_SPEF ?= build/top/11_final.spef
 FLAT_PARTITION_NETLIST ?= build/book_partition/final/book_partition.v
-FLAT_PARTITION_SPEF ?= build/book_partition/13_final.spef
+FLAT_PARTITION_SPEF ?= build/book_partition/14_final.spef
 
 # Pair each copy with its parasitics
 # $(1) corner, $(2) a copy to give other parasitics, $(3) the file for it
