@@ -12,3 +12,22 @@ proc tree_skew_options {skew} {
 proc extraction_options {} {
   list -allow_connection_faults
 }
+
+# Repair a routed layout without moving its cells
+# Setup repair otherwise moves cells along late paths, and one round then changed 3,881 cells and left 47 markers.
+proc routed_setup_options {} {
+  list -skip_cell_moves
+}
+
+# Pad hold only where it misses
+# Hold repair otherwise pads ends that meet hold narrowly, about 1,100 buffers in every round on the routed layout.
+proc routed_hold_options {} {
+  list -hold_missed_only
+}
+
+# Let repair on the routed layout spend more area on slack
+# At the default trade the setup repair stopped with the last misses left, since it priced 1% of the period at
+# about 1% of the area.
+proc routed_repair_trade {} {
+  set_opt_config -area_per_period 20
+}
