@@ -150,8 +150,8 @@ proc repair_round {round} {
     clone_gate_enables
   }
   repair_design -slew_margin $slew_margin
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  repair_timing -setup -setup_margin $setup_margin {*}[routed_setup_options]
+  repair_timing -hold -hold_margin $hold_margin {*}[routed_hold_options]
 
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -215,9 +215,7 @@ proc repair_round {round} {
 }
 
 # Repair until the extracted layout meets timing and slew, for at most a few rounds
-# The last misses are worth more area here than the repair's default trade gives them. Hold is padded only where it
-# misses, since each round would otherwise pad another thousand narrow ends.
-set_opt_config -area_per_period 20
+routed_repair_trade
 set eco_rounds 3
 set round 1
 while {![time_extracted $round] && $round <= $eco_rounds} {
