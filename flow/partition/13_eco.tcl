@@ -97,7 +97,7 @@ proc clone_gate_enables {} {
     }
 
     set name [regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]_enable
-    set copy [odb::dbInst_create $block [$source getMaster] $name]
+    set copy [odb::dbInst_create $block [$source getMaster] ${name}_copy]
     foreach iterm [$source getITerms] {
       if {[$iterm isInputSignal]} {
         [$copy findITerm [[$iterm getMTerm] getName]] connect [port_tree_root [$iterm getNet]]
