@@ -54,3 +54,7 @@ top_signoff_fixes,17ab512,top,final_extracted,1.4,0,5.2,,2804,4856.2,OpenROAD's 
 top_signoff_fixes,17ab512,top,signoff,1.9,0,5.2,,2804,4856.2,setup hold electrical clocks structure pass; reset worst +24.0 ps; partition view min period -20.5 ps
 top_signoff_fixes,d501abd,top,final_extracted,3.2,0,5.3,,2780,4856.2,Vt swaps keep their wires: 546 nets routed again (was 668); the router's extraction reads +2.7 ps
 top_signoff_fixes,d501abd,top,signoff,2.9,0,5.3,,2780,4856.2,structure electrical clocks pass; slack open on the partition view min period -20.5 ps alone; reset worst +20.8 ps
+route_repair_one_round,74c6158,partition,signoff,-0.04,-0.04,7.2,,0,8219.8,one round of repair after routing with hold padded; slew mended; rst to a clock gate misses; rejected
+route_repair_moved_drivers,74c6158,partition,signoff,-5.5,-5.5,8.4,,0,8399.8,three rounds with clock gate enable drivers moved beside the gates; 3300 hold pads; rejected
+route_repair_tree_middle,74c6158,partition,final,-6.6,-20.9,5.4,,47,8248.6,enable gates copied but fed from the middle of the reset tree; setup repair moving cells; rejected
+route_repair,acdfa3b,partition,signoff,3.5,0,4.6,,0,8131.6,enable gates copied beside the clock gates from the reset tree's root; slack and electrical pass
