@@ -58,3 +58,7 @@ route_repair_one_round,74c6158,partition,signoff,-0.04,-0.04,7.2,,0,8219.8,one r
 route_repair_moved_drivers,74c6158,partition,signoff,-5.5,-5.5,8.4,,0,8399.8,three rounds with clock gate enable drivers moved beside the gates; 3300 hold pads; rejected
 route_repair_tree_middle,74c6158,partition,final,-6.6,-20.9,5.4,,47,8248.6,enable gates copied but fed from the middle of the reset tree; setup repair moving cells; rejected
 route_repair,acdfa3b,partition,signoff,3.5,0,4.6,,0,8131.6,enable gates copied beside the clock gates from the reset tree's root; slack and electrical pass
+top_signoff_fixes_new_views,87584fb,top,global_route,-5.9,-10.8,9.2,1,,5119.8,partition views with M6 opened around its pins; SLVT 14.1%
+top_signoff_fixes_new_views,87584fb,top,detail_route,,,,,3809,5119.8,router markers up from 1752 on the old views; most are M6 spacing at the partition pin edges
+top_signoff_fixes_new_views,87584fb,top,final_extracted,1.0,0,9.6,,3856,5400.3,two route repair rounds from -105.7 ps on OpenROAD's extraction; 42372 cells; SLVT 12.8%
+top_signoff_fixes_new_views,87584fb,top,signoff,11.4,0,9.7,,3856,5400.3,structure electrical clocks and every slack item pass; reset worst +19.9 ps

@@ -144,6 +144,26 @@ repaired layout passes electrical, clocks and structure, and every setup and
 hold item of slack. The partition view's minimum period still fails at every
 partition clock pin by 20.5 ps, from the partition's own setup miss.
 
+On the partition's new views
+----------------------------
+
+The same flow ran once more on the partition's next views, whose abstract
+opens M6 around its own M6 pins. The placed top took 26.3% SLVT, the global
+route 14.1% and the final layout 12.8%. Global routing repaired to -5.9 ps at
+SS with an overflow of one track. Detailed routing left 3,809 markers, against
+1,752 on the old views, and most of them are now M6 spacing at the partitions'
+pin edges. OpenROAD's extraction read the routed layout at -105.7 ps. The
+route repair needed two rounds, the second of which changed 3,974 cells, and
+reached +1.0 ps at SS with hold at +9.6 ps at FF, 42,372 cells and 3,856
+markers.
+
+Sign-off passed structure, electrical, clocks and every slack item on that
+layout.
+Setup at SS read +11.4 ps, 10 ps above the flow on the same input port path,
+and hold +9.7 ps at FF. The partition view's minimum period now passes too, so
+its pending row must go once those views are committed. The worst core reset
+path has +19.9 ps.
+
 What is left
 ------------
 
