@@ -62,3 +62,4 @@ top_signoff_fixes_new_views,87584fb,top,global_route,-5.9,-10.8,9.2,1,,5119.8,pa
 top_signoff_fixes_new_views,87584fb,top,detail_route,,,,,3809,5119.8,router markers up from 1752 on the old views; most are M6 spacing at the partition pin edges
 top_signoff_fixes_new_views,87584fb,top,final_extracted,1.0,0,9.6,,3856,5400.3,two route repair rounds from -105.7 ps on OpenROAD's extraction; 42372 cells; SLVT 12.8%
 top_signoff_fixes_new_views,87584fb,top,signoff,11.4,0,9.7,,3856,5400.3,structure electrical clocks and every slack item pass; reset worst +19.9 ps
+partition_signoff_pass,c8561c9,partition,signoff,3.3,0,4.6,,0,8131.6,whole run SIGNOFF PASS; ir 0.47%; 31.35 mW; recorded to runs/signoff.csv
