@@ -78,7 +78,7 @@ Plan review
      - A full-die mesh of 2 um straps on M8 and M9, both rails interleaved, and a
        grid-only static IR run before the partition's straps are frozen.
      - grid-only IR run, then sign-off ``ir`` at both levels
-     - the grid-only run passes at 1.28% and 1.48% (Grid-only static IR run); the partition's sign-off ir passes at 0.47% against 0.5% (layout 74c6158), and the top's at 1.22% against 1.9% (8e1cb29)
+     - the grid-only run passes at 1.28% and 1.48% (Grid-only static IR run); the partition's sign-off ir passes at 0.47% against 0.5% (layout c8561c9), and the top's at 1.22% against 1.9% (8e1cb29)
    * - 8
      - A partition passes one event per cycle, so four-event images into one or
        two partitions run at a quarter or half rate.
@@ -95,7 +95,7 @@ Plan review
        every partition returns its first credits.
      - bench runs ``test=reset_core`` and ``test=reset_both``, sign-off gate-level
        runs
-     - reset runs pass (CI steps run by hand at 24d50ea); the partition's gate-level runs pass, 24 of 24 (whole run, layout 74c6158)
+     - reset runs pass (CI steps run by hand at 24d50ea); the partition's gate-level runs pass, 24 of 24 (whole run, layout c8561c9)
    * - 10
      - With ``scan_en`` held at 1, gated registers are untimed in the flow, so
        shift paths get no hold repair.
@@ -103,7 +103,7 @@ Plan review
      - The flow's constraints leave ``scan_en`` free. Only sign-off's ``shift``
        mode holds it.
      - sign-off slack in ``shift`` at the fast corner
-     - the partition's whole sign-off run (layout 74c6158) passes shift slack at both corners; the top's whole run was not made
+     - the partition's whole sign-off run (layout c8561c9) passes shift slack at both corners; the top's whole run was not made
    * - 11
      - Images accepted three cycles apart make the queue store's read and
        write-back meet.
@@ -117,7 +117,7 @@ Plan review
      - moderate
      - Every fakeram stays upright with its pin edge facing the logic.
      - floorplan check in CI, detailed route of the partition
-     - the floorplan check passes in CI, and the partition routes with no marker (layout 74c6158)
+     - the floorplan check passes in CI, and the partition routes with no marker (layout c8561c9)
    * - 13
      - The fakeram views charge about 3 mW per clock pin, so SRAM power would be
        counted about three times.
