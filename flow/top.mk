@@ -115,7 +115,8 @@ top-route-repair: $(T)/10_route_repair.odb
 top-final: $(T)/final/event_reconstructor.gds
 top-image: doc/images/top_routed.png
 
-$(T)/2_floorplan.stamp: $(T)/1_synth.v $(TOP_PARTITION_LEF) flow/top/2_floorplan.tcl $(TOP_COMMON) FORCE
+$(T)/2_floorplan.stamp: $(T)/1_synth.v $(TOP_PARTITION_LEF) flow/top/2_floorplan.tcl flow/top/partition_tracks.tcl \
+	$(TOP_COMMON) FORCE
 	$(refresh_stamp)
 
 $(T)/3_scan_swap.stamp: $(T)/2_floorplan.odb flow/top/3_scan_swap.tcl $(TOP_COMMON) FORCE

@@ -51,33 +51,57 @@ set partition_width [expr {double([$master getWidth]) / $dbu}]
 set partition_height [expr {double([$master getHeight]) / $dbu}]
 set die_width [snap [expr {2 * $edge_width + 2 * $partition_width + $spine_width}] 0.432 up]
 
-# Stack the rows from the south band up
-set row_bottom [snap $south_band 2.16 up]
+# Make a first die for the tracks
+# The rows must stand on the top's tracks, and only a die holds tracks. A first die, taller than the rows can
+# need, holds them while the rows are stacked, and the die is then made again at the height that the rows give.
+proc make_die {width height} {
+  global site_name core_margin platform_dir min_routing_layer max_routing_layer
+  foreach grid [[ord::get_db_block] getTrackGrids] {
+    odb::dbTrackGrid_destroy $grid
+  }
+  initialize_floorplan -site $site_name -die_area [list 0 0 $width $height] \
+    -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
+  source $platform_dir/openRoad/make_tracks.tcl
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+}
+set first_height [expr {[snap $south_band 2.16 up] + 4 * ($partition_height + $channel_height) + $north_band + 2.16}]
+make_die $die_width [snap $first_height 2.16 up]
+
+# Stack the rows from the south band up, each on the top's tracks
+# A row's bottom must put the partition's M4 and M6 pins on the top's tracks of those layers. At 30.24 um the M6
+# pins of the south row stood half a pitch off them, and the router's wires onto the pins shorted beside them.
+source flow/top/partition_tracks.tcl
+proc row_on_tracks {master value mode} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set origin [snap_partition $master 0 [expr {round($value * $dbu)}] R0 nearest $mode]
+  expr {double([lindex $origin 1]) / $dbu}
+}
+set row_bottom [row_on_tracks $master $south_band up]
 set row_bottoms {}
 for {set row 3} {$row >= 0} {incr row -1} {
   set row_bottoms [linsert $row_bottoms 0 $row_bottom]
-  set row_bottom [snap [expr {$row_bottom + $partition_height + $channel_height}] 2.16 nearest]
+  set row_bottom [row_on_tracks $master [expr {$row_bottom + $partition_height + $channel_height}] nearest]
 }
 set die_height [snap [expr {[lindex $row_bottoms 0] + $partition_height + $north_band}] 2.16 up]
 puts [format "floorplan: partition %.3f x %.3f um, die %.3f x %.3f um" \
   $partition_width $partition_height $die_width $die_height]
 
-# Make the die, core and rows
-initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
-source $platform_dir/openRoad/make_tracks.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+# Make the die, core, rows and tracks
+make_die $die_width $die_height
 
 # Place partition p in row p/2 from the north and column p%2 from the west
-# The east column is mirrored, so that every pin edge faces the spine.
-set west_x [snap $edge_width 0.432 up]
-set east_x [snap [expr {$die_width - $edge_width - $partition_width}] 0.432 down]
-
-# Shift the mirrored column onto the M7 tracks
-# The partition is not a whole number of M7 pitches wide, so a mirrored copy at the west column's grid put every
-# pin between two M7 tracks, and the router found no access point on 882 pins. Its origin goes 48 nm past a
-# multiple of the 64 nm pitch, which centres a track on each pin as in the west column.
-set east_x [expr {(floor(($east_x * 1000 - 48) / 64.0) * 64 + 48) / 1000.0}]
+# The east column is mirrored, so that every pin edge faces the spine. Each column's edge is the one that brings
+# the top's M5 and M7 tracks nearest the middle of the partition's M4 and M6 pin stubs. The partition is not a
+# whole number of M7 pitches wide, so a mirrored copy on the west column's grid had put every pin between two M7
+# tracks, and the router had found no access point on 882 pins.
+proc column_on_tracks {master value orient mode} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set origin [snap_partition $master [expr {round($value * $dbu)}] [expr {round([lindex $::row_bottoms 0] * $dbu)}] \
+    $orient $mode nearest]
+  expr {double([lindex $origin 0]) / $dbu}
+}
+set west_x [column_on_tracks $master $edge_width R0 up]
+set east_x [column_on_tracks $master [expr {$die_width - $edge_width - $partition_width}] MY down]
 foreach partition $partitions {
   regexp {(\d+)$} [$partition getName] -> index
   set row [expr {$index / 2}]
@@ -90,6 +114,8 @@ foreach partition $partitions {
   puts [format "floorplan: %s at %.3f %.3f %s" [$partition getName] [expr {double($placed_x) / $dbu}] \
     [expr {double($placed_y) / $dbu}] $orient]
 }
+
+check_partition_tracks $partitions
 
 # Check the bands, spine and channels
 set spine [expr {$east_x - $west_x - $partition_width}]
@@ -195,17 +221,28 @@ proc spread_shares {} {
 }
 
 # Label the rest by the majority of their labeled drivers
+# The buffers of the static test ports vote only where no other driver does. test_mode enters under the spine, and
+# its vote sent the test bypass of the core reset synchronizer into the south band, so that the core reset crossed
+# the spine three times on its way into the register ring.
 proc spread_labels {} {
-  global band_of unlabeled
+  global band_of unlabeled static_buffers
   for {set pass 1} {$pass <= 400 && [llength $unlabeled] > 0} {incr pass} {
     set still {}
     set labeled 0
     foreach inst $unlabeled {
       set votes {}
+      set static_votes {}
       foreach driver [neighbours $inst drivers] {
         if {[dict exists $band_of $driver] && [dict get $band_of $driver] ne "split"} {
-          dict incr votes [dict get $band_of $driver]
+          if {[dict exists $static_buffers $driver]} {
+            dict incr static_votes [dict get $band_of $driver]
+          } else {
+            dict incr votes [dict get $band_of $driver]
+          }
         }
+      }
+      if {[dict size $votes] == 0} {
+        set votes $static_votes
       }
       if {[dict size $votes] == 0} {
         lappend still $inst
@@ -246,12 +283,25 @@ set band_of {}
 set share {}
 set weight {}
 set unlabeled {}
+set static_buffers {}
 foreach inst $port_buffers {
   set band [port_band $inst]
   dict set band_of $inst $band
   dict set share $inst [expr {$band eq "north" ? 1.0 : 0.0}]
   dict set weight $inst 1.0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in $static_ports} {
+        dict set static_buffers $inst 1
+      }
+    }
+  }
 }
+puts "floorplan: [dict size $static_buffers] buffers of static test ports"
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE" || [dict exists $band_of $inst]} {
     continue

@@ -13,8 +13,8 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # Outline
-# Partitions stand in two columns about the spine, each column's pin edge facing it. Corners snap to 0.432 um
-# across and 2.16 um up, where sites, rows and the M4 and M5 tracks of the partition line up.
+# Partitions stand in two columns about the spine, each column's pin edge facing it. The die snaps to 0.432 um
+# across and 2.16 um up, and each partition copy to the origin nearby that puts its pins on the top's tracks.
 set north_band 25.0
 set south_band 30.0
 set spine_width 30.0
@@ -45,11 +45,16 @@ set port_buffer BUFx4_ASAP7_75t_L
 # Bands of the top's own logic
 # Every cell of these units, and the logic that reads or feeds only them, is fenced into its band, so that the
 # spine and the channels are left to the repeaters of repair and the clock tree.
-# The ring's reset synchronizer sits with the ring node in the south band, beside its port.
+# Both synchronizers of the ring reset, the ring domain's and the core domain's, sit with the ring node in the south
+# band, beside their port. In the north band the core domain's one sent the ring's request gate twice along the
+# spine, and the core reset into the ring missed by 700 ps at SS.
 set band_units {
   north {u_image_steer u_trade_steer u_reset_control}
-  south {u_event_merge u_register_ring u_reset_control.u_ring_sync}
+  south {u_event_merge u_register_ring u_reset_control.u_ring_sync u_reset_control.u_ring_core_sync}
 }
+
+# Test ports that hold still in function
+set static_ports {test_mode scan_en}
 
 # Layers of the long nets
 # Only M5 to M7 are open along the spine and over the partitions, so wire estimates take their average.
