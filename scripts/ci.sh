@@ -40,8 +40,8 @@ step lock signoff lock
 step sram-views make top-sram-views
 
 # Sources, bench, coverage and mutants at each level
-signoff_step partition-function signoff/book_partition.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-partition
-signoff_step top-function signoff/event_reconstructor.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-top
+signoff_step partition-function signoff/book_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-partition
+signoff_step top-function signoff/event_reconstructor.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-top
 
 # Flow of the partition through global placement, its checks and the equivalence proof
 step partition-flow make partition-ci
