@@ -34,9 +34,11 @@ proc rect {x0 y0 x1 y1} {
 
 # Open M6 beside each M6 pin, so that the top can land on it
 # A pin under the obstruction has no access at the top, and the router's cuts there all short. Each window reaches
-# one track either side and a little way into the die, and the partition's own M6 shapes of other nets inside it
-# are kept as exact obstructions. The pin's own wire, which touches it, is left out.
-set window_side [expr {round(0.064 * $dbu)}]
+# a track and a half either side and a little way into the die, and the partition's own M6 shapes of other nets
+# inside it are kept as exact obstructions. The pin's own wire, which touches it, is left out. The router counts
+# the closed obstruction as wide metal, which wants 0.072 um, so a window of one track either side left the top's
+# wire on the pin 0.064 um from it, and 3,474 M6 spacing markers.
+set window_side [expr {round(0.096 * $dbu)}]
 set window_depth [expr {round(0.1 * $dbu)}]
 set windows {}
 set pins {}
