@@ -63,3 +63,11 @@ top_signoff_fixes_new_views,87584fb,top,detail_route,,,,,3809,5119.8,router mark
 top_signoff_fixes_new_views,87584fb,top,final_extracted,1.0,0,9.6,,3856,5400.3,two route repair rounds from -105.7 ps on OpenROAD's extraction; 42372 cells; SLVT 12.8%
 top_signoff_fixes_new_views,87584fb,top,signoff,11.4,0,9.7,,3856,5400.3,structure electrical clocks and every slack item pass; reset worst +19.9 ps
 partition_signoff_pass,c8561c9,partition,signoff,3.3,0,4.6,,0,8131.6,whole run SIGNOFF PASS; ir 0.47%; 31.35 mW; recorded to runs/signoff.csv
+top_route_tracks,045d600,top,global_route,8.5,0,7.1,1,,4962.1,frozen RTL; ring core synchronizer and core reset bypass kept in their bands (was -700.9 ps); SLVT 31.6%
+top_route_tracks,045d600,top,detail_route,,,,,3713,4962.1,partition copies on the top's tracks; M6 shorts 1053 to 35; 3474 M6 spacing to the abstract's closed obstruction
+top_route_tracks,5fd9365,top,global_route,-57.1,-5349,1.7,2,,4714.0,abstract pin windows a track and a half either side; SLVT 31.5%
+top_route_tracks,5fd9365,top,detail_route,-86.9,-3840,1.5,,0,4714.0,no router marker
+top_route_tracks,5fd9365,top,final_extracted,-4.0,-5.7,9.3,,0,5114.0,two route repair rounds; trade inputs into the launch clock gate miss; 40749 cells; SLVT 29.3%
+top_route_tracks,5fd9365,top,signoff,2.9,0,8.4,,0,5114.0,structure electrical clocks slack pass; routing fails only on its stale pending row; SLVT 29.3% fails make targets
+top_route_few_cells,5fd9365,top,global_route,-52.6,-1022,8.2,1,,5267.4,SLVT pass of the tree and global route repairs cut to few cells at a time; SLVT 7.9%; rejected
+top_route_few_cells,5fd9365,top,final_extracted,-24.1,-150.3,9.5,,0,5527.5,42603 cells; SLVT 7.0%; setup misses at SS on the trade inputs; rejected
