@@ -68,6 +68,6 @@ top_route_tracks,045d600,top,detail_route,,,,,3713,4962.1,partition copies on th
 top_route_tracks,5fd9365,top,global_route,-57.1,-5349,1.7,2,,4714.0,abstract pin windows a track and a half either side; SLVT 31.5%
 top_route_tracks,5fd9365,top,detail_route,-86.9,-3840,1.5,,0,4714.0,no router marker
 top_route_tracks,5fd9365,top,final_extracted,-4.0,-5.7,9.3,,0,5114.0,two route repair rounds; trade inputs into the launch clock gate miss; 40749 cells; SLVT 29.3%
-top_route_tracks,5fd9365,top,signoff,2.9,0,8.4,,0,5114.0,structure electrical clocks slack pass; routing fails only on its stale pending row; SLVT 29.3% fails make targets
+top_route_tracks,5fd9365,top,signoff,2.9,0,8.4,,0,5114.0,structure electrical clocks slack pass; routing passes once its stale pending row is gone; SLVT 29.3% fails make targets
 top_route_few_cells,5fd9365,top,global_route,-52.6,-1022,8.2,1,,5267.4,SLVT pass of the tree and global route repairs cut to few cells at a time; SLVT 7.9%; rejected
 top_route_few_cells,5fd9365,top,final_extracted,-24.1,-150.3,9.5,,0,5527.5,42603 cells; SLVT 7.0%; setup misses at SS on the trade inputs; rejected

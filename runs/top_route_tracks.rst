@@ -146,7 +146,8 @@ Sign-off
 The between-layout sign-off run (slack, electrical, clocks, structure and
 routing) passes slack, electrical, clocks and structure. Routing finds no
 marker, no open and no short, and fails only on its pending row, which no
-longer names a miss and is removed with this record. The worst setup slack is
+longer names a miss and is removed with this record. Routing run again without
+the row passes all six items. The worst setup slack is
 +2.9 ps at SS and the worst hold slack +8.4 ps at FF, in both modes.
 
 SLVT share
