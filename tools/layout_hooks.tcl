@@ -31,3 +31,8 @@ proc routed_hold_options {} {
 proc routed_repair_trade {} {
   set_opt_config -area_per_period 20
 }
+
+# Repair hold on a routed layout without moving cells
+proc routed_hold_in_place_options {} {
+  list -skip_cell_moves
+}
