@@ -145,7 +145,7 @@ $(T)/10_detail_route.stamp: $(T)/9_global_route.odb flow/top/10_detail_route.tcl
 	$(refresh_stamp)
 
 $(T)/10_route_repair.stamp: $(T)/10_detail_route.odb flow/top/10_route_repair.tcl flow/top/extract_def.tcl \
-	$(TOP_COMMON) FORCE
+	tools/layout_hooks.tcl $(TOP_COMMON) FORCE
 	$(refresh_stamp)
 
 $(T)/11_final.stamp: $(T)/10_route_repair.odb flow/top/11_final.tcl flow/top/extract_def.tcl $(TOP_COMMON) FORCE

@@ -1,6 +1,7 @@
 # Top repair on the routed layout
 
 source flow/top/open_top.tcl
+source tools/layout_hooks.tcl
 open_corners $results/10_detail_route.odb
 set block [ord::get_db_block]
 time_with_tree
@@ -37,8 +38,8 @@ proc repair_round {} {
   }
 
   global_route -start_incremental
-  repair_setup -setup_margin $setup_margin -skip_cell_moves
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  repair_setup -setup_margin $setup_margin {*}[routed_setup_options]
+  repair_timing -hold -hold_margin $hold_margin {*}[routed_hold_in_place_options]
 
   # Legalize the changed cells alone
   foreach inst [$block getInsts] {
@@ -104,6 +105,47 @@ for {set round 1} {$round <= 2 && !$met} {incr round} {
   repair_round
   set met [time_as_signed_off $round]
 }
+
+# Give back SLVT cells with the most slack
+# The SLVT pass of setup repair resizes across the design, and left 29% of the cells SLVT, most of them on paths
+# that already met. Cells with at least 60 ps of setup slack go to LVT, most slack first, until a quarter of the
+# cells are SLVT. The flavors share outline and pins, so the wires stay.
+set logic_cells 0
+set fast {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    set slack 1e9
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin_slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {$pin_slack ne "" && $pin_slack < $slack} {
+          set slack $pin_slack
+        }
+      }
+    }
+    lappend fast [list $slack $inst]
+  }
+}
+set slvt_left [llength $fast]
+set swapped 0
+foreach entry [lsort -real -decreasing -index 0 $fast] {
+  lassign $entry slack inst
+  if {$slvt_left <= 0.25 * $logic_cells || $slack < 60} {
+    break
+  }
+  replace_cell [$inst getName] [string map {_ASAP7_75t_SL _ASAP7_75t_L} [[$inst getMaster] getName]]
+  incr swapped
+  incr slvt_left -1
+}
+puts [format "vt: %d SLVT cells to LVT, %d of %d cells left SLVT (%.1f%%)" $swapped $slvt_left $logic_cells \
+  [expr {100.0 * $slvt_left / $logic_cells}]]
+report_corners "after the Vt swap"
+
 report_area repaired
 set markers 0
 if {[file exists $results/10_route_repair_drc.rpt]} {
