@@ -175,7 +175,7 @@ proc worst_of {delay args} {
     }
   }
   if {$worst eq ""} {
-    fail "$::tag no $delay path crosses the partition pins"
+    fail "$::tag no $delay path matches $args"
   }
   return $worst
 }
@@ -209,6 +209,15 @@ foreach {side search} [list \
   puts [format "flat: %s %s partitions setup WNS %.1f ps hold WNS %.1f ps" $tag [string map {_ " "} $side] \
     [worst_of max {*}$search] [worst_of min {*}$search]]
 }
+
+# Report the worst paths between registers
+# The port budgets count from the mean clock arrival of every register, the partitions' included, which lies later
+# than the top's own, so the top's port paths read worse here than in the top's sign-off.
+set registers [all_registers -edge_triggered]
+set between [list -from $registers -to $registers]
+write_report ${prefix}_between_setup.rpt {*}$between -path_delay max -group_path_count 5 -endpoint_path_count 1
+puts [format "flat: %s between registers setup WNS %.1f ps hold WNS %.1f ps" $tag \
+  [worst_of max {*}$between] [worst_of min {*}$between]]
 
 # Sum up the mode and corner
 set figures [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
