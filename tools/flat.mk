@@ -40,7 +40,7 @@ flat-timing:
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
 		echo "flat: $(mode) at $(corner)"; \
 		$(call flat_run,$(mode),$(corner),$(FLAT_BUILD)/reports,$(call flat_spefs,$(corner))) || failed=1;)) \
-	grep -h -E '^flat: ([a-z]+ [A-Z]+ ((into|out of) partitions )?setup WNS|FAIL)' $(FLAT_BUILD)/reports/*.log | tee $(FLAT_BUILD)/summary.txt; \
+	grep -h -E '^flat: ([a-z]+ [A-Z]+ ((into|out of) partitions |between registers )?setup WNS|FAIL)' $(FLAT_BUILD)/reports/*.log | tee $(FLAT_BUILD)/summary.txt; \
 	if [ $$failed -ne 0 ]; then echo "flat: FAIL, a session did not finish, see $(FLAT_BUILD)/reports"; fi; \
 	exit $$failed
 
