@@ -62,7 +62,7 @@ Plan review
      - No per-row stages. The buses reach every partition in one cycle over
        repeated M7 wires, and three image slots cover the loop.
      - bench run ``test=burst`` into partition 6, placed timing of the top
-     - burst passes at 2.0 cycles per image (CI steps run by hand at 24d50ea); the placed top meets the buses (Top closure record); the routed top is open
+     - burst passes at 2.0 cycles per image (CI steps run by hand at 24d50ea); the placed top meets the buses (Top closure record); the routed top's whole sign-off run passes slack (layout 01ea492)
    * - 6
      - Latency was counted to the partition pin, and the spine and merge added
        three to six cycles.
@@ -78,7 +78,7 @@ Plan review
      - A full-die mesh of 2 um straps on M8 and M9, both rails interleaved, and a
        grid-only static IR run before the partition's straps are frozen.
      - grid-only IR run, then sign-off ``ir`` at both levels
-     - the grid-only run passes at 1.28% and 1.48% (Grid-only static IR run); the partition's sign-off ir passes at 0.47% against 0.5% (layout c8561c9), and the top's at 1.22% against 1.9% (8e1cb29)
+     - the grid-only run passes at 1.28% and 1.48% (Grid-only static IR run); the partition's sign-off ir passes at 0.47% against 0.5% (layout c8561c9), and the top's at 1.27% VDD and 1.19% VSS against 1.9% (layout 01ea492)
    * - 8
      - A partition passes one event per cycle, so four-event images into one or
        two partitions run at a quarter or half rate.
@@ -103,7 +103,7 @@ Plan review
      - The flow's constraints leave ``scan_en`` free. Only sign-off's ``shift``
        mode holds it.
      - sign-off slack in ``shift`` at the fast corner
-     - the partition's whole sign-off run (layout c8561c9) passes shift slack at both corners; the top's whole run was not made
+     - the partition's whole sign-off run (layout c8561c9) passes shift slack at both corners, and the top's (layout 01ea492) passes with hold at +8.4 ps
    * - 11
      - Images accepted three cycles apart make the queue store's read and
        write-back meet.
@@ -172,7 +172,7 @@ Second review
      - The top's run takes each partition's workload power, its SRAMs included,
        and its total must equal the sum of the levels.
      - sign-off ``ir`` at the top
-     - passes: the top's sign-off ir loads each partition copy at its own run's power (250.8 mW of 275.5 mW) and reads 1.22% (run of 8e1cb29)
+     - passes: the top's sign-off ir loads each partition copy at its own run's power (250.8 mW of 273.66 mW) and reads 1.27% (whole run of 01ea492)
    * - S5
      - A reset whose assertion is not synchronized clears some flops of a domain
        on one edge and others on the next.

@@ -72,3 +72,4 @@ top_route_tracks,5fd9365,top,signoff,2.9,0,8.4,,0,5114.0,structure electrical cl
 top_route_few_cells,5fd9365,top,global_route,-52.6,-1022,8.2,1,,5267.4,SLVT pass of the tree and global route repairs cut to few cells at a time; SLVT 7.9%; rejected
 top_route_few_cells,5fd9365,top,final_extracted,-24.1,-150.3,9.5,,0,5527.5,42603 cells; SLVT 7.0%; setup misses at SS on the trade inputs; rejected
 top_vt_swap,01ea492,top,final_extracted,-4.0,-5.7,9.3,,0,5114.0,1768 SLVT cells with the most slack to LVT after routing; SLVT 29.3% to 25.0%; wires kept
+top_signoff_whole,01ea492,top,signoff,2.9,0,8.4,,0,5114.1,whole run SIGNOFF PASS 29 checks; ir 1.27%/1.19%; 273.66 mW
