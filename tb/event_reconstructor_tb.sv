@@ -920,6 +920,14 @@ module event_reconstructor_tb;
     ready_mode = 1;
     ready_percent = 80;
 
+    // Full directories, kept remainders, record hold
+    // Fill the directories twice, to 64 entries and to 63, so that each entry is searched both after an odd and
+    // after an even number of later stores on its side.
+    run_full_directory(RECORDS_PER_SIDE);
+    run_full_directory(RECORDS_PER_SIDE - 1);
+    run_kept_remainders();
+    run_estimates_through_record_hold();
+
     // Two-price example
     $display("trades: two-price example");
     key = 9'd70;
@@ -1005,6 +1013,148 @@ module event_reconstructor_tb;
       end
     end
     drain("records attributed to decreases", 60000);
+  endtask
+
+  // Full directories of every partition
+  // Each key takes eight entries in a row, so each read position of each group of eight comes up as the lowest.
+  // The first and last keys differ in every instrument bit, and all prints are stored before any search.
+  task automatic run_full_directory(int entries);
+    bit [5:0] locals [8];
+    bit [8:0] key;
+    depth_image image;
+    locals = '{6'd18, 6'd5, 6'd26, 6'd35, 6'd12, 6'd50, 6'd31, 6'd45};
+    $display("trades: filling %0d entries of both directories of every partition", entries);
+
+    // Start each key from a full book
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int side = 0; side < 2; side++) begin
+        if (model.held_records(part, 1'(side)) != 0) fail("bench: full directory started with records held");
+        for (int k = 0; k < 8; k++) begin
+          key = 9'(64 * part + locals[k]);
+          if (shaper.current(key, 1'(side)).level_count() != RANK_COUNT) plan_image(shaper.full_book(key, 1'(side)));
+        end
+      end
+    end
+    drain("full directory books");
+
+    // Store prints in entry order on every side
+    for (int entry = 0; entry < entries; entry++) begin
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        for (int side = 0; side < 2; side++) begin
+          key = 9'(64 * part + locals[entry / 8]);
+          plan_print(key, 1'(side), shaper.current(key, 1'(side)).price[entry % 8], 32'(1 + entry % 3), 0);
+        end
+      end
+    end
+    drain("full directory prints");
+
+    // Check that every side holds its records
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int side = 0; side < 2; side++) begin
+        if (model.held_records(part, 1'(side)) != entries || model.partitions[part].drops != 0) begin
+          fail($sformatf("bench: partition %0d side %0d does not hold %0d records", part, side, entries));
+        end
+      end
+    end
+
+    // Remove every level to attribute each record
+    for (int k = 0; k < 8; k++) begin
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        for (int side = 0; side < 2; side++) begin
+          key = 9'(64 * part + locals[k]);
+          image = shaper.current(key, 1'(side)).copy();
+          for (int r = 0; r < RANK_COUNT; r++) image.set_level(r, shaper.next_fresh_price(image), shaper.level_quantity());
+          shaper.remember(image);
+          plan_image(image);
+        end
+      end
+    end
+    drain("full directory attributed", 20000);
+
+    // Check that every record was freed
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int side = 0; side < 2; side++) begin
+        if (model.held_records(part, 1'(side)) != 0) fail("bench: records left after the full directory");
+      end
+    end
+  endtask
+
+  // Remainders kept at every rank
+  // The ask keys take the complements of the bid keys' prices, so every price bit is kept at 0 and at 1.
+  task automatic run_kept_remainders();
+    bit [31:0] prices [RANK_COUNT];
+    bit [31:0] levels [$];
+    bit [31:0] step_quantities [3];
+    bit [8:0] key;
+    bit distinct;
+    step_quantities = '{32'd100, 32'd90, 32'd60};
+    $display("trades: remainders kept at every rank");
+
+    // Draw eight distinct prices
+    do begin
+      distinct = 1;
+      for (int r = 0; r < RANK_COUNT; r++) prices[r] = random.next();
+      for (int r = 0; r < RANK_COUNT; r++) begin
+        for (int k = r + 1; k < RANK_COUNT; k++) begin
+          if (prices[r] == prices[k]) distinct = 0;
+        end
+      end
+    end while (!distinct);
+
+    // Plan books, prints of 30, then decreases of 10 and 30
+    for (int step = 0; step < 3; step++) begin
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        for (int side = 0; side < 2; side++) begin
+          key = 9'(64 * part + 24 + side);
+          levels.delete();
+          for (int r = 0; r < RANK_COUNT; r++) begin
+            levels.push_back(side ? ~prices[r] : prices[r]);
+            levels.push_back(step_quantities[step]);
+          end
+          plan_levels(key, 1'(side), levels);
+          if (step == 0) begin
+            for (int r = 0; r < RANK_COUNT; r++) plan_print(key, 1'(side), side ? ~prices[r] : prices[r], 32'd30, 0);
+          end
+        end
+      end
+    end
+    drain("remainders kept");
+  endtask
+
+  // Estimates through a record hold
+  // The held image waits in stage 8 while another key of its side waits in stage 10 to write back. Its own
+  // estimate of 10 after an ADD shows in its QUEUE event, where the other key's 500 would show as 90.
+  task automatic run_estimates_through_record_hold();
+    bit [8:0] held;
+    bit [8:0] ahead;
+    longint pairs [$];
+    $display("trades: estimates through a record hold");
+
+    // Set up both keys and four prints
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int side = 0; side < 2; side++) begin
+        held = 9'(64 * part + 21);
+        ahead = 9'(64 * part + 22);
+        plan_levels(held, 1'(side), '{32'd5000 + 32'(part), 32'd10});
+        plan_levels(held, 1'(side), '{32'd5000 + 32'(part), 32'd100});
+        plan_levels(ahead, 1'(side), '{32'd7000 + 32'(part), 32'd500});
+        for (int i = 0; i < 4; i++) plan_print(held, 1'(side), 32'd5000 + 32'(part), 32'd1, 0);
+      end
+    end
+    drain("record hold setup");
+
+    // Send each pair in consecutive slots of its partition
+    for (int side = 0; side < 2; side++) begin
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        held = 9'(64 * part + 21);
+        ahead = 9'(64 * part + 22);
+        pairs.push_back(plan.images_planned);
+        plan_levels(ahead, 1'(side), '{32'd7000 + 32'(part), 32'd510});
+        plan_levels(held, 1'(side), '{32'd5000 + 32'(part), 32'd90});
+      end
+    end
+    drain("record hold");
+    foreach (pairs[i]) check_consecutive(pairs[i], 2);
   endtask
 
   // Fill one side of a partition with no image in flight
