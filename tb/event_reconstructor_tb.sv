@@ -880,10 +880,34 @@ module event_reconstructor_tb;
     plan_levels(key_y, 0, '{84, 37, 100, 10, 90, 31, 89, 32, 88, 33, 87, 34, 86, 35, 85, 36});
     drain("moved seven ranks");
 
+    run_estimates_per_key();
+
     // Random same-key streams with prints
     $display("same key: random same-key streams");
     plan_random_traffic(300, 8'b0000_1100, 2, 40, 60, 1);
     drain("same key random");
+  endtask
+
+  // Estimates of keys one instrument bit apart
+  // Each key keeps its first quantity as its estimate through an ADD, and its QUEUE event then shows it.
+  task automatic run_estimates_per_key();
+    bit [5:0] locals [7];
+    bit [31:0] quantity;
+    bit [8:0] key;
+    locals = '{6'd63, 6'd62, 6'd61, 6'd59, 6'd55, 6'd47, 6'd31};
+    $display("same key: estimates of keys one instrument bit apart");
+    for (int step = 0; step < 3; step++) begin
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        for (int side = 0; side < 2; side++) begin
+          foreach (locals[i]) begin
+            key = 9'(64 * part + locals[i]);
+            quantity = (step == 0) ? 32'(11 + 7 * i + 100 * side) : ((step == 1) ? 32'd1000 : 32'd900);
+            plan_levels(key, 1'(side), '{32'd20000 + 32'(100 * i), quantity});
+          end
+        end
+      end
+    end
+    drain("estimates per key");
   endtask
 
   function automatic bit [575:0] level_data(bit [8:0] instrument, bit side, bit [31:0] levels [$]);
