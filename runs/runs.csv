@@ -73,3 +73,8 @@ top_route_few_cells,5fd9365,top,global_route,-52.6,-1022,8.2,1,,5267.4,SLVT pass
 top_route_few_cells,5fd9365,top,final_extracted,-24.1,-150.3,9.5,,0,5527.5,42603 cells; SLVT 7.0%; setup misses at SS on the trade inputs; rejected
 top_vt_swap,01ea492,top,final_extracted,-4.0,-5.7,9.3,,0,5114.0,1768 SLVT cells with the most slack to LVT after routing; SLVT 29.3% to 25.0%; wires kept
 top_signoff_whole,01ea492,top,signoff,2.9,0,8.4,,0,5114.1,whole run SIGNOFF PASS 29 checks; ir 1.27%/1.19%; 273.66 mW
+rebuild_clean,a048f13,partition,final_extracted,2.3,0,5.8,,0,8131.6,empty build on a new machine; 54215 cells 62.7%; same figures as c8561c9
+rebuild_clean,a048f13,partition,signoff,3.3,0,4.6,,0,8131.6,whole run SIGNOFF PASS 28 checks; same 19 recorded figures
+rebuild_clean,a048f13,top,final_extracted,-4.0,-5.7,9.3,,0,5114.0,40749 cells; SLVT 25.0%; same figures as 01ea492
+rebuild_clean,a048f13,top,signoff,2.9,0,8.4,,0,5114.1,whole run SIGNOFF PASS 29 checks; ir 1.27%; 273.66 mW; same 20 recorded figures
+mutant_tests,9177829,both,mutants,,,,,,,trades and same_key extended; partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20; one survivor each shown invisible at the ports
