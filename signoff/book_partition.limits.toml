@@ -39,3 +39,8 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_burst_cycles_per_image"
 max = 2.0
+
+# Outline at RTL freeze: 111.456 x 220.86 um, 2:1 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24700

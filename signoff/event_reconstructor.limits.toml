@@ -72,7 +72,12 @@ output_ns = [0.0, 5.0]
 figure = "bench_images_per_kcycle"
 min = 1000
 
-# Image acceptance to first event out, without contention
+# Image acceptance to first event out, without contention, as the bench's latency run prints it
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: eight 111.456 x 220.86 um partitions in two columns about the spine, 259.2 x 969.84 um
+[[goal]]
+figure = "die_area_um2"
+max = 252000
