@@ -325,6 +325,68 @@ The core reset then goes through the partition reset register in
 ``reset_control``. A clock gate opens while reset is asserted, so registers behind
 it see the reset.
 
+Registers that load only on an event sit behind a clock gate, one kit ICG cell
+for each group. The gate passes a clock pulse only in a cycle whose enable is
+high, while reset is asserted, or while ``scan_en`` is high. In every other cycle
+the gated clock stays low, and the group holds its value without a pulse. A group
+is idle in the cycles that the table gives, and its gated clock must not pulse
+then while ``scan_en`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Unit
+     - Idle while
+   * - image slots, one gate a slot
+     - ``image_stage``
+     - no image is written into the slot
+   * - stage 2, stage 3
+     - ``image_stage``
+     - no image leaves the slots, no image in stage 2 advances
+   * - stages 4 to 7, 9 and 10
+     - ``rank_align``, ``delta_classifier``, ``queue_update``
+     - the stage before is empty or the pipeline is held
+   * - stage 11
+     - ``event_packer``
+     - stage 10 is empty or the pipeline is held
+   * - event output register
+     - ``event_packer``
+     - no event leaves, straight from stage 11 or from the FIFO
+   * - print arrival register and print slots, one gate a slot
+     - ``print_slots``
+     - no print arrives at ``trd_``, no print is written into the slot
+   * - directory instruments, one gate a side
+     - ``trade_attribution``
+     - no print is stored on the side
+   * - rank accumulators, one gate a rank
+     - ``trade_attribution``
+     - no record is attributed to the rank, and the image's first record is not
+       being attributed (which loads every rank)
+   * - executed quantities
+     - ``trade_attribution``
+     - stage 8 is empty or the pipeline is held
+   * - record fields of the record queue
+     - ``trade_attribution``
+     - no record is loaded or attributed
+   * - skid and launch registers
+     - ``image_steer``, ``trade_steer``
+     - no beat enters the skid entry, no beat is launched to a partition
+   * - event queue entries, one gate an entry
+     - ``event_merge``
+     - no event is written into the entry and its queue does not pop
+   * - output beat
+     - ``event_merge``
+     - a beat is waiting at ``evt_`` and ``evt_ready`` is low
+   * - image and drop counters, one gate a counter
+     - register file of ``register_ring``
+     - the partition reports no image or drop and no ring write clears the
+       counter
+
+With no image, print or event in the block and no ring write, every group is
+idle but the event merge's output beat, which loads in every cycle that no beat
+waits at ``evt_``.
+
 Sizes
 -----
 
