@@ -46,6 +46,8 @@ module event_reconstructor (
   logic [7:0]       trd_credit;
 
   logic [7:0][7:0]  image_count;
+  logic             image_accept;
+  logic [2:0]       image_target;
   logic [7:0][7:0]  print_count;
   logic             print_accept;
   logic [2:0]       print_target;
@@ -84,6 +86,8 @@ module event_reconstructor (
     .print_accept       (print_accept),
     .print_target       (print_target),
     .image_count        (image_count),
+    .image_accept       (image_accept),
+    .image_target       (image_target),
     .partition_started  (partition_started),
     .launch_valid       (img_launch_valid),
     .launch_levels      (img_levels),
@@ -101,6 +105,8 @@ module event_reconstructor (
     .trd_data           (trd_data),
     .credit_return      (trd_credit),
     .image_count        (image_count),
+    .image_accept       (image_accept),
+    .image_target       (image_target),
     .print_count        (print_count),
     .print_accept       (print_accept),
     .print_target       (print_target),

@@ -12,6 +12,8 @@ module image_steer (
   input  logic            print_accept,
   input  logic [2:0]      print_target,
   output logic [7:0][7:0] image_count,
+  output logic            image_accept,
+  output logic [2:0]      image_target,
   output logic [7:0]      partition_started,
   output logic [7:0]      launch_valid,
   output logic [511:0]    launch_levels,
@@ -64,6 +66,8 @@ module image_steer (
   // Port image
   assign port_target = img_data[520:518];
   assign port_accept = img_valid & img_ready;
+  assign image_accept = port_accept;
+  assign image_target = port_target;
 
   // Print-count stamp, counting a print accepted in the same cycle
   assign print_hit = print_accept & (print_target == port_target);

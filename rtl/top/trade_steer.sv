@@ -9,6 +9,8 @@ module trade_steer (
   input  logic [127:0]    trd_data,
   input  logic [7:0]      credit_return,
   input  logic [7:0][7:0] image_count,
+  input  logic            image_accept,
+  input  logic [2:0]      image_target,
   output logic [7:0][7:0] print_count,
   output logic            print_accept,
   output logic [2:0]      print_target,
@@ -30,8 +32,17 @@ module trade_steer (
   logic            armed_next;
   logic            all_full;
 
+  logic            port_valid;
+  logic [2:0]      port_target;
+  logic [5:0]      port_instrument;
+  logic            port_side;
+  logic [31:0]     port_price;
+  logic [31:0]     port_quantity;
+  logic            image_last;
+  logic [2:0]      image_last_target;
   logic [7:0]      port_stamp;
   logic            port_launch;
+  logic [7:0][7:0] print_count_held;
 
   logic            skid_valid;
   logic            skid_valid_next;
@@ -62,8 +73,29 @@ module trade_steer (
   assign print_target = trd_data[8:6];
   assign print_accept = trd_valid & trd_ready;
 
-  // Image-count stamp, images accepted before this cycle
-  assign port_stamp = image_count[print_target];
+  // Port register
+  // An accepted print is captured before any decode, so no input path reaches a clock gate's enable.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= print_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_target <= trd_data[8:6];
+    port_instrument <= trd_data[5:0];
+    port_side <= trd_data[9];
+    port_price <= trd_data[63:32];
+    port_quantity <= trd_data[95:64];
+    image_last <= image_accept;
+    image_last_target <= image_target;
+  end
+
+  // Image-count stamp, images accepted before the print's cycle
+  // The count now also holds an image accepted in the print's cycle, which is taken off again.
+  assign port_stamp = image_count[port_target] - {7'd0, image_last & (image_last_target == port_target)};
 
   // Launch from the skid entry first, else straight from the port
   always_comb begin
@@ -72,11 +104,11 @@ module trade_steer (
     end
   end
 
-  assign port_launch = print_accept & has_credit[print_target];
+  assign port_launch = port_valid & has_credit[port_target];
   assign skid_launch = skid_valid & has_credit[skid_target];
-  assign skid_load = print_accept & ~has_credit[print_target];
+  assign skid_load = port_valid & ~has_credit[port_target];
   assign launch = port_launch | skid_launch;
-  assign launch_target = skid_valid ? skid_target : print_target;
+  assign launch_target = skid_valid ? skid_target : port_target;
 
   // Skid entry
   clock_gate u_skid_gate (
@@ -88,11 +120,11 @@ module trade_steer (
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_target <= print_target;
-    skid_instrument <= trd_data[5:0];
-    skid_side <= trd_data[9];
-    skid_price <= trd_data[63:32];
-    skid_quantity <= trd_data[95:64];
+    skid_target <= port_target;
+    skid_instrument <= port_instrument;
+    skid_side <= port_side;
+    skid_price <= port_price;
+    skid_quantity <= port_quantity;
     skid_stamp <= port_stamp;
   end
 
@@ -130,10 +162,10 @@ module trade_steer (
       launch_quantity <= skid_quantity;
       launch_image_count <= skid_stamp;
     end else begin
-      launch_instrument <= trd_data[5:0];
-      launch_side <= trd_data[9];
-      launch_price <= trd_data[63:32];
-      launch_quantity <= trd_data[95:64];
+      launch_instrument <= port_instrument;
+      launch_side <= port_side;
+      launch_price <= port_price;
+      launch_quantity <= port_quantity;
       launch_image_count <= port_stamp;
     end
   end
@@ -174,20 +206,30 @@ module trade_steer (
   always_ff @(posedge clk) begin
     if (reset) begin
       armed <= 1'b0;
-      trd_ready <= 1'b0;
     end else begin
       armed <= armed_next;
-      trd_ready <= armed_next & ~skid_valid_next;
     end
   end
 
-  // Accepted prints per partition
+  // Ready from registers alone
+  // A print accepted now reaches the port register next cycle, where it launches or takes the skid entry, so the
+  // skid entry must be free by then.
+  assign trd_ready = armed & ~skid_valid_next;
+
+  // Accepted prints per partition, counting the print in the port register
+  // The image side reads this count as the prints accepted before its cycle.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      print_count[p] = print_count_held[p] + {7'd0, port_valid & (port_target == 3'(p))};
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
       if (reset) begin
-        print_count[p] <= 8'd0;
-      end else if (print_accept && print_target == 3'(p)) begin
-        print_count[p] <= print_count[p] + 8'd1;
+        print_count_held[p] <= 8'd0;
+      end else begin
+        print_count_held[p] <= print_count[p];
       end
     end
   end
@@ -216,5 +258,10 @@ module trade_steer (
       !(credit_pulse[p] && !consume[p] && credit_count[p] == CREDITS))
       else $error("print credit overflow at partition %0d", p);
   end
+
+  // Port register and skid entry never hold a print at once
+  assert property (@(posedge clk) disable iff (reset || !checks_armed)
+    !(port_valid && skid_valid))
+    else $error("print in the port register while the skid entry is full");
 
 endmodule
