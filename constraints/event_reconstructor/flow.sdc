@@ -7,6 +7,16 @@ source constraints/event_reconstructor/clocks.sdc
 # scan_en and test_mode stay free here, so that gated registers are timed and the shift paths get hold repair.
 source constraints/event_reconstructor/ports.sdc
 
+# Tighten the core ports for the whole block's clock
+# Timed as one unit, the block counts its port budgets from the mean clock of every register, the partitions'
+# included, which arrives about 30 ps later than the mean of the top's own registers. The flow closes the ports
+# against that later reference: inputs get 40 ps less for setup and outputs 30 ps more for hold.
+set_input_delay {*}$core_outside -max 395 [get_ports {img_valid img_data*}]
+set_input_delay {*}$core_outside -max 485 [get_ports {trd_valid trd_data*}]
+set_input_delay {*}$core_outside -max 440 [get_ports evt_ready]
+set_output_delay {*}$core_outside -min -30 [get_ports {img_ready trd_ready evt_valid evt_data*}]
+set_output_delay {*}$core_outside -min -30 $core_scan_out
+
 # scan_en only changes with the chains shifting under the 10 ns shift clock, and test_mode only between tests, so
 # their setup paths get eleven core cycles (9.8 ns). Their hold check stays on the launching edge, so the shift paths still get hold repair.
 set_multicycle_path -setup 11 -from [get_ports {scan_en test_mode}]
