@@ -29,10 +29,11 @@ step() {
 step partition-layout make partition-layout
 step top-layout make top-final
 
-# Judge the partition, then the top, one whole run at a time
+# Judge the partition, then the top, one whole run at a time, under the release bars, and record their figures
+jobs=${SIGNOFF_JOBS:-10}
 step sram-views make top-sram-views
-step partition-signoff signoff run signoff/book_partition.toml -j 8
-step top-signoff signoff run signoff/event_reconstructor.toml -j 8
+step partition-signoff signoff run signoff/book_partition.toml -j "$jobs" --release --record
+step top-signoff signoff run signoff/event_reconstructor.toml -j "$jobs" --release --record
 
 # Run the project's own checks
 step flat-timing make flat-timing
