@@ -283,7 +283,9 @@ Top
      - registered valid/ready with a skid buffer, target partition from
        instrument ``[8:6]``, three image credits per partition, print-count stamp
    * - ``trade_steer``
-     - the same for prints, four credits per partition, image-count stamp
+     - a port register that takes every accepted print before any decode, then
+       the same skid entry and launch register as for images, four credits per
+       partition, image-count stamp, ``trd_ready`` from registers alone
    * - ``event_merge``
      - six-entry event queue per partition, round-robin choice of up to four
        heads a cycle, 16-bit sequence stamp, 256-bit beat
@@ -382,6 +384,10 @@ then while ``scan_en`` is low.
      - register file of ``register_ring``
      - the partition reports no image or drop and no ring write clears the
        counter
+
+The print port register of ``trade_steer`` is the one group without a gate.
+It loads in every cycle, so that ``trd_`` reaches only plain flip-flops and no
+clock gate's enable in the cycle it arrives.
 
 With no image, print or event in the block and no ring write, every group is
 idle but the event merge's output beat, which loads in every cycle that no beat
