@@ -16,7 +16,7 @@ proc elapsed {} {
 }
 
 # Read the run's settings
-foreach name {FLAT_MODE FLAT_CORNER FLAT_REPORTS FLAT_TOP FLAT_PARTITION FLAT_TOP_NETLIST FLAT_TOP_SPEF
+foreach name {FLAT_MODE FLAT_CORNER FLAT_REPORTS FLAT_TOP FLAT_PARTITION FLAT_SDC FLAT_TOP_NETLIST FLAT_TOP_SPEF
     FLAT_PARTITION_NETLIST FLAT_PARTITION_SPEFS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
@@ -31,8 +31,9 @@ set top_netlist $::env(FLAT_TOP_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
 set partition_netlist $::env(FLAT_PARTITION_NETLIST)
 set partition_spefs $::env(FLAT_PARTITION_SPEFS)
-set sdc constraints/$top/$mode.sdc
+set sdc $::env(FLAT_SDC)
 set tag "$mode $corner"
+set prefix $reports/${mode}_$corner
 
 # Check every input before the long reads
 # A SPEF older than its netlist belongs to an earlier layout, whose nets need not match.
@@ -89,9 +90,72 @@ proc unannotated {} {
   list $open $partial
 }
 
-# Read one level's parasitics, which must take nearly all of its drivers
-# A driver whose net has no wire gets no parasitics, so each level must reach 98% of its drivers rather than all.
-proc read_level {spef path drivers} {
+# List the drivers that lack parasitics, as {open names partial names}
+proc unannotated_drivers {} {
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set found {}
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count part]} {
+      set section [expr {$part eq "" ? "open" : "partial"}]
+      dict set counts $section $count
+      dict set found $section {}
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      dict lappend found $section $name
+    } elseif {[string trim $line] ne ""} {
+      fail "$::tag the annotation report has a line that was not understood: $line"
+    }
+  }
+  foreach section {open partial} {
+    if {![dict exists $counts $section] || [llength [dict get $found $section]] != [dict get $counts $section]} {
+      fail "$::tag the annotation report lists other than the $section drivers that it counts"
+    }
+  }
+  return $found
+}
+
+# Count the loads on a driver's net across the hierarchy
+proc load_count {name} {
+  if {[string first / $name] < 0} {
+    set driver [get_ports -quiet $name]
+  } else {
+    set driver [get_pins -quiet $name]
+  }
+  if {[llength $driver] != 1} {
+    fail "$::tag the unannotated driver $name was not found"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} {
+    return 0
+  }
+  with_output_to_variable text { report_net $net }
+  if {![regexp {Number of loads: (\d+)} $text -> loads]} {
+    fail "$::tag the net report of $name was not understood: [string trim $text]"
+  }
+  return $loads
+}
+
+# Name the level that holds a driver, a copy or the top
+proc level_of {name} {
+  set first [lindex [split $name /] 0]
+  expr {$first in $::copies ? $first : "top"}
+}
+
+# Count names by level, the top first, leaving out levels without any
+proc by_level {names} {
+  set levels [lmap name $names { level_of $name }]
+  set counts {}
+  foreach level [concat top $::copies] {
+    set count [llength [lsearch -all -exact $levels $level]]
+    if {$count > 0} {
+      lappend counts "$level $count"
+    }
+  }
+  join $counts ", "
+}
+
+# Read one level's parasitics
+proc read_level {spef path} {
   lassign [unannotated] before
   if {$path eq ""} {
     read_spef $spef
@@ -99,30 +163,48 @@ proc read_level {spef path drivers} {
     read_spef -path $path $spef
   }
   lassign [unannotated] after
-  set taken [expr {$before - $after}]
-  set share [expr {double($taken) / $drivers}]
-  puts [format "flat: %s %s annotated %d of %d drivers (%.1f%%) from %s (%s)" $::tag \
-    [expr {$path eq "" ? "top" : $path}] $taken $drivers [expr {100 * $share}] $spef [elapsed]]
-  if {$share < 0.98} {
-    fail "$::tag $spef annotates too few nets of [expr {$path eq "" ? "the top" : $path}]"
-  }
-}
-
-# Count a level's drivers
-proc count_drivers {cells} {
-  llength [get_pins -quiet -of_objects $cells -filter "direction == output"]
+  puts [format "flat: %s %s took parasitics for %d drivers from %s (%s)" $::tag \
+    [expr {$path eq "" ? "top" : $path}] [expr {$before - $after}] $spef [elapsed]]
 }
 
 # Read the parasitics of the top and of each copy
 lassign [unannotated] all_drivers
-read_level $top_spef "" [count_drivers $top_cells]
+read_level $top_spef ""
 foreach {instance spef} $partition_spefs {
-  read_level $spef $instance [count_drivers [get_cells $instance/*]]
+  read_level $spef $instance
 }
-lassign [unannotated] open partial
-puts "flat: $tag $open of $all_drivers drivers unannotated, $partial in part"
-if {$open + $partial > 0.001 * $all_drivers} {
-  fail "$tag $open drivers have no parasitics and $partial have them in part"
+
+# Require parasitics on every driver that has a load
+# A driver whose net has no load gets no wire from the router and so no net in the SPEF: an input port that the
+# logic never reads, an SRAM output left unused, a tie cell or a buffer left without a load. These are left out by
+# their load count, and every other driver without parasitics fails the run.
+set unannotated [unannotated_drivers]
+set loadless {}
+set loaded {}
+foreach name [dict get $unannotated open] {
+  if {[load_count $name] == 0} {
+    lappend loadless $name
+  } else {
+    lappend loaded $name
+  }
+}
+set partial [dict get $unannotated partial]
+set channel [open ${prefix}_unannotated.txt w]
+foreach {kind names} [list "no load" $loadless "with a load" $loaded "in part" $partial] {
+  foreach name $names {
+    puts $channel "$kind $name"
+  }
+}
+close $channel
+puts "flat: $tag [expr {[llength $loadless] + [llength $loaded]}] of $all_drivers drivers unannotated,\
+  [llength $loadless] of them without a load ([by_level $loadless]), [llength $partial] in part"
+if {[llength $loaded] > 0} {
+  fail "$tag [llength $loaded] drivers with a load have no parasitics ([by_level $loaded]), such as\
+    [join [lrange $loaded 0 4] {, }]; see ${prefix}_unannotated.txt"
+}
+if {[llength $partial] > 0} {
+  fail "$tag [llength $partial] drivers have parasitics in part ([by_level $partial]), such as\
+    [join [lrange $partial 0 4] {, }]; see ${prefix}_unannotated.txt"
 }
 
 # Read the mode's constraints with the tree built
@@ -153,6 +235,36 @@ foreach copy $copies {
   puts [format "flat: %s clock at %s/clk late %.1f ps early %.1f ps" $tag $copy $late $early]
 }
 
+# Print the mean clock arrival of the top's registers and of every register
+# The port budgets count from the register nearest the mean of every register, the partitions' included, while the
+# top's own flow counts them from the mean of the top's registers. Each register counts midway between its early and
+# late arrival, as the budgets do.
+set sums [dict create top {0.0 0} every {0.0 0}]
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_macro]} {
+    continue
+  }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]} {
+    continue
+  }
+  set groups [expr {[level_of [get_full_name $pin]] eq "top" ? {top every} : {every}}]
+  foreach group $groups {
+    lassign [dict get $sums $group] sum count
+    dict set sums $group [list [expr {$sum + ($late + $early) / 2}] [incr count]]
+  }
+}
+dict for {group total} $sums {
+  lassign $total sum count
+  if {$count == 0} {
+    fail "$tag no clock arrives at the $group registers"
+  }
+  dict set means $group [expr {$sum / $count}]
+}
+puts [format "flat: %s clock mean at the top's registers %.1f ps, at every register %.1f ps" $tag \
+  [dict get $means top] [dict get $means every]]
+
 # Write a report and fail if it holds no path
 proc write_report {file args} {
   report_checks {*}$args -digits 1 -fields {slew capacitance fanout} > $file
@@ -165,13 +277,12 @@ proc write_report {file args} {
   puts "flat: $::tag wrote $paths paths to $file"
 }
 
-# Find the worst slack of the paths that a search finds
-proc worst_of {delay args} {
+# Find the worst of the paths that a search finds
+proc worst_path {delay args} {
   set worst {}
   foreach path [find_timing_paths {*}$args -path_delay $delay -group_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
     }
   }
   if {$worst eq ""} {
@@ -180,8 +291,12 @@ proc worst_of {delay args} {
   return $worst
 }
 
+# Find the worst slack of the paths that a search finds
+proc worst_of {delay args} {
+  get_property [worst_path $delay {*}$args] slack
+}
+
 # Report the design's worst paths
-set prefix $reports/${mode}_$corner
 write_report ${prefix}_setup.rpt -path_delay max -group_path_count 10
 write_report ${prefix}_hold.rpt -path_delay min -group_path_count 10
 
@@ -216,6 +331,7 @@ foreach {side search} [list \
 set registers [all_registers -edge_triggered]
 set between [list -from $registers -to $registers]
 write_report ${prefix}_between_setup.rpt {*}$between -path_delay max -group_path_count 5 -endpoint_path_count 1
+write_report ${prefix}_between_hold.rpt {*}$between -path_delay min -group_path_count 5 -endpoint_path_count 1
 puts [format "flat: %s between registers setup WNS %.1f ps hold WNS %.1f ps" $tag \
   [worst_of max {*}$between] [worst_of min {*}$between]]
 
@@ -227,4 +343,17 @@ foreach figure $figures {
   }
 }
 puts [format "flat: %s setup WNS %.1f ps TNS %.1f ps hold WNS %.1f ps TNS %.1f ps" $tag {*}$figures]
-puts "flat: $tag done in [elapsed]"
+
+# Judge the mode and corner on the design's worst setup and hold slack
+# Every report and figure is written first, so that a failing run still shows them all.
+set failed 0
+foreach {check delay figure} [list setup max [lindex $figures 0] hold min [lindex $figures 2]] {
+  if {$figure < 0} {
+    set path [worst_path $delay]
+    puts [format "flat: FAIL %s %s WNS %.1f ps, worst path from %s to %s" $tag $check $figure \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    set failed 1
+  }
+}
+puts "flat: $tag done in [elapsed], [expr {$failed ? "failed" : "passed"}]"
+exit $failed
