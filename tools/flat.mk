@@ -12,44 +12,66 @@ FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift
 FLAT_COPIES ?= $(foreach n,0 1 2 3 4 5 6 7,u_partition_$(n))
 
-# Inputs, the flows' final netlists and extracted layouts
+# Inputs, the flows' final netlists and extracted layouts, and a folder with one SDC a mode
 # A % in a path stands for the corner, so that sign-off's parasitics/SS.spef and FF.spef can be given.
 FLAT_TOP_NETLIST ?= build/top/final/event_reconstructor.v
 FLAT_TOP_SPEF ?= build/top/11_final.spef
 FLAT_PARTITION_NETLIST ?= build/book_partition/final/book_partition.v
 FLAT_PARTITION_SPEF ?= build/book_partition/14_final.spef
+FLAT_CONSTRAINTS ?= constraints/event_reconstructor
 
 # Pair each copy with its parasitics
 # $(1) corner, $(2) a copy to give other parasitics, $(3) the file for it
 flat_spefs = $(foreach copy,$(FLAT_COPIES),$(copy) $(if $(filter $(copy),$(2)),$(3),$(subst %,$(1),$(FLAT_PARTITION_SPEF))))
 
 # Time one mode at one corner
-# $(1) mode, $(2) corner, $(3) reports folder, $(4) copies and their parasitics
+# $(1) mode, $(2) corner, $(3) reports folder, $(4) copies and their parasitics, $(5) another constraints folder
 flat_run = FLOW_RESULTS=$(FLAT_BUILD) FLOW_SETTINGS=flow/partition/settings.tcl FLAT_MODE=$(1) FLAT_CORNER=$(2) \
 	FLAT_REPORTS=$(3) FLAT_TOP=event_reconstructor FLAT_PARTITION=book_partition \
+	FLAT_SDC=$(or $(5),$(FLAT_CONSTRAINTS))/$(1).sdc \
 	FLAT_TOP_NETLIST=$(subst %,$(2),$(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(subst %,$(2),$(FLAT_TOP_SPEF)) \
 	FLAT_PARTITION_NETLIST=$(subst %,$(2),$(FLAT_PARTITION_NETLIST)) FLAT_PARTITION_SPEFS="$(4)" \
 	$(call layout_stage,checks/flat_timing.tcl,$(3)/$(1)_$(2).log)
 
+# Lines of a session's log that its summary keeps
+FLAT_FIGURES := ^flat: ([a-z]+ [A-Z]+ ([0-9]+ of [0-9]+ drivers|clock mean|((into|out of) partitions |between registers )?setup WNS|done)|FAIL)
+
 .PHONY: flat-timing flat-timing-broken
 
-# Every mode at every corner, one session each
+# Every mode at every corner, one session each, then the figures of all and a verdict
+# A session fails on negative setup or hold slack anywhere in the design, after writing all its reports, so every
+# session runs whatever the others gave.
 flat-timing:
 	@mkdir -p $(FLAT_BUILD)/reports
-	@failed=0; \
+	@failed=""; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
 		echo "flat: $(mode) at $(corner)"; \
-		$(call flat_run,$(mode),$(corner),$(FLAT_BUILD)/reports,$(call flat_spefs,$(corner))) || failed=1;)) \
-	grep -h -E '^flat: ([a-z]+ [A-Z]+ ((into|out of) partitions |between registers )?setup WNS|FAIL)' $(FLAT_BUILD)/reports/*.log | tee $(FLAT_BUILD)/summary.txt; \
-	if [ $$failed -ne 0 ]; then echo "flat: FAIL, a session did not finish, see $(FLAT_BUILD)/reports"; fi; \
-	exit $$failed
+		$(call flat_run,$(mode),$(corner),$(FLAT_BUILD)/reports,$(call flat_spefs,$(corner))) || failed="$$failed $(mode)_$(corner)";)) \
+	echo "flat: summary"; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+		grep -h -E '$(FLAT_FIGURES)' $(FLAT_BUILD)/reports/$(mode)_$(corner).log;)) > $(FLAT_BUILD)/summary.txt; \
+	for session in $$failed; do \
+		if ! grep -q -E '^flat: [a-z]+ [A-Z]+ done in .*, failed$$' $(FLAT_BUILD)/reports/$$session.log; then \
+			echo "flat: FAIL $$session stopped before its verdict on slack, see $(FLAT_BUILD)/reports/$$session.log" >> $(FLAT_BUILD)/summary.txt; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then \
+		echo "flat: FAIL in$$failed" >> $(FLAT_BUILD)/summary.txt; \
+	else \
+		echo "flat: PASS, setup and hold met in every mode at every corner" >> $(FLAT_BUILD)/summary.txt; \
+	fi; \
+	cat $(FLAT_BUILD)/summary.txt; \
+	[ -z "$$failed" ]
 
-# Refuse a copy without parasitics, and a copy whose parasitics were cut short
+# Refuse inputs that the check must not pass
+# Each case gives one session a fault and expects it to fail with its own message: no parasitics for a copy,
+# parasitics cut short, 200 nets taken out of a copy's parasitics and a large input delay on one port. The last two
+# are faults that a tolerance of 0.1% unannotated drivers, or a check without a slack verdict, would let through.
 BROKEN := $(FLAT_BUILD)/broken
 BROKEN_COPY := $(lastword $(FLAT_COPIES))
 
 flat-timing-broken:
-	@rm -rf $(BROKEN) && mkdir -p $(BROKEN)/missing $(BROKEN)/truncated
+	@rm -rf $(BROKEN) && mkdir -p $(BROKEN)/missing $(BROKEN)/truncated $(BROKEN)/holes $(BROKEN)/slack $(BROKEN)/constraints
 	@echo "flat: func at SS with no parasitics for $(BROKEN_COPY), which the check must refuse"
 	@if $(call flat_run,func,SS,$(BROKEN)/missing,$(call flat_spefs,SS,$(BROKEN_COPY),$(BROKEN)/absent.spef)); then \
 		echo "flat: FAIL, the check passed a copy without parasitics"; exit 1; \
@@ -61,5 +83,26 @@ flat-timing-broken:
 	@if $(call flat_run,func,SS,$(BROKEN)/truncated,$(call flat_spefs,SS,$(BROKEN_COPY),$(BROKEN)/truncated.spef)); then \
 		echo "flat: FAIL, the check passed a copy with parasitics cut short"; exit 1; \
 	fi
-	@grep -q '^flat: FAIL .*annotates too few nets of $(BROKEN_COPY)' $(BROKEN)/truncated/func_SS.log
+	@grep -q -E '^flat: FAIL .* drivers with a load have no parasitics \($(BROKEN_COPY) [0-9]+\)' $(BROKEN)/truncated/func_SS.log
 	@echo "flat: the parasitics cut short were refused, as they must be"
+	@echo "flat: func at SS with nets 2,001 to 2,200 taken out of the parasitics of $(BROKEN_COPY), which the check must refuse"
+	awk '/^\*D_NET/ { skip = ++nets > 2000 && nets <= 2200 } !skip { print } /^\*END/ { skip = 0 }' \
+		$(subst %,SS,$(FLAT_PARTITION_SPEF)) > $(BROKEN)/holes.spef
+	@if $(call flat_run,func,SS,$(BROKEN)/holes,$(call flat_spefs,SS,$(BROKEN_COPY),$(BROKEN)/holes.spef)); then \
+		echo "flat: FAIL, the check passed a copy with 200 nets missing from its parasitics"; exit 1; \
+	fi
+	@grep -q -E '^flat: FAIL func SS 200 drivers with a load have no parasitics \($(BROKEN_COPY) 200\)' \
+		$(BROKEN)/holes/func_SS.log
+	@echo "flat: the parasitics with 200 nets missing were refused, as they must be"
+	@echo "flat: func at FF with an input delay of 800 ps for setup and -300 ps for hold at evt_ready, which the check must refuse"
+	{ cat $(FLAT_CONSTRAINTS)/func.sdc; \
+		echo 'set_input_delay {*}$$core_outside -max 800 [get_ports evt_ready]'; \
+		echo 'set_input_delay {*}$$core_outside -min -300 [get_ports evt_ready]'; } > $(BROKEN)/constraints/func.sdc
+	@if $(call flat_run,func,FF,$(BROKEN)/slack,$(call flat_spefs,FF),$(BROKEN)/constraints); then \
+		echo "flat: FAIL, the check passed negative slack"; exit 1; \
+	fi
+	@grep -q '^flat: FAIL func FF setup WNS -[0-9.]* ps, worst path from evt_ready to ' $(BROKEN)/slack/func_FF.log
+	@grep -q '^flat: FAIL func FF hold WNS -[0-9.]* ps, worst path from evt_ready to ' $(BROKEN)/slack/func_FF.log
+	@grep -q '^flat: func FF done in .*, failed$$' $(BROKEN)/slack/func_FF.log
+	@test -s $(BROKEN)/slack/func_FF_setup.rpt && test -s $(BROKEN)/slack/func_FF_between_hold.rpt
+	@echo "flat: the negative slack was refused after every report was written, as it must be"
