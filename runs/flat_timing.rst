@@ -202,3 +202,307 @@ Every path across the partition pins now meets setup and hold at both corners.
 The functional setup miss at SS lies inside the levels, where the partition's
 own run reads -8.4 ps at the reset to three clock gates and the top's flow
 reads -1.4 ps. The TT corner was not run.
+
+Third run, judged
+-----------------
+
+The check ran on the layouts that both whole sign-off runs passed, the top of
+commit 01ea492 with the partition of commit c8561c9 in its eight copies. The
+two netlists and two SPEF files were copied aside before the run, since the
+top's layout was about to be built again, and were given to the check through
+its make variables, with ``COPY`` standing for the folder of the copies::
+
+    make flat-timing FLAT_BUILD=COPY/build \
+        FLAT_TOP_NETLIST=COPY/event_reconstructor.v FLAT_TOP_SPEF=COPY/11_final.spef \
+        FLAT_PARTITION_NETLIST=COPY/book_partition.v FLAT_PARTITION_SPEF=COPY/14_final.spef
+
+From this run on the check judges as well as reports. A session fails when
+the design's worst setup or hold slack in its mode and corner is below zero,
+after it has written every report and printed every figure. ``make
+flat-timing`` runs all four sessions whatever each gives, prints the figures of
+every session, and fails if any session failed, so the sign-off script counts
+flat timing as passed only when every mode meets setup and hold at SS and FF.
+A session also fails, before timing, on any driver with a load that the SPEF
+files leave without parasitics. The earlier tolerance of 0.1% of all drivers
+and 98% of each level is gone.
+
+Parasitics
+~~~~~~~~~~
+
+The last run left 269 of 485,062 drivers without parasitics, and so did this
+one. ``report_parasitic_annotation -report_unannotated`` lists them, and every
+one drives a net without a load. The final DEF of each level holds such a net
+with its one pin and no wire, and the extraction writes no net for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Level
+     - Count
+   * - ``img_data[522]`` to ``img_data[575]``, input ports that no cell reads
+     - top
+     - 54
+   * - ``trd_data[10]`` to ``trd_data[31]`` and ``trd_data[96]`` to
+       ``trd_data[127]``, input ports that no cell reads
+     - top
+     - 54
+   * - tie cell ``_26341_`` (``TIELOx1``) without a load
+     - top
+     - 1
+   * - ``rdata_out[45]`` to ``rdata_out[63]`` of the event FIFO's SRAM
+       (``u_event_packer.u_fifo.u_macro``), unused
+     - each copy
+     - 19
+   * - inverter ``rebuffer930`` without a load
+     - each copy
+     - 1
+
+That makes 109 at the top and 20 in each copy, 269 in all.
+
+Nothing in the check or in the way the files are read was at fault, so the
+check now leaves out exactly the drivers whose net has no load. It counts each
+unannotated driver's loads with ``report_net``, which follows the net across
+the partition pins, and fails on any driver with one load or more. It writes
+the list with each driver's class to ``<mode>_<corner>_unannotated.txt``. All
+269 fell in the class without a load, at every mode and corner.
+
+Results
+~~~~~~~
+
+Slack is in ps. The boundary columns count only paths from a top register
+through a partition pin to a partition register (into) and back (out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+     - Into, setup / hold
+     - Out of, setup / hold
+     - Between registers, setup / hold
+     - Verdict
+   * - func
+     - SS
+     - -29.0
+     - -1731.9
+     - 18.6
+     - 0
+     - 13.8 / 69.3
+     - 16.9 / 127.6
+     - 5.9 / 18.6
+     - fails
+   * - shift
+     - SS
+     - 703.6
+     - 0
+     - 18.6
+     - 0
+     - 9124.9 / 69.3
+     - 9128.0 / 127.6
+     - 703.6 / 18.6
+     - passes
+   * - func
+     - FF
+     - 165.9
+     - 0
+     - 5.8
+     - 0
+     - 306.2 / 21.9
+     - 329.3 / 49.2
+     - 253.9 / 5.8
+     - passes
+   * - shift
+     - FF
+     - 798.1
+     - 0
+     - -0.6
+     - -0.6
+     - 9417.3 / 21.9
+     - 9440.4 / 49.2
+     - 798.1 / 5.8
+     - fails
+
+Every path between registers meets setup and hold, across the partition pins
+and inside both levels. The two misses are the top's port paths. Each figure
+is the same as in the last run before the check judged.
+
+The clock reaches the copies in pairs, 93.4 ps apart at SS from the earliest
+pair to the latest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - SS late / early (ps)
+     - FF late / early (ps)
+   * - ``u_partition_0``
+     - 350.6 / 312.1
+     - 219.8 / 195.8
+   * - ``u_partition_1``
+     - 350.6 / 312.1
+     - 219.7 / 195.8
+   * - ``u_partition_2``
+     - 338.1 / 300.6
+     - 202.2 / 180.0
+   * - ``u_partition_3``
+     - 338.0 / 300.4
+     - 202.0 / 179.9
+   * - ``u_partition_4``
+     - 380.5 / 338.8
+     - 231.1 / 206.1
+   * - ``u_partition_5``
+     - 380.4 / 338.7
+     - 231.0 / 206.0
+   * - ``u_partition_6``
+     - 431.4 / 384.2
+     - 272.5 / 242.9
+   * - ``u_partition_7``
+     - 431.3 / 384.1
+     - 272.4 / 242.8
+
+Port paths
+~~~~~~~~~~
+
+The top's constraints count each port budget from the register whose clock
+arrives nearest the mean of the registers, midway between early and late.
+Timed flat, that mean takes in the partitions' registers as well, which lie
+deeper in the tree than the top's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean of the top's registers (ps)
+     - Mean of every register (ps)
+     - Difference (ps)
+   * - SS
+     - 568.7
+     - 596.8
+     - 28.1
+   * - FF
+     - 352.4
+     - 366.3
+     - 13.9
+
+The top's final stage prints the same two means for its registers on layout
+01ea492. Every core port budget of the flat run therefore starts about 28 ps
+later at SS, and about 14 ps later at FF, than the budgets that the top was
+closed against.
+
+At SS the late arrival of the reference register is 637.8 ps, and an input
+with a budget of 445 ps launches at 1,082.8 ps. The worst input,
+``trd_data[6]``, reaches the enable of the trade steer's launch clock gate in
+the cycle it arrives, and the gate's clock pin sits high in the tree, so the
+setup check takes its early arrival of 389.3 ps, with the gate's setup time of
+60.4 ps::
+
+    Startpoint: trd_data[6] (input port clocked by clk)
+    Endpoint: u_trade_steer.u_launch_gate.u_cell
+              (rising clock gating-check end-point clocked by clk)
+                          637.8  637.8   clock network delay (propagated)
+                          445.0 1082.8 v input external delay
+                    11.3    0.0 1221.8 ^ u_trade_steer.u_launch_gate.u_cell/ENA (ICGx1_ASAP7_75t_R)
+                          888.9  888.9   clock clk (rise edge)
+                          389.3 1278.2   clock network delay (propagated)
+                          -60.4 1192.8   library setup time
+                                 -29.0   slack (VIOLATED)
+
+A second session on the same inputs, with a query added, found 151 endpoints that miss setup at func SS,
+each on a path from an input port (``evt_ready`` 77, ``trd_data`` 30,
+``trd_valid`` 28, ``img_data`` 16). Twenty of them are clock gate enables in
+``u_trade_steer``, ``u_image_steer`` and ``u_event_merge``, the other 131 are
+registers of the same three blocks, and they add up to the TNS of -1,731.9 ps.
+
+At FF in shift mode the output budget counts from a partition register,
+``u_partition_5/u_event_packer.stage11_estimates[110]``, with a late arrival
+of 390.1 ps. The scan chain's last flop before ``scan_out[128]`` is a top
+register clocked at 314.2 ps, and its path to the port is 68.6 ps long::
+
+    Startpoint: u_event_merge.g_queue[1].g_entry[5].value[20]$_DFF_P_
+    Endpoint: scan_out[128] (output port clocked by clk)
+                          314.2  314.2   clock network delay (propagated)
+                    11.5    0.3  382.8 v scan_out[128] (out)
+                          390.1  390.1   clock network delay (propagated)
+                            8.0  398.1   clock uncertainty
+                          -14.7  383.4   clock reconvergence pessimism
+                                  -0.6   slack (VIOLATED)
+
+Both misses come from the later reference of the flat run and lie on the
+top's port paths. No path between registers and no path inside a partition
+misses.
+
+Refusals
+~~~~~~~~
+
+``make flat-timing-broken`` gives one session a fault in each case, and each
+session failed with the message the target expects. The last case gives the
+check a copy of the functional constraints with two lines added, through the
+make variable ``FLAT_CONSTRAINTS``, which names the folder of the mode's SDC
+files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Session
+     - Message
+   * - no SPEF for ``u_partition_7``
+     - func SS
+     - the input is missing or empty
+   * - the SPEF of ``u_partition_7`` cut after 1,000 nets
+     - func SS
+     - 54,345 drivers with a load have no parasitics
+   * - nets 2,001 to 2,200 taken out of the SPEF of ``u_partition_7``
+     - func SS
+     - 200 drivers with a load have no parasitics
+   * - ``evt_ready`` given an input delay of 800 ps (max) and -300 ps (min)
+     - func FF
+     - setup WNS -215.2 ps and hold WNS -273.0 ps, both from ``evt_ready``
+
+The third and fourth cases pass the check as it was before this run. The
+former check, run once on the third case, ended with exit code 0 at 469 of
+485,062 drivers unannotated and 99.5% of the copy's own, inside both of its
+tolerances, and it passed the same session's setup WNS of -29.0 ps. In the
+fourth case every report was still written before the session failed.
+
+Run time
+~~~~~~~~
+
+Each session ran on four threads in about 2.6 GB. Reading the nine SPEF files
+took 13 to 15 s of each, and the constraints with the propagated clocks and
+the two means about 12 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Time (s)
+   * - func SS
+     - 40.6
+   * - shift SS
+     - 37.0
+   * - func FF
+     - 36.1
+   * - shift FF
+     - 35.4
+
+All four took 2 min 30 s, and ``flat-timing-broken`` took 1 min 15 s.
+
+Not run
+~~~~~~~
+
+The TT corner was not timed, and sign-off's own extraction was not used. The
+top's own sign-off figure for the two port paths under its own mean was not
+read for this record.
+
+Fourth run, after the fix
+-------------------------
+
+This place is kept for the run on the top's rebuilt layout, with the trade
+port changed and the port budgets mended. That run has not been made yet. Its
+record takes the same tables as the third run.

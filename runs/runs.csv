@@ -78,3 +78,4 @@ rebuild_clean,a048f13,partition,signoff,3.3,0,4.6,,0,8131.6,whole run SIGNOFF PA
 rebuild_clean,a048f13,top,final_extracted,-4.0,-5.7,9.3,,0,5114.0,40749 cells; SLVT 25.0%; same figures as 01ea492
 rebuild_clean,a048f13,top,signoff,2.9,0,8.4,,0,5114.1,whole run SIGNOFF PASS 29 checks; ir 1.27%; 273.66 mW; same 20 recorded figures
 mutant_tests,9177829,both,mutants,,,,,,,trades and same_key extended; partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20; one survivor each shown invisible at the ports
+flat_timing,01ea492,both,flat,-29.0,-1731.9,-0.6,,,,partition c8561c9 in 8 copies; judged: FAIL on func SS setup from trd_data[6] into the trade launch clock gate and shift FF hold at scan_out[128]; between registers +5.9 ps setup at SS and +5.8 ps hold at FF; 269 drivers without a load left out
