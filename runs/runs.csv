@@ -79,3 +79,7 @@ rebuild_clean,a048f13,top,final_extracted,-4.0,-5.7,9.3,,0,5114.0,40749 cells; S
 rebuild_clean,a048f13,top,signoff,2.9,0,8.4,,0,5114.1,whole run SIGNOFF PASS 29 checks; ir 1.27%; 273.66 mW; same 20 recorded figures
 mutant_tests,9177829,both,mutants,,,,,,,trades and same_key extended; partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20; one survivor each shown invisible at the ports
 flat_timing,01ea492,both,flat,-29.0,-1731.9,-0.6,,,,partition c8561c9 in 8 copies; judged: FAIL on func SS setup from trd_data[6] into the trade launch clock gate and shift FF hold at scan_out[128]; between registers +5.9 ps setup at SS and +5.8 ps hold at FF; 269 drivers without a load left out
+ir_peak,01ea492,top,ir_peak,,,,,,,make ir-peak at 1.25x the workload's power (342.08 mW; copies at the partition run's 31.35 mW): worst VDD 11.72 mV (1.674%) VSS 11.35 mV (1.622%) against the share 2.375%
+ir_peak,c8561c9,partition,ir_peak,,,,,,,make ir-peak at 1.25x (39.19 mW; SRAMs at their specified 22.5 mW): worst VDD 4.89 mV (0.699%) VSS 4.83 mV (0.690%) against the share 0.625%; this solver reads 26% over sign-off's
+ir_peak,01ea492,both,ir_peak,,,,,,,sum of the levels VDD 16.61 mV (2.373%) VSS 16.18 mV (2.312%) against 3% (21.0 mV): PASS; 5x power and a missing power table refused
+ir_peak_1x,01ea492,both,ir_peak,,,,,,,same at 1.0x: top 9.37/9.08 mV and partition 3.91/3.86 mV against sign-off's 8.89/8.34 and 3.10/3.31 mV
