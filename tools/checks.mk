@@ -257,3 +257,42 @@ equiv-mutant-print-lag-broken:
 		cat $(MUTANT_EQUIV_BUILD)/print_lag_bit7.log; \
 		echo "mutant equivalence: FAIL, print_lag bit 7 inverted failed for another reason"; exit 1; \
 	fi
+
+# Clock insertion and skew by level
+# One laypnr session a corner times the routed top with the partition's final netlist and parasitics in every copy.
+CLOCK_BUILD ?= $(CHECKS_BUILD)/clock_levels
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_TOP_NETLIST ?= build/top/final/event_reconstructor.v
+CLOCK_TOP_SPEF ?= build/top/11_final.spef
+CLOCK_PARTITION_NETLIST ?= build/book_partition/final/book_partition.v
+CLOCK_PARTITION_SPEF ?= build/book_partition/14_final.spef
+
+# $(1) corner, $(2) log, $(3) partition parasitics
+clock_levels_run = FLOW_RESULTS=$(CLOCK_BUILD) FLOW_SETTINGS=flow/partition/settings.tcl CLOCK_CORNER=$(1) \
+	CLOCK_TOP=event_reconstructor CLOCK_PARTITION=book_partition CLOCK_TOP_NETLIST=$(CLOCK_TOP_NETLIST) \
+	CLOCK_TOP_SPEF=$(CLOCK_TOP_SPEF) CLOCK_PARTITION_NETLIST=$(CLOCK_PARTITION_NETLIST) CLOCK_PARTITION_SPEF=$(3) \
+	$(call layout_stage,checks/clock_levels.tcl,$(2))
+
+.PHONY: clock-levels clock-levels-broken
+
+clock-levels:
+	@mkdir -p $(CLOCK_BUILD)
+	@failed=0; \
+	$(foreach corner,$(CLOCK_CORNERS),\
+		echo "clock: $(corner) corner"; \
+		$(call clock_levels_run,$(corner),$(CLOCK_BUILD)/$(corner).log,$(CLOCK_PARTITION_SPEF)) > /dev/null || failed=1; \
+		grep -q '^clock: $(corner) done' $(CLOCK_BUILD)/$(corner).log || failed=1;) \
+	grep -h '^clock: ' $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_BUILD)/$(corner).log) | tee $(CLOCK_BUILD)/summary.txt; \
+	if [ $$failed -ne 0 ]; then echo "clock: FAIL, a session did not finish, see $(CLOCK_BUILD)"; fi; \
+	exit $$failed
+
+# Cut the partition's parasitics after 1,000 nets and expect a refusal
+clock-levels-broken:
+	@mkdir -p $(CLOCK_BUILD)/broken
+	@echo "clock: SS with the partition's parasitics cut after 1,000 nets, which the check must refuse"
+	@awk '/^\*D_NET/ && ++nets > 1000 { exit } { print }' $(CLOCK_PARTITION_SPEF) > $(CLOCK_BUILD)/broken/truncated.spef
+	@if $(call clock_levels_run,SS,$(CLOCK_BUILD)/broken/SS.log,$(CLOCK_BUILD)/broken/truncated.spef) > /dev/null; then \
+		echo "clock: FAIL, the check passed parasitics cut short"; exit 1; \
+	fi
+	@grep '^clock: FAIL .*have no parasitics' $(CLOCK_BUILD)/broken/SS.log
+	@echo "clock: the parasitics cut short were refused, as they must be"
