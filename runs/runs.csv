@@ -83,3 +83,4 @@ ir_peak,01ea492,top,ir_peak,,,,,,,make ir-peak at 1.25x the workload's power (34
 ir_peak,c8561c9,partition,ir_peak,,,,,,,make ir-peak at 1.25x (39.19 mW; SRAMs at their specified 22.5 mW): worst VDD 4.89 mV (0.699%) VSS 4.83 mV (0.690%) against the share 0.625%; this solver reads 26% over sign-off's
 ir_peak,01ea492,both,ir_peak,,,,,,,sum of the levels VDD 16.61 mV (2.373%) VSS 16.18 mV (2.312%) against 3% (21.0 mV): PASS; 5x power and a missing power table refused
 ir_peak_1x,01ea492,both,ir_peak,,,,,,,same at 1.0x: top 9.37/9.08 mV and partition 3.91/3.86 mV against sign-off's 8.89/8.34 and 3.10/3.31 mV
+clock_levels,01ea492,both,final_extracted,,,,,,,make clock-levels with partition c8561c9; core clock port registers 577.3/437.7/357.7 ps at SS/TT/FF with 34.6 ps spread at SS; partition trees 243.8 ps from the pin with 40.1 ps spread; rows 2 and 3 +26.4 and +73.9 ps after the port registers at SS
