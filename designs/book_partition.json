@@ -49,7 +49,7 @@
       "rtl/memory/event_fifo/fakeregfile_128x64.sv",
       "rtl/memory/trade_buffer/fakeregfile_64x64.sv",
       "model/reconstructor_model_pkg.sv",
-      "tb/hand_cases_pkg.sv",
+      "tests/cases/hand_cases_pkg.sv",
       "tb/bench_pkg.sv",
       "tb/event_reconstructor_tb.sv"
     ],
