@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/checks.mk
 include tools/flat.mk
+include tools/handoff.mk
 -include flow/*.mk
 
 # Rewrite a stamp of its prerequisites' contents only when the contents change
