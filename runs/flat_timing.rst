@@ -503,6 +503,98 @@ read for this record.
 Fourth run, after the fix
 -------------------------
 
-This place is kept for the run on the top's rebuilt layout, with the trade
-port changed and the port budgets mended. That run has not been made yet. Its
-record takes the same tables as the third run.
+The trade port was changed at its cause in commit 8303e22. Every accepted
+print is now captured by a port register of plain flip-flops before any
+decode, so ``trd_`` reaches no clock gate's enable in the cycle it arrives,
+and ``trd_ready`` is formed from registers alone. The print and image stamps
+keep the order of the interface, a print accepted in the same cycle as an
+image still being visible to it. The top's flow constraints (commit 33a50de)
+close the core ports against the later reference of this run: inputs get
+40 ps less for setup and outputs 30 ps more for hold, which covers the 30.4 ps
+at SS and 14.4 ps at FF between the two means. The sign-off constraints are
+unchanged. The top was then laid out again from synthesis (41,793 cells,
+5,673.5 um2, SLVT 25.0%, router markers 0), with the partition of commit
+c8561c9, and ``make flat-timing`` was run on the build as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Into, setup / hold
+     - Out of, setup / hold
+     - Between registers, setup / hold
+     - Verdict
+   * - func
+     - SS
+     - 5.9
+     - 0
+     - 18.6
+     - 53.5 / 49.9
+     - 44.9 / 128.6
+     - 5.9 / 18.6
+     - passes
+   * - shift
+     - SS
+     - 716.8
+     - 0
+     - 18.6
+     - 9164.6 / 49.9
+     - 9156.0 / 128.6
+     - 716.8 / 18.6
+     - passes
+   * - func
+     - FF
+     - 195.3
+     - 0
+     - 5.8
+     - 292.2 / 19.3
+     - 311.4 / 50.4
+     - 253.9 / 5.8
+     - passes
+   * - shift
+     - FF
+     - 803.5
+     - 0
+     - 5.8
+     - 9403.3 / 19.3
+     - 9422.5 / 50.4
+     - 803.5 / 5.8
+     - passes
+
+The check ended with ``flat: PASS, setup and hold met in every mode at every
+corner``. The 269 drivers without parasitics are again all drivers without a
+load. The clock means are 556.8 ps at the top's registers and 587.2 ps at
+every register at SS, and 347.0 and 361.4 ps at FF.
+
+The port paths were read in a second session on the same inputs, with a query
+of the worst paths from the inputs and to the outputs added to the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port path
+     - Before (ps)
+     - After (ps)
+   * - worst input, func SS setup
+     - -29.0, ``trd_data[6]`` to the trade launch gate's enable
+     - +14.3, ``trd_data[7]`` to the image stamp of ``u_image_steer``
+   * - into the new port register, func SS setup
+     - (no such register)
+     - +16.3, ``trd_data[7]`` to ``u_trade_steer.port_target[1]``
+   * - ``trd_ready``, func SS setup
+     - (a register output)
+     - +58.3, from ``u_trade_steer.credit_count[10]``
+   * - worst output, shift FF hold
+     - -0.6, ``scan_out[128]``
+     - +16.8, ``evt_data[139]``
+   * - worst input, shift FF hold
+     - (not read)
+     - +6.9, ``scan_in[135]`` on the ring clock
+
+The worst path of the design is now the partition's own, +5.9 ps at func SS
+between registers and +5.8 ps at FF for hold, as in the partition's own
+sign-off run. The TT corner was not timed.

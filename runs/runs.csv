@@ -84,3 +84,6 @@ ir_peak,c8561c9,partition,ir_peak,,,,,,,make ir-peak at 1.25x (39.19 mW; SRAMs a
 ir_peak,01ea492,both,ir_peak,,,,,,,sum of the levels VDD 16.61 mV (2.373%) VSS 16.18 mV (2.312%) against 3% (21.0 mV): PASS; 5x power and a missing power table refused
 ir_peak_1x,01ea492,both,ir_peak,,,,,,,same at 1.0x: top 9.37/9.08 mV and partition 3.91/3.86 mV against sign-off's 8.89/8.34 and 3.10/3.31 mV
 clock_levels,01ea492,both,final_extracted,,,,,,,make clock-levels with partition c8561c9; core clock port registers 577.3/437.7/357.7 ps at SS/TT/FF with 34.6 ps spread at SS; partition trees 243.8 ps from the pin with 40.1 ps spread; rows 2 and 3 +26.4 and +73.9 ps after the port registers at SS
+top_port_register,33a50de,top,final_extracted,11.7,0,6.7,,0,5673.5,trade port register and port margins in the flow; 41793 cells; SLVT 25.0%; hold at FF
+top_port_register,33a50de,top,signoff_partial,41.5,0,6.9,,,5673.5,--only timing equiv size structure placement: 12 checks pass
+flat_timing_fixed,33a50de,both,flat,5.9,0,5.8,,,,make flat-timing PASS in every mode and corner; worst input +14.3 ps func SS; worst output hold +16.8 ps shift FF
