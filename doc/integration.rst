@@ -1,0 +1,498 @@
+Event reconstructor integration notes
+=====================================
+
+The event reconstructor is one hardened block, ``event_reconstructor``, that
+turns the depth images and trade prints of one venue into order events. The
+chip carries two of them, one for each venue. This document tells you what you
+need to place, feed, clock, reset, test and connect each copy. What the ports
+and registers do is specified in the Event reconstructor interface, and the
+structure behind them in the Event reconstructor specification.
+
+Every figure names the layout or the run that made it. The layouts are those
+of the top at commit 01ea492 with the partition at commit c8561c9, which the
+Top sign-off pass and the Partition sign-off pass judged. Positions of pins,
+clock arrivals and scan chain lengths change whenever the top is laid out
+again, so each of them comes with the command that reads it from the current
+layout.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 259.2 um wide and 969.84 um tall, origin at the lower-left corner
+   * - orientation
+     - R0 only, since the supply bumps and their rails are fixed to the
+       lower-left corner
+   * - placement
+     - lower-left corner 25 um below and left of a VDD bump of the chip's
+       50 um bump array
+   * - halo
+     - none, pins lie on the die edge and the M7 to M9 straps run to it
+   * - signal layers
+     - M2 to M7 inside the outline
+   * - supply layers
+     - M8 and M9, a mesh over the whole die that carries no signal
+   * - keep-out
+     - the whole outline on every layer from M1 to M9
+
+The block owns every layer inside its outline, M8 and M9 included. You route
+no chip wire, via or strap over it. Its only connection from above is the
+bumps, which land on its M9 straps. Your wires meet the signal pins at the
+edges, on the layers that the pin table gives.
+
+Inside the outline the eight partition copies stand in two columns of four
+about a 30 um spine, with the north band (25 um) holding the image and trade
+ingress, the reset control and the clock trunk's north tap, and the south band
+(30 um) holding the event merge and the ring node.
+
+Pins
+----
+
+The image, trade and core reset pins are on the north edge, the event and scan
+pins on the south edge, and the clocks and the ring on the east edge. The west
+edge has no pin. The table lists the pins of layout 01ea492 as
+``python3 checks/pin_table.py --def build/top/final/event_reconstructor.def``
+prints them. Positions are pin centres along the edge, in um from the
+lower-left corner. The flow places the pins within each edge's stretch, so the
+positions move by a few um when the top is laid out again. Take them from the
+abstract of the hand-off views, or run the script on the layout you receive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pins
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``img_data``
+     - 576
+     - north
+     - M5
+     - x 98.508 to 258.348
+   * - ``img_valid``, ``img_ready``
+     - 1, 1
+     - north
+     - M5
+     - x 151.212, 151.884
+   * - ``trd_data``
+     - 128
+     - north
+     - M5
+     - x 0.780 to 253.164
+   * - ``trd_valid``, ``trd_ready``
+     - 1, 1
+     - north
+     - M5
+     - x 156.012, 155.916
+   * - ``rst_n``
+     - 1
+     - north
+     - M5
+     - x 205.260
+   * - ``evt_data``
+     - 256
+     - south
+     - M5
+     - x 87.756 to 175.596
+   * - ``evt_valid``, ``evt_ready``
+     - 1, 1
+     - south
+     - M5
+     - x 159.756, 159.084
+   * - ``scan_in``, ``scan_out``
+     - 136, 136
+     - south
+     - M5
+     - x 114.540 to 143.244, x 120.204 to 144.684
+   * - ``scan_en``, ``test_mode``
+     - 1, 1
+     - south
+     - M5
+     - x 135.180, 131.532
+   * - ``clk``
+     - 1
+     - east
+     - M6
+     - y 482.960
+   * - ``ring_clk``
+     - 1
+     - east
+     - M4
+     - y 16.620
+   * - ``ring_rst_n``
+     - 1
+     - east
+     - M6
+     - y 20.624
+   * - ``ring_node_id``
+     - 6
+     - east
+     - 4 on M4, 2 on M6
+     - y 17.292 to 18.448
+   * - ``ring_in_data``, ``ring_in_valid``
+     - 8, 1
+     - east
+     - 6 on M4 and 2 on M6, M6
+     - y 16.144 to 19.692, y 19.088
+   * - ``ring_out_data``, ``ring_out_valid``
+     - 8, 1
+     - east
+     - 3 on M4 and 5 on M6, M4
+     - y 12.304 to 14.480, y 13.644
+
+Every input is budgeted as driven by a ``BUFx4_ASAP7_75t_L`` (the clocks by a
+``BUFx8_ASAP7_75t_L``), every output as loaded with 3 fF, and no transition at
+the block may exceed 320 ps. Every switching pin has a buffer of its own inside
+the edge.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - SS
+     - TT
+     - FF
+   * - ``VDD``
+     - 0.63 V
+     - 0.70 V
+     - 0.77 V
+   * - ``VSS``
+     - 0 V
+     - 0 V
+     - 0 V
+
+The block has one supply domain. The static IR checks run at the typical
+supply of 0.70 V.
+
+Bumps
+~~~~~
+
+VDD and VSS bumps stand on a 50 um array over the whole die, the partitions
+included. The first bump is centred 25 um from the lower-left corner in both
+directions, and a bump carries VDD where the sum of its column and row indices
+is even. The die therefore holds five columns (x = 25 to 225 um) and nineteen
+rows (y = 25 to 925 um), 48 bumps of VDD and 47 of VSS, as
+``flow/power/bump_sources.py`` finds them on layout 01ea492. Each bump is a
+20 um square pad over the M9 straps of its rail, and sign-off feeds the grid at
+those straps alone. A mirrored or rotated block would put the wrong rail under
+half of the pads, which is why the orientation is fixed.
+
+M8 and M9
+~~~~~~~~~
+
+M8 (horizontal) and M9 (vertical) are the block's own supply mesh: 2 um straps
+with 1 um gaps, VDD and VSS interleaved, a pair every 6 um, 43 straps of each
+rail on M9. They carry no signal and reach the die edge. M7 straps, a VDD and
+VSS pair every 7.68 um, join the mesh to the partitions' M6 supply pins. The
+grid and its drops are described layer by layer in the Event reconstructor
+power grid.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - power at the workload (peak)
+     - 273.66 mW, of which 250.8 mW in the eight partition copies
+     - Top sign-off pass, layout 01ea492
+   * - power of one partition
+     - 31.35 mW, of which 22.58 mW in its SRAMs
+     - Partition sign-off pass, layout c8561c9
+   * - static IR drop at the workload, top
+     - VDD 1.27%, VSS 1.19% from the bumps to the partition pins
+     - Top sign-off pass
+   * - static IR drop at the workload, partition
+     - 0.47% from its pins to its cells
+     - Partition sign-off pass
+
+Peak power is the testbench's sustained workload, in which every partition is
+busy and every image shifts all eight ranks.
+
+**Placeholder:** the block's power at 1.25 times peak, with the ``make
+ir-peak`` run that gives it, goes here.
+
+The static IR limit of 3% per rail at 1.25 times peak power is spent wholly
+inside the block, from the bumps to the cells. Any drop in the package and
+above the bumps must be budgeted by the chip on its own.
+
+Clocks
+------
+
+The core clock ``clk`` (888.9 ps, 1.125 GHz) enters at the middle of the east
+edge. A root buffer beside the pin drives the trunk, which splits in the spine
+into two equal branches, to a tap in the north band and a tap in the south
+band, and every register of the block hangs below one of them. The ring clock
+``ring_clk`` (10 ns, asynchronous to ``clk``) enters on the east edge beside
+the south band and has a short tree of its own. The structure is described in
+the Clocks and resets section of the specification.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Each arrival is measured from the clock edge at the pin to a flip-flop's clock
+pin, midway between the early and the late arrival, with the derates of the
+constraints and each level's extracted parasitics. The figures come from the
+run ``clock_levels`` (``make clock-levels``) on layouts 01ea492 and c8561c9.
+The top is being laid out again, and every figure here moves with it: run
+``make clock-levels`` on the layout you receive and take its summary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - port registers of ``img_``, ``trd_`` and ``evt_``, mean
+     - 577.3
+     - 437.7
+     - 357.7
+   * - port registers, earliest to latest
+     - 556.6 to 591.1
+     - 420.7 to 449.1
+     - 343.2 to 367.6
+   * - every flip-flop of ``clk``, earliest to latest
+     - 413.4 to 676.9
+     - 319.5 to 518.3
+     - 265.3 to 428.5
+   * - ``ring_clk`` flip-flops, mean
+     - 67.2
+     - 50.0
+     - 40.2
+
+The port registers are the top's flip-flops that take the ``img_``, ``trd_``
+and ``evt_`` inputs or drive those outputs, 3,623 of them. Their mean is the
+time that your clock tree must balance to. Clock the chip's registers that
+launch into these inputs and capture from these outputs at the block's ``clk``
+pin arrival plus the mean of the port registers at the same corner, and the
+port budgets below hold as written. A chip register clocked earlier or later
+than that moves its budget by the difference.
+
+The flip-flops off the port paths span a wider range on purpose. Registers
+behind clock gates high in the tree arrive early, and the partitions of the two
+southern rows are clocked later than the port registers, as the specification
+explains. None of them meets a chip register directly.
+
+Port budgets
+------------
+
+Each budget counts from the clock edge at the reference register, which is the
+port register whose arrival lies nearest the mean, so from the mean in the
+table above. An input figure is the time from that edge to the data at the pin,
+at the latest (max) and at the earliest (min). An output figure is the time
+that the chip needs after the pin before its capturing edge (max) and the hold
+that it needs after that edge (min). The block's own 25 ps of setup and 8 ps of
+hold uncertainty are counted inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input max, min (ps)
+     - Output max, min (ps)
+   * - ``img_valid``, ``img_data``, ``img_ready``
+     - func
+     - ``clk``
+     - 355, 0
+     - 355, 0
+   * - ``trd_valid``, ``trd_data``, ``trd_ready``
+     - func
+     - ``clk``
+     - 445, 0
+     - 445, 0
+   * - ``evt_ready``, ``evt_valid``, ``evt_data``
+     - func
+     - ``clk``
+     - 400, 0
+     - 400, 0
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+     - func
+     - ``ring_clk``
+     - 5,000, 0
+     - 5,000, 0
+   * - ``ring_node_id``
+     - func
+     - ``ring_clk``
+     - 5,000, 0 (a static strap)
+     -
+   * - ``scan_in[134:0]``, ``scan_en``, ``test_mode``, ``scan_out[134:0]``
+     - shift
+     - ``clk``
+     - 400, 0
+     - 400, 0
+   * - ``scan_in[135]``, ``scan_out[135]``
+     - shift
+     - ``ring_clk``
+     - 400, 0
+     - 400, 0
+
+The images come from the feed handler, which abuts the block, the prints from
+across the die. In the functional mode the scan ports carry nothing that is
+sampled and are not timed. ``rst_n`` and ``ring_rst_n`` are asynchronous: each
+needs at most one core period (888.9 ps) from the pin to the first stage of its
+synchronizer, and has no hold requirement.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Active
+     - Minimum length
+     - Ports ready again
+   * - ``rst_n``
+     - low, asynchronous to ``clk``
+     - 4 ``clk`` cycles with ``clk`` running
+     - within 16 ``clk`` cycles after ``rst_n`` rises
+   * - ``ring_rst_n``
+     - low, asynchronous to ``ring_clk``
+     - 4 ``ring_clk`` cycles with ``ring_clk`` running
+     - the next access after the release is performed
+
+Start both clocks, assert both resets, hold each for at least its minimum
+length, and release them in either order. Each reset takes effect two or three
+cycles of its own clock after the pin changes, at assertion and at release.
+While ``rst_n`` is low, and until every partition is ready again,
+``img_ready`` and ``trd_ready`` stay low and ``evt_valid`` stays low, so your
+sources only need to wait for ready. Each reset can also be asserted alone: a
+core reset leaves the ring node forwarding frames and refusing its own, and a
+ring reset leaves the core running with its registers unchanged. The
+interface gives the behaviour of an access caught by either reset.
+
+Keep ``test_mode`` and ``scan_en`` at 0 in functional use. With ``test_mode``
+at 1 both resets follow their pins directly, around the synchronizers.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Through
+     - Shift clock
+     - Flip-flops
+   * - ``[16p+14:16p]``, p = 0 to 7
+     - partition ``p``
+     - ``clk``
+     - 684 each
+   * - ``[16p+15]``, p = 0 to 7
+     - partition ``p``
+     - ``clk``
+     - 675
+   * - ``[133:128]``
+     - the top's own core flip-flops
+     - ``clk``
+     - 658 each
+   * - ``[134]``
+     - the top's own core flip-flops
+     - ``clk``
+     - 657, inverting
+   * - ``[135]``
+     - the ring node's flip-flops
+     - ``ring_clk``
+     - 133, inverting
+
+There are 136 chains, with ``scan_in[n]`` and ``scan_out[n]`` at the ends of
+chain ``n``. In the shift mode both clocks run at 10 ns (100 MHz), and chain 135
+shifts on ``ring_clk``. ``scan_en`` at 1 shifts every chain and opens every
+clock gate. ``test_mode`` at 1 holds both resets on their bypass. The longest
+chain takes 684 shift cycles to load. An inverting chain delivers at its
+``scan_out`` the complement of what entered its ``scan_in``.
+
+The lengths are those that ``make scan-shift-top`` traced and shifted on
+layouts 01ea492 and c8561c9, recorded in Rebuild from a clean checkout. The top's
+chains are stitched again in every layout of the top and their lengths follow
+its flip-flop count, so run ``make scan-shift-top`` on the layout you receive.
+The partitions' chains change only with the partition's layout.
+
+Register ring
+-------------
+
+The ring is an 8-bit daisy chain in the ``ring_clk`` domain. Connect
+``ring_out_valid`` and ``ring_out_data`` of the previous node to
+``ring_in_valid`` and ``ring_in_data``, and this block's outputs to the next
+node's inputs. Every byte leaves 8 ``ring_clk`` cycles after it arrived, so each
+copy of the block adds 8 cycles to the ring's loop, whatever the frames carry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - node address
+     - ``ring_node_id[5:0]``, tied to a constant at the chip level
+   * - address in a frame
+     - bits ``[5:0]`` of byte 0, 64 addresses on the ring
+   * - design identifier
+     - register 0x00 (``ID``) reads 0x4F455201
+   * - delay through the node
+     - 8 ``ring_clk`` cycles
+
+The ``ring_node_id`` strap is timed as a static input, so it must never change
+while ``ring_clk`` runs. Every node on the ring needs an address of its own.
+
+Two reconstructors
+------------------
+
+Each venue gets its own copy of the block, with its own ports, memories,
+registers and sequence stamps. Nothing inside one copy serves the other, and
+instruments are numbered 0 to 511 within each venue.
+
+The two copies can share what lies outside the block: the sources of ``clk``
+and ``ring_clk``, the register ring, the test controls ``scan_en`` and
+``test_mode``, and the chip's bump array. Each copy still needs its own branch
+of the core clock tree, balanced to its own port registers, and its own
+``ring_node_id``. Both copies read the same ``ID`` value, so software tells them
+apart by their node addresses alone. Placed side by side in R0 on the bump
+array, the copies keep their supply pattern as long as each lower-left corner
+lies 25 um from a VDD bump.
+
+Hand-off views
+--------------
+
+``make handoff`` collects or writes every view of both levels (layout,
+abstract, timing models, netlist, parasitics and constraints) into
+``build/handoff/`` and reads each one back with the tool that uses it. The
+views are listed in the Top level and Partition sections of Views for chip
+integration.
+
+What rests on estimates
+-----------------------
+
+Some figures rest on models rather than on the layout itself.
+
+* The SRAM Liberty views are typical only. Every corner reads them with twice
+  the cells' derate (10% early and late), so every path into or out of an
+  SRAM is an estimate.
+* The SRAM power is the specified figure of each macro at full access rate,
+  added by sign-off, since the kit's views charge a placeholder.
+* The top sees each partition through its abstract and its timing views. The
+  abstract closes M1 to M6 over the partition but for the pin windows and the
+  reserved M6 bands. The timing views model the partition's clock tree by its
+  insertion at the clock pin.
+* The kit has one set of extraction rules, so every corner reads the same
+  parasitics.
+* Timed flat across both levels, the top's port paths of layout 01ea492 read
+  short (setup -29.0 ps from ``trd_data`` at SS, hold -0.6 ps at
+  ``scan_out[128]`` at FF), because that run counts the port budgets from the
+  mean of every register, the partitions' included, while the top's sign-off
+  counts from its own (Flat timing run). Every path between registers meets.
+  The item stands in the project's list of open sign-off items.
