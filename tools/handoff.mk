@@ -115,7 +115,7 @@ handoff_spef_check = $(1) HANDOFF_CORNER=$(strip $(2)) HANDOFF_NETLIST=$(strip $
 	$(call layout_stage,checks/handoff_spef.tcl,$(strip $(5)))
 
 # $(1) mode's constraints, $(2) 1 for a written file read alone, $(3) the project's own figures, $(4) log
-handoff_sdc_check = $(TOP_HANDOFF_ENV) HANDOFF_CORNER=SS HANDOFF_NETLIST=$(HT)/event_reconstructor.v \
+handoff_sdc_check = $(TOP_HANDOFF_ENV) HANDOFF_NETLIST=$(HT)/event_reconstructor.v \
 	HANDOFF_SPEF=$(HT)/event_reconstructor_SS.spef HANDOFF_SDC=$(strip $(1)) HANDOFF_SDC_ALONE=$(strip $(2)) \
 	HANDOFF_FIGURES=$(strip $(3)) $(call layout_stage,checks/handoff_sdc.tcl,$(strip $(4)))
 
