@@ -1,7 +1,6 @@
 # Constraints of one mode, read alone
 
 source flow/handoff/corner.tcl
-set process $::env(HANDOFF_CORNER)
 set netlist $::env(HANDOFF_NETLIST)
 set spef $::env(HANDOFF_SPEF)
 set sdc $::env(HANDOFF_SDC)
@@ -21,8 +20,14 @@ if {$alone} {
   }
 }
 
-# Read the netlist with its parasitics
-read_corner $process
+# Read the netlist with its parasitics at every corner
+# Each port budget then counts from the same reference register as in the written file, which was chosen with all
+# three corners loaded.
+set processes {SS TT FF}
+define_corners {*}$processes
+foreach process $processes {
+  read_corner $process $process
+}
 read_verilog $netlist
 link_design $design_name
 read_spef $spef
@@ -39,6 +44,15 @@ if {[catch {read_constraints $sdc} message]} {
 if {!$alone} {
   set_propagated_clock [all_clocks]
 }
+set found {}
+set names {}
+foreach process $processes {
+  lappend found [worst_slack -max -corner $process] [total_negative_slack -max -corner $process] \
+    [worst_slack -min -corner $process] [total_negative_slack -min -corner $process]
+  lappend names "$process setup WNS" "$process setup TNS" "$process hold WNS" "$process hold TNS"
+  puts [format "handoff: %s at %s setup WNS %.2f ps, TNS %.2f ps, hold WNS %.2f ps, TNS %.2f ps" $sdc $process \
+    {*}[lrange $found end-3 end]]
+}
 set timed {setup 0 hold 0}
 foreach port [get_ports *] {
   foreach check {setup hold} property {slack_max slack_min} {
@@ -48,10 +62,9 @@ foreach port [get_ports *] {
     }
   }
 }
-set found [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] \
-  [llength [all_clocks]] [dict get $timed setup] [dict get $timed hold]]
-puts [format "handoff: %s at %s setup WNS %.2f ps, TNS %.2f ps, hold WNS %.2f ps, TNS %.2f ps, %d clocks, %d ports timed for setup and %d for hold" \
-  $sdc $process {*}$found]
+lappend found [llength [all_clocks]] [dict get $timed setup] [dict get $timed hold]
+lappend names clocks "ports timed for setup" "ports timed for hold"
+puts [format "handoff: %s has %d clocks, %d ports timed for setup and %d for hold" $sdc {*}[lrange $found end-2 end]]
 
 # Compare with the figures of the project's own mode files
 if {$alone} {
@@ -59,8 +72,7 @@ if {$alone} {
   set input [open $figures]
   set expected [read $input]
   close $input
-  foreach name {"setup WNS" "setup TNS" "hold WNS" "hold TNS" clocks "ports timed for setup" "ports timed for hold"} \
-      want $expected got $found {
+  foreach name $names want $expected got $found {
     if {abs($got - $want) > 0.05} {
       fail "$name is $got with $sdc and $want with the project's own constraints"
     }
