@@ -311,11 +311,11 @@ Clocks and resets
    * - ``clk``
      - ``func``
      - 888.9 ps
-     - port ``clk``, north edge
+     - port ``clk``, middle of the east edge
    * - ``ring_clk``
      - ``func``
      - 10 ns, asynchronous to ``clk``
-     - port ``ring_clk``, east edge
+     - port ``ring_clk``, east edge beside the south band
    * - ``clk`` and ``ring_clk``
      - ``shift``
      - 10 ns each
@@ -392,6 +392,135 @@ clock gate's enable in the cycle it arrives.
 With no image, print or event in the block and no ring write, every group is
 idle but the event merge's output beat, which loads in every cycle that no beat
 waits at ``evt_``.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock's trunk is laid by script before the tree is built. A root
+buffer beside the ``clk`` pin, in the middle of the east edge, drives one stage
+to the spine at half the die's height. There the trunk splits into two chains
+of five BUFx12 buffers, no stage longer than 100 um, one up the spine to a tap
+12 um inside the north edge and one down to a tap 12 um inside the south edge.
+The two branches are alike, so both bands see the same cells and wire at every
+corner. The trunk's nets are routed on M6 and M7, which have about two thirds
+of M5's resistance. The timer gives an input path no credit for the clock path
+that its reference register shares with the capturing one, so a long trunk
+costs the port paths its derate. Moving the root from the north edge to the
+middle cut the mean insertion at SS from 821 ps to 561 ps (Top closure run).
+
+Below each tap the tree builder builds the band's tree, and it builds one tree
+below each clock gate and one for ``ring_clk``, of BUFx4 to BUFx12 buffers with
+the skew bounded at 80 ps. Each leaf net of port registers that arrives more
+than 30 ps before the latest such leaf then gets a BUFx8 ahead of its
+registers, in up to eight rounds, until none does. Leaves that reach no port
+stay early, because their registers feed the enables of clock gates that sit
+high in the tree and need the time. Synchronizer stages are never padded.
+
+Each row of two partition clock pins hangs on the branch stage nearest to it.
+A row is padded with BUFx4 buffers until its registers, counted as the pin's
+arrival plus the insertion that the partition's view gives, meet the mean of the
+port registers at SS within 10 ps, later by the row's useful skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Copies
+     - Useful skew at SS
+   * - 0
+     - ``u_partition_0``, ``u_partition_1``
+     - 0 ps
+   * - 1
+     - ``u_partition_2``, ``u_partition_3``
+     - 0 ps
+   * - 2
+     - ``u_partition_4``, ``u_partition_5``
+     - 30 ps
+   * - 3
+     - ``u_partition_6``, ``u_partition_7``
+     - 90 ps
+
+The image and trade buses leave their launch registers in the north band and
+cross up to 850 um of spine to the southern rows in the same cycle. A later
+capture clock there gives those paths time, and the southern rows' event links
+to the south band are short enough to give it back.
+
+In the partition, the 30 clock gates are SLVT cells, because the reset reaches
+their enables straight from the port and they are clocked about 180 ps before
+the registers. The tree is built of BUFx12f buffers on M5, routed on M4 to M6,
+with the skew bounded at 30 ps and leaf clusters of at most 24 sinks within
+25 um, which keeps the clock slew under 60 ps at TT. The 16 SRAM clock pins
+leave the clock net while the tree is built. Each SRAM then gets a leaf buffer
+of its own beside its clock pins, fed from the net that feeds the nearest
+register leaf, so that it is clocked with the registers around it. A macro
+tree of its own would clock the SRAMs well ahead of the registers and cost hold
+buffers at every SRAM input.
+
+``make clock-levels`` times the routed top with the partition's final netlist
+and parasitics in every copy, and reads each flip-flop's clock arrival midway
+between early and late, from the edge at the ``clk`` pin. On layouts 01ea492
+and c8561c9 (run ``clock_levels``) it gives the figures below, in ps. A spread
+is the latest arrival of a group less the earliest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - trunk, north and south tap (late)
+     - 368.4, 368.3
+     - 286.3, 285.9
+     - 238.7, 238.2
+   * - top, 3,623 port registers, mean
+     - 577.3
+     - 437.7
+     - 357.7
+   * - top, port registers, spread
+     - 34.6
+     - 28.4
+     - 24.4
+   * - top, all 4,611 core flip-flops, mean and spread
+     - 568.7, 177.7
+     - 431.2, 129.6
+     - 352.4, 102.3
+   * - partition clock pins, earliest to latest
+     - 319.2 to 407.8
+     - 237.9 to 312.8
+     - 191.0 to 257.7
+   * - partition, insertion from its pin, mean
+     - 243.8
+     - 182.1
+     - 148.3
+   * - partition, spread within a copy
+     - 39.5
+     - 37.8
+     - 37.1
+   * - rows 0 to 3, registers' mean from the port registers' mean
+     - -2.1, -14.3, +26.4, +73.9
+     - -2.7, -17.6, +14.7, +57.1
+     - -1.6, -18.5, +9.2, +48.1
+   * - all 92,091 core flip-flops, spread
+     - 263.5
+     - 198.7
+     - 163.2
+   * - ``ring_clk``, 139 flip-flops, mean and spread
+     - 67.2, 1.9
+     - 50.0, 2.0
+     - 40.2, 2.1
+
+Both taps see the same arrival within 0.5 ps at every corner. The port
+registers lie within 21 ps of their mean at SS, and the top's port budgets
+count from that mean. The rows were balanced on estimated wires, so the routed
+southern rows keep 26.4 ps and 73.9 ps of their 30 ps and 90 ps at SS, and row
+1 stands 14.3 ps early. The useful skew is made of buffer and wire delay and
+shrinks with the delay at the faster corners. The partition's own figures agree
+with its sign-off (243 ps of latency and 40.7 ps of skew in the Partition
+sign-off pass), and the top's mean of 568.7 ps with the top flow's final
+report. The spread of the whole core clock comes from the early registers
+that feed the top's clock gates and from the late southern rows, both on
+purpose.
 
 Sizes
 -----
