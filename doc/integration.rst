@@ -281,10 +281,10 @@ pin arrival plus the mean of the port registers at the same corner, and the
 port budgets below hold as written. A chip register clocked earlier or later
 than that moves its budget by the difference.
 
-The flip-flops off the port paths span a wider range on purpose. Registers
-behind clock gates high in the tree arrive early, and the partitions of the two
-southern rows are clocked later than the port registers, as the specification
-explains. None of them meets a chip register directly.
+The flip-flops off the port paths span a wider range on purpose. Registers that
+feed the enables of clock gates high in the tree arrive early, and the
+partitions of the two southern rows are clocked later than the port registers,
+as the specification explains. None of them meets a chip register directly.
 
 Port budgets
 ------------
