@@ -490,9 +490,10 @@ Some figures rest on models rather than on the layout itself.
   insertion at the clock pin.
 * The kit has one set of extraction rules, so every corner reads the same
   parasitics.
-* Timed flat across both levels, the top's port paths of layout 01ea492 read
-  short (setup -29.0 ps from ``trd_data`` at SS, hold -0.6 ps at
-  ``scan_out[128]`` at FF), because that run counts the port budgets from the
-  mean of every register, the partitions' included, while the top's sign-off
-  counts from its own (Flat timing run). Every path between registers meets.
-  The item stands in the project's list of open sign-off items.
+* The top's sign-off counts the port budgets from the mean of its own
+  registers. Timed flat across both levels, from the mean of every register,
+  the partitions' included, the top's port paths of layout 01ea492 read short
+  (setup -29.0 ps from ``trd_data`` at SS, hold -0.6 ps at ``scan_out[128]``
+  at FF). The top laid out again with the print port register meets them
+  (+14.3 ps and +16.8 ps), as Fourth run, after the fix, in the Flat timing
+  run records.
