@@ -595,9 +595,9 @@ a central spine of 30 um, with 10 um channels between the partitions of a
 column, a north band of 25 um and a south band of 30 um. Partition ``p`` is in
 row ``p/2`` from the north and column ``p%2`` from the west. Image and trade
 ports are on the north edge, event ports on the south edge, the ring ports on
-the east edge beside the south band, and the scan ports on the west edge. The
-steer units, the reset control and the clock entry are fenced into the north
-band, and the event merge and the ring node into the south band, so the spine
+the east edge beside the south band, and the scan ports on the south edge in
+the spine. The core clock enters at the middle of the east edge. The steer
+units and the reset control are fenced into the north band, and the event merge and the ring node into the south band, so the spine
 holds only repeaters and the clock trunk. The top routes signals on M2 to M7.
 
 Power
@@ -614,9 +614,16 @@ fed to sign-off as points on the M9 straps under a 20 um square pad. M8 and M9
 carry no signals and form a full-die mesh of 2 um straps with both rails
 interleaved. M7 straps, a VDD and VSS pair every 7.68 um, join M8 to the
 partitions' M6 straps. The partition's straps are on M5 and M6 (a pair every
-5.4 um and 10.88 um), with M5 straps 1.08 um apart over the SRAMs. The record of
-the grid-only IR run gives each layer's pitch and width against the tracks it
-costs.
+5.4 um and 10.88 um), with M5 straps 1.08 um apart over the SRAMs. The power
+grid record gives each layer's width, pitch and tracks lost, and the drop that
+each choice buys.
+
+``make ir-peak`` checks the limit itself: static IR at 1.25 times the power of
+the bench's workload run, the top from the bumps with each partition copy at the
+partition's own power, and the partition from its M6 pins. It uses the router's
+solver, which reads up to 26% more drop than sign-off's on the partition, so
+its sum is the more cautious figure. The README gives the figures of the
+signed-off layouts.
 
 The SRAMs count with exactly their specified power at full access rate: 1.5 mW
 for each 128x64 bank and 1R1W buffer and 3 mW for each 64x256 store, 22.5 mW per
