@@ -39,9 +39,19 @@ step lock signoff lock
 # Make the SRAM views without power groups that the partition's configuration names
 step sram-views make top-sram-views
 
-# Sources, bench, coverage and mutants at each level
-signoff_step partition-function signoff/book_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-partition
-signoff_step top-function signoff/event_reconstructor.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-top
+# Sources, bench, coverage and mutants at each level, beside the flow steps below
+# They share no file with those steps, so they run in the background and are counted at the end.
+function_runs() {
+    passed=0
+    failed=0
+    failures=()
+    signoff_step partition-function signoff/book_partition.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-partition
+    signoff_step top-function signoff/event_reconstructor.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-top
+    echo "$passed $failed ${failures[*]:-}" > build/ci/function.counts
+}
+rm -f build/ci/function.counts
+function_runs > build/ci/function.out 2>&1 &
+function_pid=$!
 
 # Flow of the partition through global placement, its checks and the equivalence proof
 step partition-flow make partition-ci
@@ -60,6 +70,20 @@ signoff_step partition-early signoff/book_partition.toml --early build/book_part
 step partition-views make partition-early-views
 step top-flow make top-placed-report
 signoff_step top-early signoff/event_reconstructor.toml --early build/top/6_scan_stitch.def --out build/ci/early-top
+
+# Count the background runs
+wait "$function_pid"
+cat build/ci/function.out
+if [ -f build/ci/function.counts ]; then
+    read -r function_passed function_failed function_failures < build/ci/function.counts
+    passed=$((passed + function_passed))
+    failed=$((failed + function_failed))
+    failures+=($function_failures)
+else
+    failed=$((failed + 1))
+    failures+=("function-runs")
+    echo "ci: function runs left no counts"
+fi
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
