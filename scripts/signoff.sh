@@ -42,6 +42,11 @@ step scan-shift-top make scan-shift-top
 step xcheck make xcheck
 step targets make targets
 step grid-ir make top-grid-ir
+step ir-peak make ir-peak
+step clock-levels make clock-levels
+
+# Build and read back the views for chip integration
+step handoff make handoff
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
