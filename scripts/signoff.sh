@@ -29,24 +29,49 @@ step() {
 step partition-layout make partition-layout
 step top-layout make top-final
 
+# Run the project's own checks of the layouts beside the partition's sign-off run
+# They read only the layouts, so they are counted when the group ends.
+own_checks() {
+    passed=0
+    failed=0
+    failures=()
+    step flat-timing make flat-timing
+    step scan-shift-partition make scan-shift-partition
+    step scan-shift-top make scan-shift-top
+    step xcheck make xcheck
+    step targets make targets
+    step grid-ir make top-grid-ir
+    step clock-levels make clock-levels
+    step handoff make handoff
+    echo "$passed $failed ${failures[*]:-}" > build/release/own_checks.counts
+}
+step sram-views make top-sram-views
+rm -f build/release/own_checks.counts
+own_checks > build/release/own_checks.out 2>&1 &
+own_pid=$!
+
 # Judge the partition, then the top, one whole run at a time, under the release bars, and record their figures
 jobs=${SIGNOFF_JOBS:-10}
-step sram-views make top-sram-views
 step partition-signoff signoff run signoff/book_partition.toml -j "$jobs" --release --record
+
+# Count the own checks
+wait "$own_pid"
+cat build/release/own_checks.out
+if [ -f build/release/own_checks.counts ]; then
+    read -r own_passed own_failed own_failures < build/release/own_checks.counts
+    passed=$((passed + own_passed))
+    failed=$((failed + own_failed))
+    failures+=($own_failures)
+else
+    failed=$((failed + 1))
+    failures+=("own-checks")
+    echo "signoff: the own checks left no counts"
+fi
+
 step top-signoff signoff run signoff/event_reconstructor.toml -j "$jobs" --release --record
 
-# Run the project's own checks
-step flat-timing make flat-timing
-step scan-shift-partition make scan-shift-partition
-step scan-shift-top make scan-shift-top
-step xcheck make xcheck
-step targets make targets
-step grid-ir make top-grid-ir
+# Static IR at 1.25 times the power that the top's run measured
 step ir-peak make ir-peak
-step clock-levels make clock-levels
-
-# Build and read back the views for chip integration
-step handoff make handoff
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
