@@ -296,3 +296,56 @@ clock-levels-broken:
 	fi
 	@grep '^clock: FAIL .*have no parasitics' $(CLOCK_BUILD)/broken/SS.log
 	@echo "clock: the parasitics cut short were refused, as they must be"
+
+# Clock gates that pulse with their enable low, in the testbench's runs on the RTL
+# The check binds into the kit's clock gate cell, which sign-off's bench may not do, so it runs here and on RTL alone.
+CLOCK_GATE_BUILD := $(CHECKS_BUILD)/clock_gates
+CLOCK_GATE_RUNS ?= workload burst latency same_key trades backpressure registers core_reset ring_reset both_resets \
+	ring_reset_sweep core_reset_sweep
+CLOCK_GATE_BENCH := model/reconstructor_model_pkg.sv tests/cases/hand_cases_pkg.sv tb/bench_pkg.sv \
+	tb/event_reconstructor_tb.sv tests/clock_gates/clock_gate_check.sv
+
+# $(1) partition file list, $(2) cache folder, $(3) run
+clock_gate_run = poppy sim -f rtl/partition_models.f -f $(1) -f rtl/top.f -v $(KIT_SEQUENTIAL) $(CLOCK_GATE_BENCH) \
+	-nospecify --top event_reconstructor_tb --threads $(THREADS) --build-threads $(THREADS) --cache $(2) +test=$(3)
+
+.PHONY: clock-gates clock-gates-broken
+
+clock-gates:
+	$(require_kit_cells)
+	@mkdir -p $(CLOCK_GATE_BUILD)
+	@failed=0; for run in $(CLOCK_GATE_RUNS); do \
+		$(call clock_gate_run,rtl/partition.f,$(CLOCK_GATE_BUILD)/cache,$$run) > $(CLOCK_GATE_BUILD)/$$run.log 2>&1; \
+		if [ "$$(grep -c 'pulsed with its enable low' $(CLOCK_GATE_BUILD)/$$run.log)" -eq 0 ] && \
+			[ "$$(grep -v '^\s*$$' $(CLOCK_GATE_BUILD)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+			echo "clock gates: $$run passed"; \
+		else \
+			grep -m 3 'BENCH FAIL' $(CLOCK_GATE_BUILD)/$$run.log; \
+			echo "clock gates: $$run FAILED, see $(CLOCK_GATE_BUILD)/$$run.log"; failed=1; \
+		fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "clock gates: PASS"; else echo "clock gates: FAIL"; exit 1; fi
+
+# Tie scan_en of rank 1's clock gate in trade_attribution high, the mutant that sign-off's bench cannot see
+CLOCK_GATE_MUTANT := $(CLOCK_GATE_BUILD)/rank_gate_scan
+
+clock-gates-broken:
+	$(require_kit_cells)
+	@mkdir -p $(CLOCK_GATE_MUTANT)
+	@awk '/clock_gate u_rank_gate \(/ { gate = 1 } \
+		gate && /\.scan_en/ { sub(/\(scan_en\)/, "(j == 1 ? 1'"'"'b1 : scan_en)"); gate = 0; changed++ } { print } \
+		END { exit changed != 1 }' rtl/partition/trade_attribution.sv > $(CLOCK_GATE_MUTANT)/trade_attribution.sv || \
+		{ echo "clock gates: FAIL, no rank clock gate to change in rtl/partition/trade_attribution.sv"; exit 1; }
+	@sed 's#^rtl/partition/trade_attribution.sv$$#$(CLOCK_GATE_MUTANT)/trade_attribution.sv#' rtl/partition.f \
+		> $(CLOCK_GATE_MUTANT)/partition.f
+	@echo "clock gates: rank 1's clock gate with scan_en at 1, which the check must refuse"
+	@if $(call clock_gate_run,$(CLOCK_GATE_MUTANT)/partition.f,$(CLOCK_GATE_MUTANT)/cache,trades) \
+		> $(CLOCK_GATE_MUTANT)/trades.log 2>&1 && \
+		[ "$$(grep -v '^\s*$$' $(CLOCK_GATE_MUTANT)/trades.log | tail -n 1)" = "BENCH PASS" ]; then \
+		echo "clock gates: FAIL, the run passed with the gate open"; exit 1; \
+	elif grep -m 1 'g_rank\[1\].u_rank_gate.*pulsed with its enable low' $(CLOCK_GATE_MUTANT)/trades.log; then \
+		echo "clock gates: the open gate refused, as it must be"; \
+	else \
+		tail -n 20 $(CLOCK_GATE_MUTANT)/trades.log; \
+		echo "clock gates: FAIL, the run failed for another reason"; exit 1; \
+	fi
