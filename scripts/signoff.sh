@@ -50,9 +50,10 @@ rm -f build/release/own_checks.counts
 own_checks > build/release/own_checks.out 2>&1 &
 own_pid=$!
 
-# Judge the partition, then the top, one whole run at a time, under the release bars, and record their figures
+# Judge the partition, then the top, one whole run at a time, under the release bars
+# A release run holds its figures to runs/signoff.csv, which a run of its own with --record writes.
 jobs=${SIGNOFF_JOBS:-10}
-step partition-signoff signoff run signoff/book_partition.toml -j "$jobs" --release --record
+step partition-signoff signoff run signoff/book_partition.toml -j "$jobs" --release
 
 # Count the own checks
 wait "$own_pid"
@@ -68,7 +69,7 @@ else
     echo "signoff: the own checks left no counts"
 fi
 
-step top-signoff signoff run signoff/event_reconstructor.toml -j "$jobs" --release --record
+step top-signoff signoff run signoff/event_reconstructor.toml -j "$jobs" --release
 
 # Static IR at 1.25 times the power that the top's run measured
 step ir-peak make ir-peak
