@@ -87,3 +87,7 @@ clock_levels,01ea492,both,final_extracted,,,,,,,make clock-levels with partition
 top_port_register,33a50de,top,final_extracted,11.7,0,6.7,,0,5673.5,trade port register and port margins in the flow; 41793 cells; SLVT 25.0%; hold at FF
 top_port_register,33a50de,top,signoff_partial,41.5,0,6.9,,,5673.5,--only timing equiv size structure placement: 12 checks pass
 flat_timing_fixed,33a50de,both,flat,5.9,0,5.8,,,,make flat-timing PASS in every mode and corner; worst input +14.3 ps func SS; worst output hold +16.8 ps shift FF
+mutants_partition,5ec5094,partition,mutants,,,,,,,--only bench mutants coverage -j 6: 29 of 30 and 20 of 20; survivor print_lag bit 6; lines and branches 100%
+mutants_top,5ec5094,top,mutants,,,,,,,--only bench mutants -j 6: 29 of 30 and 20 of 20 with 2 proved equivalent; survivor rank 1 clock gate scan_en stuck at 1
+equiv_print_lag,da0cff8,partition,equivalence,,,,,,,make equiv-mutant-print-lag: print_lag bit 6 inverted equal to the RTL from a reset; bit 7 refused
+clock_gates,b6f678d,both,bench_rtl,,,,,,,make clock-gates: twelve runs pass; clock-gates-broken refuses rank 1's gate opened by scan_en
