@@ -8,10 +8,12 @@ need to place, feed, clock, reset, test and connect each copy. What the ports
 and registers do is specified in the Event reconstructor interface, and the
 structure behind them in the Event reconstructor specification.
 
-Every figure names the layout or the run that made it. The layouts are those
-of the top at commit 01ea492 with the partition at commit c8561c9, which the
-Top sign-off pass and the Partition sign-off pass judged. Positions of pins,
-clock arrivals and scan chain lengths change whenever the top is laid out
+Every figure names the layout or the run that made it. The pins, clock
+arrivals and scan chains are those of the top laid out at commit 33a50de, after
+the trade port change, with the partition at commit c8561c9. The power and IR
+figures come from the Top sign-off pass and the Partition sign-off pass, which
+judged the earlier top layout 01ea492 with the same partition. Positions of
+pins, clock arrivals and scan chain lengths change whenever the top is laid out
 again, so each of them comes with the command that reads it from the current
 layout.
 
@@ -55,7 +57,7 @@ Pins
 
 The image, trade and core reset pins are on the north edge, the event and scan
 pins on the south edge, and the clocks and the ring on the east edge. The west
-edge has no pin. The table lists the pins of layout 01ea492 as
+edge has no pin. The table lists the pins of layout 33a50de as
 ``python3 checks/pin_table.py --def build/top/final/event_reconstructor.def``
 prints them. Positions are pin centres along the edge, in um from the
 lower-left corner. The flow places the pins within each edge's stretch, so the
@@ -79,7 +81,7 @@ abstract of the hand-off views, or run the script on the layout you receive.
      - 1, 1
      - north
      - M5
-     - x 151.212, 151.884
+     - x 152.172, 152.940
    * - ``trd_data``
      - 128
      - north
@@ -89,62 +91,62 @@ abstract of the hand-off views, or run the script on the layout you receive.
      - 1, 1
      - north
      - M5
-     - x 156.012, 155.916
+     - x 156.108, 156.012
    * - ``rst_n``
      - 1
      - north
      - M5
-     - x 205.260
+     - x 148.332
    * - ``evt_data``
      - 256
      - south
      - M5
-     - x 87.756 to 175.596
+     - x 87.948 to 178.380
    * - ``evt_valid``, ``evt_ready``
      - 1, 1
      - south
      - M5
-     - x 159.756, 159.084
+     - x 94.284, 93.708
    * - ``scan_in``, ``scan_out``
      - 136, 136
      - south
      - M5
-     - x 114.540 to 143.244, x 120.204 to 144.684
+     - x 114.540 to 143.244, x 120.012 to 144.684
    * - ``scan_en``, ``test_mode``
      - 1, 1
      - south
      - M5
-     - x 135.180, 131.532
+     - x 132.108, 132.396
    * - ``clk``
      - 1
      - east
      - M6
-     - y 482.960
+     - y 484.240
    * - ``ring_clk``
      - 1
      - east
-     - M4
-     - y 16.620
+     - M6
+     - y 22.416
    * - ``ring_rst_n``
      - 1
      - east
-     - M6
-     - y 20.624
+     - M4
+     - y 27.180
    * - ``ring_node_id``
      - 6
      - east
      - 4 on M4, 2 on M6
-     - y 17.292 to 18.448
+     - y 23.696 to 24.876
    * - ``ring_in_data``, ``ring_in_valid``
      - 8, 1
      - east
-     - 6 on M4 and 2 on M6, M6
-     - y 16.144 to 19.692, y 19.088
+     - 5 on M4 and 3 on M6, M4
+     - y 22.764 to 25.360, y 23.436
    * - ``ring_out_data``, ``ring_out_valid``
      - 8, 1
      - east
-     - 3 on M4 and 5 on M6, M4
-     - y 12.304 to 14.480, y 13.644
+     - 6 on M4 and 2 on M6, M6
+     - y 17.196 to 19.884, y 19.600
 
 Every input is budgeted as driven by a ``BUFx4_ASAP7_75t_L`` (the clocks by a
 ``BUFx8_ASAP7_75t_L``), every output as loaded with 3 fF, and no transition at
@@ -181,10 +183,10 @@ included. The first bump is centred 25 um from the lower-left corner in both
 directions, and a bump carries VDD where the sum of its column and row indices
 is even. The die therefore holds five columns (x = 25 to 225 um) and nineteen
 rows (y = 25 to 925 um), 48 bumps of VDD and 47 of VSS, as
-``flow/power/bump_sources.py`` finds them on layout 01ea492. Each bump is a
-20 um square pad over the M9 straps of its rail, and sign-off feeds the grid at
-those straps alone. A mirrored or rotated block would put the wrong rail under
-half of the pads, which is why the orientation is fixed.
+``flow/power/bump_sources.py`` finds them on layouts 01ea492 and 33a50de. Each
+bump is a 20 um square pad over the M9 straps of its rail, and sign-off feeds
+the grid at those straps alone. A mirrored or rotated block would put the wrong
+rail under half of the pads, which is why the orientation is fixed.
 
 M8 and M9
 ~~~~~~~~~
@@ -233,10 +235,10 @@ Clocks
 
 The core clock ``clk`` (888.9 ps, 1.125 GHz) enters at the middle of the east
 edge. A root buffer beside the pin drives the trunk, which splits in the spine
-into two equal branches, to a tap in the north band and a tap in the south
-band, and every register of the block hangs below one of them. The ring clock
-``ring_clk`` (10 ns, asynchronous to ``clk``) enters on the east edge beside
-the south band and has a short tree of its own. The structure is described in
+into two branches of the same buffers, to a tap in the north band and a tap in
+the south band, and every register of the block hangs below one of them. The
+ring clock ``ring_clk`` (10 ns, asynchronous to ``clk``) enters on the east
+edge beside the south band and has a short tree of its own. The structure is described in
 the Clocks and resets section of the specification.
 
 Insertion delay
@@ -245,9 +247,9 @@ Insertion delay
 Each arrival is measured from the clock edge at the pin to a flip-flop's clock
 pin, midway between the early and the late arrival, with the derates of the
 constraints and each level's extracted parasitics. The figures come from the
-run ``clock_levels`` (``make clock-levels``) on layouts 01ea492 and c8561c9.
-The top is being laid out again, and every figure here moves with it: run
-``make clock-levels`` on the layout you receive and take its summary.
+run ``clock_levels_33a50de`` (``make clock-levels``) on layouts 33a50de and
+c8561c9. Every figure here moves when the top is laid out again, so run ``make
+clock-levels`` on the layout you receive and take its summary.
 
 .. list-table::
    :header-rows: 1
@@ -256,30 +258,37 @@ The top is being laid out again, and every figure here moves with it: run
      - SS (ps)
      - TT (ps)
      - FF (ps)
+   * - the top's own flip-flops of ``clk``, mean
+     - 556.8
+     - 423.8
+     - 347.0
    * - port registers of ``img_``, ``trd_`` and ``evt_``, mean
-     - 577.3
-     - 437.7
-     - 357.7
+     - 565.1
+     - 430.1
+     - 352.2
    * - port registers, earliest to latest
-     - 556.6 to 591.1
-     - 420.7 to 449.1
-     - 343.2 to 367.6
+     - 543.6 to 581.3
+     - 414.4 to 443.1
+     - 337.8 to 363.2
    * - every flip-flop of ``clk``, earliest to latest
-     - 413.4 to 676.9
-     - 319.5 to 518.3
-     - 265.3 to 428.5
+     - 421.2 to 670.5
+     - 326.1 to 514.7
+     - 270.7 to 426.3
    * - ``ring_clk`` flip-flops, mean
-     - 67.2
-     - 50.0
-     - 40.2
+     - 70.5
+     - 52.4
+     - 42.1
 
 The port registers are the top's flip-flops that take the ``img_``, ``trd_``
-and ``evt_`` inputs or drive those outputs, 3,623 of them. Their mean is the
-time that your clock tree must balance to. Clock the chip's registers that
-launch into these inputs and capture from these outputs at the block's ``clk``
-pin arrival plus the mean of the port registers at the same corner, and the
-port budgets below hold as written. A chip register clocked earlier or later
-than that moves its budget by the difference.
+and ``evt_`` inputs or drive those outputs, 3,472 of them. The port budgets
+count from a reference register, the top's flip-flop whose arrival lies nearest
+the mean of all the top's own flip-flops at every corner. That mean, 5 to 8 ps
+before the port registers' mean, is the time that your clock tree must balance
+to. Clock the chip's registers that launch into these inputs and capture from
+these outputs at the block's ``clk`` pin arrival plus the mean of the top's own
+flip-flops at the same corner, and the port budgets below hold as written. A
+chip register clocked earlier or later than that moves its budget by the
+difference.
 
 The flip-flops off the port paths span a wider range on purpose. Registers that
 feed the enables of clock gates high in the tree arrive early, and the
@@ -289,13 +298,13 @@ as the specification explains. None of them meets a chip register directly.
 Port budgets
 ------------
 
-Each budget counts from the clock edge at the reference register, which is the
-port register whose arrival lies nearest the mean, so from the mean in the
-table above. An input figure is the time from that edge to the data at the pin,
-at the latest (max) and at the earliest (min). An output figure is the time
-that the chip needs after the pin before its capturing edge (max) and the hold
-that it needs after that edge (min). The block's own 25 ps of setup and 8 ps of
-hold uncertainty are counted inside it.
+Each budget counts from the clock edge at the reference register, so from the
+mean of the top's own flip-flops in the table above. An input figure is the
+time from that edge to the data at the pin, at the latest (max) and at the
+earliest (min). An output figure is the time that the chip needs after the pin
+before its capturing edge (max) and the hold that it needs after that edge
+(min). The block's own 25 ps of setup and 8 ps of hold uncertainty are counted
+inside it.
 
 .. list-table::
    :header-rows: 1
@@ -342,10 +351,29 @@ hold uncertainty are counted inside it.
      - 400, 0
 
 The images come from the feed handler, which abuts the block, the prints from
-across the die. In the functional mode the scan ports carry nothing that is
-sampled and are not timed. ``rst_n`` and ``ring_rst_n`` are asynchronous: each
-needs at most one core period (888.9 ps) from the pin to the first stage of its
-synchronizer, and has no hold requirement.
+across the die. The trade port captures every accepted print in a port
+register of plain flip-flops before any decode, so no ``trd_`` input reaches a
+clock gate's enable in the cycle it arrives. Beyond that register the trade
+inputs reach only the data of the image stamp registers, which count a print
+accepted in the same cycle as an image. ``trd_ready`` is formed from registers
+alone, so no path runs from an input of the block to it.
+
+The top's sign-off counts the budgets from the mean of its own flip-flops.
+Timed flat across both levels, they count from the mean of every register of
+``clk``, the partitions' included, which arrives 30.4 ps later at SS (587.2 ps
+against 556.8 ps, run ``clock_levels_33a50de``). The top's flow closes its
+core ports against that later mean. The flat timing run on layouts 33a50de and
+c8561c9 meets every port path under the whole block's mean clock, in every
+mode at SS and FF: the worst input path has +14.3 ps (func SS setup, from
+``trd_data[7]``) and the worst output hold +16.8 ps (shift FF, at
+``evt_data[139]``), as Fourth run, after the fix, in the Flat timing run
+records. On layout 01ea492 the same run read -29.0 ps from ``trd_data`` into a
+clock gate's enable and -0.6 ps at ``scan_out[128]``.
+
+In the functional mode the scan ports carry nothing that is sampled and are
+not timed. ``rst_n`` and ``ring_rst_n`` are asynchronous: each needs at most
+one core period (888.9 ps) from the pin to the first stage of its synchronizer,
+and has no hold requirement.
 
 Resets
 ------
@@ -396,15 +424,11 @@ Scan
    * - ``[16p+15]``, p = 0 to 7
      - partition ``p``
      - ``clk``
-     - 675
-   * - ``[133:128]``
+     - 675, inverting
+   * - ``[134:128]``
      - the top's own core flip-flops
      - ``clk``
-     - 658 each
-   * - ``[134]``
-     - the top's own core flip-flops
-     - ``clk``
-     - 657, inverting
+     - 669 each, inverting
    * - ``[135]``
      - the ring node's flip-flops
      - ``ring_clk``
@@ -417,10 +441,12 @@ clock gate. ``test_mode`` at 1 holds both resets on their bypass. The longest
 chain takes 684 shift cycles to load. An inverting chain delivers at its
 ``scan_out`` the complement of what entered its ``scan_in``.
 
-The lengths are those that ``make scan-shift-top`` traced and shifted on
-layouts 01ea492 and c8561c9, recorded in Rebuild from a clean checkout. The top's
-chains are stitched again in every layout of the top and their lengths follow
-its flip-flop count, so run ``make scan-shift-top`` on the layout you receive.
+The lengths and polarities are those that ``make scan-shift-top`` traced and
+shifted on layouts 33a50de and c8561c9 (run ``scan_shift_top_33a50de``): 92,296
+scan flip-flops in 136 chains, each chain matching its stitch record, and every
+chain shifted its pattern through without a mismatch. The top's chains are
+stitched again in every layout of the top and their lengths follow its
+flip-flop count, so run ``make scan-shift-top`` on the layout you receive.
 The partitions' chains change only with the partition's layout.
 
 Register ring
@@ -488,12 +514,12 @@ Some figures rest on models rather than on the layout itself.
   abstract closes M1 to M6 over the partition but for the pin windows and the
   reserved M6 bands. The timing views model the partition's clock tree by its
   insertion at the clock pin.
+* On long input nets, such as ``img_levels[475]`` with 22 fF of wire, the
+  partition's Liberty views differ from the routed partition's own port slack
+  by up to -11.6 ps of setup and +10.1 ps of hold at SS. The setup error is
+  pessimistic, but the hold error is optimistic, so a hold path into such a
+  pin can have up to 10.1 ps less slack than the top's timing shows. The
+  Checks section of Views for chip integration says why these views are not
+  held to the agreement asked of the top's model.
 * The kit has one set of extraction rules, so every corner reads the same
   parasitics.
-* The top's sign-off counts the port budgets from the mean of its own
-  registers. Timed flat across both levels, from the mean of every register,
-  the partitions' included, the top's port paths of layout 01ea492 read short
-  (setup -29.0 ps from ``trd_data`` at SS, hold -0.6 ps at ``scan_out[128]``
-  at FF). The top laid out again with the print port register meets them
-  (+14.3 ps and +16.8 ps), as Fourth run, after the fix, in the Flat timing
-  run records.

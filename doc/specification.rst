@@ -386,8 +386,9 @@ then while ``scan_en`` is low.
        counter
 
 The print port register of ``trade_steer`` is the one group without a gate.
-It loads in every cycle, so that ``trd_`` reaches only plain flip-flops and no
-clock gate's enable in the cycle it arrives.
+It loads in every cycle, so that ``trd_`` reaches no clock gate's enable in the
+cycle it arrives. Beyond that register the trade inputs reach only the data of
+the image stamp registers in ``image_steer``.
 
 With no image, print or event in the block and no ring write, every group is
 idle but the event merge's output beat, which loads in every cycle that no beat
@@ -401,12 +402,16 @@ buffer beside the ``clk`` pin, in the middle of the east edge, drives one stage
 to the spine at half the die's height. There the trunk splits into two chains
 of five BUFx12 buffers, no stage longer than 100 um, one up the spine to a tap
 12 um inside the north edge and one down to a tap 12 um inside the south edge.
-The two branches are alike, so both bands see the same cells and wire at every
-corner. The trunk's nets are routed on M6 and M7, which have about two thirds
-of M5's resistance. The timer gives an input path no credit for the clock path
-that its reference register shares with the capturing one, so a long trunk
-costs the port paths its derate. Moving the root from the north edge to the
-middle cut the mean insertion at SS from 821 ps to 561 ps (Top closure run).
+The two branches have the same cells and stages of about the same length, but
+not the same loads, because the partition rows hang on different stages of each
+(rows 0 and 1 on the third and first north stages, rows 2 and 3 on the second
+and fourth south stages in layout 33a50de). With their routed wires, the south
+tap arrives 5.6 ps to 7.8 ps after the north tap in that layout. The trunk's
+nets are routed on M6 and M7, which have about two thirds of M5's resistance.
+The timer gives an input path no credit for the clock path that its reference
+register shares with the capturing one, so a long trunk costs the port paths
+its derate. Moving the root from the north edge to the middle cut the mean
+insertion at SS from 821 ps to 561 ps (Top closure run).
 
 Below each tap the tree builder builds the band's tree, and it builds one tree
 below each clock gate and one for ``ring_clk``, of BUFx4 to BUFx12 buffers with
@@ -458,9 +463,9 @@ buffers at every SRAM input.
 
 ``make clock-levels`` times the routed top with the partition's final netlist
 and parasitics in every copy, and reads each flip-flop's clock arrival midway
-between early and late, from the edge at the ``clk`` pin. On layouts 01ea492
-and c8561c9 (run ``clock_levels``) it gives the figures below, in ps. A spread
-is the latest arrival of a group less the earliest.
+between early and late, from the edge at the ``clk`` pin. On layouts 33a50de
+and c8561c9 (run ``clock_levels_33a50de``) it gives the figures below, in ps. A
+spread is the latest arrival of a group less the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -470,25 +475,25 @@ is the latest arrival of a group less the earliest.
      - TT
      - FF
    * - trunk, north and south tap (late)
-     - 368.4, 368.3
-     - 286.3, 285.9
-     - 238.7, 238.2
-   * - top, 3,623 port registers, mean
-     - 577.3
-     - 437.7
-     - 357.7
+     - 354.6, 362.4
+     - 276.7, 283.0
+     - 231.0, 236.6
+   * - top, 3,472 port registers, mean
+     - 565.1
+     - 430.1
+     - 352.2
    * - top, port registers, spread
-     - 34.6
-     - 28.4
-     - 24.4
-   * - top, all 4,611 core flip-flops, mean and spread
-     - 568.7, 177.7
-     - 431.2, 129.6
-     - 352.4, 102.3
+     - 37.8
+     - 28.7
+     - 25.4
+   * - top, all 4,689 core flip-flops, mean and spread
+     - 556.8, 160.1
+     - 423.8, 116.9
+     - 347.0, 92.5
    * - partition clock pins, earliest to latest
-     - 319.2 to 407.8
-     - 237.9 to 312.8
-     - 191.0 to 257.7
+     - 313.0 to 401.2
+     - 232.8 to 309.2
+     - 186.5 to 255.4
    * - partition, insertion from its pin, mean
      - 243.8
      - 182.1
@@ -498,29 +503,29 @@ is the latest arrival of a group less the earliest.
      - 37.8
      - 37.1
    * - rows 0 to 3, registers' mean from the port registers' mean
-     - -2.1, -14.3, +26.4, +73.9
-     - -2.7, -17.6, +14.7, +57.1
-     - -1.6, -18.5, +9.2, +48.1
-   * - all 92,091 core flip-flops, spread
-     - 263.5
-     - 198.7
-     - 163.2
+     - -6.8, -8.6, +30.4, +79.7
+     - -7.4, -15.2, +17.7, +61.2
+     - -6.0, -17.5, +11.9, +51.4
+   * - all 92,169 core flip-flops, spread
+     - 249.3
+     - 188.6
+     - 155.6
    * - ``ring_clk``, 139 flip-flops, mean and spread
-     - 67.2, 1.9
-     - 50.0, 2.0
-     - 40.2, 2.1
+     - 70.5, 1.9
+     - 52.4, 1.5
+     - 42.1, 1.4
 
-Both taps see the same arrival within 0.5 ps at every corner. The port
-registers lie within 21 ps of their mean at SS, and the top's port budgets
-count from that mean. The rows were balanced on estimated wires, so the routed
-southern rows keep 26.4 ps and 73.9 ps of their 30 ps and 90 ps at SS, and row
-1 stands 14.3 ps early. The useful skew is made of buffer and wire delay and
-shrinks with the delay at the faster corners. The partition's own figures agree
-with its sign-off (243 ps of latency and 40.7 ps of skew in the Partition
-sign-off pass), and the top's mean of 568.7 ps with the top flow's final
-report. The spread of the whole core clock comes from the early registers
-that feed the top's clock gates and from the late southern rows, both on
-purpose.
+The port registers lie within 22 ps of their mean at SS. The top's port
+budgets count from the register nearest the mean of all its own flip-flops,
+8.3 ps earlier at SS. The rows were balanced on estimated wires. On the routed
+layout row 2 keeps its 30 ps of useful skew at SS (30.4 ps) and row 3 keeps
+79.7 ps of its 90 ps, while rows 0 and 1 stand 6.8 ps and 8.6 ps early. The
+useful skew is made of buffer and wire delay and shrinks with the delay at the
+faster corners. The partition's own figures agree with its sign-off (243 ps of
+latency and 40.7 ps of skew in the Partition sign-off pass), and the top's mean
+of 556.8 ps with the top flow's final report. The spread of the whole core clock
+comes from the early registers that feed the top's clock gates and from the
+late southern rows, both on purpose.
 
 Sizes
 -----

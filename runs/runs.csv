@@ -91,3 +91,5 @@ mutants_partition,5ec5094,partition,mutants,,,,,,,--only bench mutants coverage 
 mutants_top,5ec5094,top,mutants,,,,,,,--only bench mutants -j 6: 29 of 30 and 20 of 20 with 2 proved equivalent; survivor rank 1 clock gate scan_en stuck at 1
 equiv_print_lag,da0cff8,partition,equivalence,,,,,,,make equiv-mutant-print-lag: print_lag bit 6 inverted equal to the RTL from a reset; bit 7 refused
 clock_gates,b6f678d,both,bench_rtl,,,,,,,make clock-gates: twelve runs pass; clock-gates-broken refuses rank 1's gate opened by scan_en
+clock_levels_33a50de,33a50de,both,final_extracted,,,,,,,make clock-levels with partition c8561c9; core clock port registers 565.1/430.1/352.2 ps at SS/TT/FF with 37.8 ps spread at SS; top's own flip-flops 556.8 ps and every register 587.2 ps at SS; taps 354.6 and 362.4 ps at SS; partition trees 243.8 ps from the pin with 39.9 ps spread; rows 2 and 3 +30.4 and +79.7 ps after the port registers at SS; ring_clk 70.5 ps
+scan_shift_top_33a50de,33a50de,both,scan_shift,,,,,,,make scan-shift-top with partition c8561c9 at 4 threads: PASS; 136 chains holding 92296 scan flops and each matching its stitch record; no mismatch in 29 s; top chains 128 to 134 669 flops inverting; chain 135 133 flops on ring_clk inverting
