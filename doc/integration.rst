@@ -238,8 +238,8 @@ edge. A root buffer beside the pin drives the trunk, which splits in the spine
 into two branches of the same buffers, to a tap in the north band and a tap in
 the south band, and every register of the block hangs below one of them. The
 ring clock ``ring_clk`` (10 ns, asynchronous to ``clk``) enters on the east
-edge beside the south band and has a short tree of its own. The structure is described in
-the Clocks and resets section of the specification.
+edge beside the south band and has a short tree of its own. The structure is
+described in the Clocks and resets section of the specification.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
