@@ -168,5 +168,47 @@ copy or SRAM, so the top's drop at the partition pins is not known in detail
 and the maps draw each such block at that one value. The sum takes the worst
 top drop anywhere, which is at a top cell and bounds the drop at the pins.
 Sign-off's own solver was not run at 1.25 times, nor were any other corners.
-Current density, glitch power and the top of the coming rebuild were not
-checked.
+Current density and glitch power were not checked.
+
+Run on the released layouts
+---------------------------
+
+``make ir-peak`` ran again in the clean checkout of the release runs, after
+the top's release run, on the top's layout of 33a50de with the partition of
+c8561c9 and the power tables of both release runs (top 277.8 mW, each
+partition copy 31.35 mW). The maps in ``doc/images/`` were drawn again by
+``make ir-peak-images`` from that run.
+
+.. code-block:: text
+
+   ir_peak: top VDD worst 12.17 mV, 1.739% of 0.70 V (share 2.375%) at hold72506 (125.20, 968.49), 233171 pins
+   ir_peak: top VSS worst 11.96 mV, 1.708% of 0.70 V (share 2.375%) at u_image_steer.launch_levels[247]$_DFF_P_ (125.90, 966.60), 233171 pins
+   ir_peak: partition VDD worst 4.89 mV, 0.699% of 0.70 V (share 0.625%) at clkbuf_5_2__f_clk (45.85, 169.83), 334916 pins
+   ir_peak: partition VSS worst 4.83 mV, 0.690% of 0.70 V (share 0.625%) at input6599 (109.73, 105.30), 334916 pins
+   ir_peak: VDD sum 17.06 mV, 2.438% of 0.70 V at 1.25 times the workload's power, limit 3% (21.0 mV)
+   ir_peak: VSS sum 16.79 mV, 2.398% of 0.70 V at 1.25 times the workload's power, limit 3% (21.0 mV)
+   ir_peak: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - 01ea492 (mV)
+     - 33a50de (mV)
+   * - top VDD
+     - 11.72
+     - 12.17
+   * - top VSS
+     - 11.35
+     - 11.96
+   * - sum VDD
+     - 16.61 (2.373%)
+     - 17.06 (2.438%)
+   * - sum VSS
+     - 16.18 (2.312%)
+     - 16.79 (2.398%)
+
+The top's worst drop moved to the north edge of the north band, at a hold
+buffer and the image steer's launch registers, whose layout was built again. Sign-off's own figures at the workload, times 1.25, give the top
+1.655% (VDD) and 1.579% (VSS), and with the partition's 0.553% and 0.591% sums
+of 2.21% and 2.17%.

@@ -93,3 +93,9 @@ equiv_print_lag,da0cff8,partition,equivalence,,,,,,,make equiv-mutant-print-lag:
 clock_gates,b6f678d,both,bench_rtl,,,,,,,make clock-gates: twelve runs pass; clock-gates-broken refuses rank 1's gate opened by scan_en
 clock_levels_33a50de,33a50de,both,final_extracted,,,,,,,make clock-levels with partition c8561c9; core clock port registers 565.1/430.1/352.2 ps at SS/TT/FF with 37.8 ps spread at SS; top's own flip-flops 556.8 ps and every register 587.2 ps at SS; taps 354.6 and 362.4 ps at SS; partition trees 243.8 ps from the pin with 39.9 ps spread; rows 2 and 3 +30.4 and +79.7 ps after the port registers at SS; ring_clk 70.5 ps
 scan_shift_top_33a50de,33a50de,both,scan_shift,,,,,,,make scan-shift-top with partition c8561c9 at 4 threads: PASS; 136 chains holding 92296 scan flops and each matching its stitch record; no mismatch in 29 s; top chains 128 to 134 669 flops inverting; chain 135 133 flops on ring_clk inverting
+release_partition,7768bda,partition,signoff_release,3.3,0,4.6,,0,8131.6,clean checkout; SIGNOFF PASS 29 checks under --release; record 21 of 21; ir 0.44%/0.47%; 31.35 mW
+release_top_record,7768bda,top,signoff_partial,41.5,0,6.9,,,5673.5,clean checkout; figures written with --record by the checks that give them; power again after the partition's release run (ed56ea2)
+release_top,ed56ea2,top,signoff_release,41.5,0,6.9,,0,5673.5,clean checkout; SIGNOFF PASS 30 checks under --release; record 22 of 22; ir 1.32%/1.26%; 277.8 mW; drc 5390 s
+release_own_checks,7768bda,both,own_checks,,,,,,,make signoff's own checks on the clean layouts: flat timing scan shift xcheck targets grid-ir clock-levels handoff all pass
+ir_peak_release,ed56ea2,both,ir_peak,,,,,,,sums VDD 17.06 mV (2.438%) VSS 16.79 mV (2.398%) against 3%; top 12.17/11.96 mV partition 4.89/4.83 mV
+ci_158238b,158238b,both,ci,,,,,,,.ci/run on a clean clone with an empty HOME: 16 steps pass in 17 min 14 s

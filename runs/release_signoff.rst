@@ -1,0 +1,155 @@
+Release sign-off runs
+=====================
+
+Both levels were judged under the release bars from one clean checkout with an
+empty ``build/``. The checkout was made at commit 7768bda, and ``make
+signoff`` built both layouts from it: the partition came out as the layout of
+c8561c9 and the top as the layout of 33a50de, each DEF equal byte for byte to
+the one built in the working tree. The project's own checks then ran on those
+layouts beside the partition's run.
+
+The first ``make signoff`` gave ``--release`` and ``--record`` together, which
+the sign-off command refuses (``SIGNOFF ERROR: CI and releases compare figures
+with the record; write it in a run of your own``), so both of its sign-off
+steps failed at once and its IR step found no power report. The script now
+runs ``--release`` alone, and the whole runs were started by hand in the same
+checkout, in the order that the script gives them.
+
+Record
+------
+
+The partition's figures in ``runs/signoff.csv`` are those of its layout of
+c8561c9, written by the rebuild's whole run with ``--record`` on a048f13, and
+its release run matched all 21 of them. The top's figures moved with its new
+layout, so they were written first by a run of their own with ``--record`` in
+the clean checkout, limited to the checks that give figures (bench, size,
+placement, routing, power, and the timing and constraint checks), and its
+power figure again after the partition's release run, which the top's power
+reads (commit ed56ea2). The top's release run was then made at that commit.
+
+Partition
+---------
+
+``signoff run signoff/book_partition.toml -j 8 --release`` at 7768bda took
+44 minutes.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1521 s
+   PASS  mutants      2 of 2 items passed, 1615 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS book_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, func SS
+     - +3.3 ps, ``rst`` to the enable of ``u_delta_classifier.u_stage7_gate``
+   * - hold
+     - +4.6 ps
+   * - static IR
+     - VDD 0.44%, VSS 0.47% (at most 0.5%)
+   * - power at the workload
+     - 31.35 mW
+   * - coverage
+     - 523 of 523 lines, 204 of 204 branches
+   * - mutants
+     - 29 of 30, 20 of 20 in control logic
+   * - cells, die
+     - 37,335 synthesized, 24,616 um2
+
+Top
+---
+
+``signoff run signoff/event_reconstructor.toml -j 10 --release`` at ed56ea2,
+after the partition's release run, took 95 minutes, 90 of them in the drc
+check.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5390 s
+           note: the deck ran on 505 of the die's 2522 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS event_reconstructor: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, func SS
+     - +41.5 ps, ``u_image_steer.partition_started[5]`` to
+       ``u_event_merge.credits_left[17]``
+   * - output setup, func SS
+     - +94.7 ps, ``u_trade_steer.credit_count[10]`` to ``trd_ready``
+   * - hold
+     - +6.9 ps
+   * - static IR from the bumps
+     - VDD 1.32%, VSS 1.26% (at most 1.9%)
+   * - power at the workload
+     - 277.8 mW, each partition copy at 31.35 mW
+   * - coverage
+     - 920 of 920 lines, 355 of 355 branches
+   * - mutants
+     - 29 of 30, 20 of 20 in control logic (2 more proved equivalent)
+   * - goals
+     - 1000 images per 1000 cycles, ``bench_latency_cycles`` 16, die
+       251,383 um2
+   * - cells
+     - 15,915 synthesized, 5,673.5 um2 of cells
+
+The one mutant that the draw counts as a survivor is the scan_en of rank 1's
+clock gate in ``trade_attribution`` stuck at 1. The project's ``make
+clock-gates`` catches it on the RTL, as the record of the mutant tests says.
+
+
+Own checks
+----------
+
+The own checks of ``make signoff`` ran on the clean checkout's layouts and all
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Result
+   * - ``make flat-timing``
+     - 183
+     - PASS, setup and hold met in every mode at every corner
+   * - ``make scan-shift-partition``
+     - 200
+     - every chain shifts
+   * - ``make scan-shift-top``
+     - 34
+     - every chain shifts
+   * - ``make xcheck``
+     - 3
+     - passes
+   * - ``make targets``
+     - 8
+     - PASS, SLVT 12.6% and 25.0%, channels 9.924 um, spine 30.204 um
+   * - ``make top-grid-ir``
+     - 5
+     - passes
+   * - ``make clock-levels``
+     - 114
+     - passes
+   * - ``make handoff``
+     - 154
+     - PASS, every view read back; the top's model agrees with the routed
+       top within 1.2 ps at SS
+   * - ``make ir-peak``, after the top's run
+     - under 60
+     - PASS, sums VDD 2.438% and VSS 2.398% against 3%
+
+CI
+--
+
+``.ci/run`` passed on a clean clone of 158238b, with an empty ``HOME``, in 17 min 14 s while the top's release run
+was going: 16 steps, none failed.
