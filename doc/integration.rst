@@ -11,8 +11,7 @@ structure behind them in the Event reconstructor specification.
 Every figure names the layout or the run that made it. The pins, clock
 arrivals and scan chains are those of the top laid out at commit 33a50de, after
 the trade port change, with the partition at commit c8561c9. The power and IR
-figures come from the Top sign-off pass and the Partition sign-off pass, which
-judged the earlier top layout 01ea492 with the same partition. Positions of
+figures come from the release sign-off runs of those two layouts. Positions of
 pins, clock arrivals and scan chain lengths change whenever the top is laid out
 again, so each of them comes with the command that reads it from the current
 layout.
@@ -208,23 +207,32 @@ Power and drop
      - Value
      - Source
    * - power at the workload (peak)
-     - 273.66 mW, of which 250.8 mW in the eight partition copies
-     - Top sign-off pass, layout 01ea492
+     - 277.8 mW, of which 250.8 mW in the eight partition copies
+     - Release sign-off runs, top layout 33a50de
    * - power of one partition
      - 31.35 mW, of which 22.58 mW in its SRAMs
-     - Partition sign-off pass, layout c8561c9
+     - Release sign-off runs, partition layout c8561c9
+   * - power at 1.25 times peak
+     - 347.3 mW
+     - 1.25 times the workload's power, as ``make ir-peak`` loads it
    * - static IR drop at the workload, top
-     - VDD 1.27%, VSS 1.19% from the bumps to the partition pins
-     - Top sign-off pass
+     - VDD 1.32%, VSS 1.26% from the bumps to the partition pins
+     - Release sign-off runs
    * - static IR drop at the workload, partition
-     - 0.47% from its pins to its cells
-     - Partition sign-off pass
+     - VDD 0.44%, VSS 0.47% from its pins to its cells
+     - Release sign-off runs
+   * - static IR drop at 1.25 times peak, both levels
+     - VDD 2.438% (17.06 mV), VSS 2.398% (16.79 mV) against 3%
+     - ``make ir-peak`` after the release runs
 
 Peak power is the testbench's sustained workload, in which every partition is
 busy and every image shifts all eight ranks.
 
-**Placeholder:** the block's power at 1.25 times peak, with the ``make
-ir-peak`` run that gives it, goes here.
+At 1.25 times peak the block draws 347.3 mW, and ``make ir-peak`` reads the
+two levels' drops together at 2.438% on VDD and 2.398% on VSS, with the top at
+1.739% and 1.708% from the bumps and each partition at 0.699% and 0.690% from
+its M6 pins. That run uses the router's solver, which reads more than
+sign-off's, as the Event reconstructor power grid record explains.
 
 The static IR limit of 3% per rail at 1.25 times peak power is spent wholly
 inside the block, from the bumps to the cells. Any drop in the package and

@@ -168,7 +168,7 @@ levels, and adds their worst drops on each rail.
      - 1.71%
      - 1.66%
      - 2.4%
-   * - ``make ir-peak`` at 1.25 times the workload
+   * - ``make ir-peak`` at 1.25 times the workload (01ea492, c8561c9)
      - 1.674%
      - 1.622%
      - 0.699%
@@ -176,18 +176,36 @@ levels, and adds their worst drops on each rail.
      - 2.373% (16.61 mV)
      - 2.312% (16.18 mV)
      - 3% (21.0 mV)
+   * - release runs at the workload (33a50de, c8561c9)
+     - 1.32%
+     - 1.26%
+     - 0.44%
+     - 0.47%
+     - 1.77%
+     - 1.74%
+     - 2.4%
+   * - ``make ir-peak`` at 1.25 times the workload (33a50de, c8561c9)
+     - 1.739%
+     - 1.708%
+     - 0.699%
+     - 0.690%
+     - 2.438% (17.06 mV)
+     - 2.398% (16.79 mV)
+     - 3% (21.0 mV)
 
 ``make ir-peak`` solves with the router's IR solver, which reads more than
 sign-off's on the same layouts and loads: 26% and 17% more on the partition's
 rails and 5% and 9% more on the top's. Sign-off's figures times 1.25 give sums
-of 2.14% on VDD and 2.08% on VSS, with each level inside its share. In the
-router's solver the partition reads 0.699% against its share of 0.625%, and
-the sum keeps 4.4 mV on VDD and 4.8 mV on VSS.
+of 2.14% on VDD and 2.08% on VSS on 01ea492, and 2.21% and 2.17% on the
+released top of 33a50de, with each level inside its share. In the router's
+solver the partition reads 0.699% against its share of 0.625%, and on the
+released layouts the sum keeps 3.9 mV on VDD and 4.2 mV on VSS.
 
-The worst drop of the top lies in the middle of the north band, 40 um north of
-the last row of bumps. The partition's lies at a clock buffer beside the north
+On the released top the worst drop lies at the north edge of the north band,
+beside the image steer's launch registers. On 01ea492 it lay in the middle of
+the north band, 40 um north of the last row of bumps. The partition's lies at a clock buffer beside the north
 queue store on VDD and at the port buffers of the east edge on VSS. The maps
-show each rail at 1.25 times the workload's power. The solver reports one pin of
+show each rail at 1.25 times the workload's power on the released layouts. The solver reports one pin of
 a rail for a partition copy or an SRAM, so each is drawn whole at that value.
 
 .. list-table::
