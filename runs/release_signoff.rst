@@ -1,6 +1,82 @@
 Release sign-off runs
 =====================
 
+One clean ``make signoff``
+--------------------------
+
+``SIGNOFF_JOBS=10 make signoff`` ran once, end to end, in a new clone of
+commit 8a85979 with an empty ``build/``, on a machine with 15 cores and 47 GB.
+It rebuilt both levels, ran both whole sign-off runs under the release bars,
+the project's own checks beside the partition's run and the IR run at 1.25
+times peak after the top's. All 14 steps passed in 1 h 29 min (21:21 to 22:50
+UTC on 2026-12-23). Both release runs matched ``runs/signoff.csv`` in every
+figure (record 21 of 21 and 22 of 22), so the record committed in a048f13 and
+ed56ea2 is that of this run's layouts, and the figures below equal those of
+the earlier release runs. No run with ``--record`` was made in this checkout:
+the sign-off command refuses ``--record`` beside ``--release``, and with the
+record unchanged there was nothing new to write.
+
+.. code-block:: text
+
+   signoff: partition-layout passed in 509 s
+   signoff: top-layout passed in 284 s
+   signoff: sram-views passed in 1 s
+   signoff: partition-signoff passed in 1362 s
+   signoff: partition-signoff: SIGNOFF PASS book_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: flat-timing passed in 113 s
+   signoff: scan-shift-partition passed in 94 s
+   signoff: scan-shift-top passed in 15 s
+   signoff: xcheck passed in 2 s
+   signoff: targets passed in 3 s
+   signoff: grid-ir passed in 2 s
+   signoff: clock-levels passed in 53 s
+   signoff: handoff passed in 75 s
+   signoff: top-signoff passed in 3165 s
+   signoff: top-signoff: SIGNOFF PASS event_reconstructor: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: ir-peak passed in 26 s
+   signoff: failed steps: none
+   14 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures of this run
+   * - partition release run
+     - setup +3.3 ps, hold +4.6 ps, 31.354 mW, 37,335 synthesized cells,
+       die 24,616 um2; drc 794 s on 56 of 276 windows; mutants 29 of 30
+       (survivor ``print_lag`` bit 6, proved equal by ``make
+       equiv-mutant-print-lag``)
+   * - top release run
+     - setup +41.5 ps, hold +6.9 ps, 277.8 mW, 15,915 synthesized cells,
+       5,673.5 um2 of cells, die 251,383 um2, ``bench_latency_cycles`` 16;
+       drc 3158 s on 505 of 2522 windows; mutants 29 of 30 (survivor rank 1's
+       clock gate ``scan_en`` stuck at 1, refused by ``make clock-gates``)
+   * - ``make flat-timing``
+     - PASS: func SS setup +5.9 ps, func FF hold +5.8 ps, shift SS setup
+       +716.8 ps, shift FF hold +5.8 ps; 269 of 486,106 drivers without
+       parasitics, all 269 without a load
+   * - ``make scan-shift-partition``, ``make scan-shift-top``
+     - PASS, every chain shifted its pattern with 0 mismatches (136 chains at
+       the top)
+   * - ``make xcheck``
+     - PASS, 3,994 core and 350 ring samples, 0 unknown
+   * - ``make targets``
+     - PASS, SLVT 12.6% (partition) and 25.0% (top), channels 9.924 um,
+       spine 30.204 um
+   * - ``make top-grid-ir``
+     - PASS, VDD 1.276%, VSS 1.478% of the grid-only share of 1.9%
+   * - ``make clock-levels``
+     - PASS, core clock at FF 361.4 ps mean over 92,169 register pins,
+       spread 155.6 ps
+   * - ``make handoff``
+     - PASS, every view in ``build/handoff`` read back
+   * - ``make ir-peak``
+     - PASS, VDD 17.06 mV (2.438%), VSS 16.79 mV (2.398%) against 3%
+
+The earlier release runs
+------------------------
+
 Both levels were judged under the release bars from one clean checkout with an
 empty ``build/``. The checkout was made at commit 7768bda, and ``make
 signoff`` built both layouts from it: the partition came out as the layout of
@@ -16,7 +92,7 @@ runs ``--release`` alone, and the whole runs were started by hand in the same
 checkout, in the order that the script gives them.
 
 Record
-------
+~~~~~~
 
 The partition's figures in ``runs/signoff.csv`` are those of its layout of
 c8561c9, written by the rebuild's whole run with ``--record`` on a048f13, and
@@ -28,7 +104,7 @@ power figure again after the partition's release run, which the top's power
 reads (commit ed56ea2). The top's release run was then made at that commit.
 
 Partition
----------
+~~~~~~~~~
 
 ``signoff run signoff/book_partition.toml -j 8 --release`` at 7768bda took
 44 minutes.
@@ -61,7 +137,7 @@ Partition
      - 37,335 synthesized, 24,616 um2
 
 Top
----
+~~~
 
 ``signoff run signoff/event_reconstructor.toml -j 10 --release`` at ed56ea2,
 after the partition's release run, took 95 minutes, 90 of them in the drc
@@ -108,7 +184,7 @@ clock-gates`` catches it on the RTL, as the record of the mutant tests says.
 
 
 Own checks
-----------
+~~~~~~~~~~
 
 The own checks of ``make signoff`` ran on the clean checkout's layouts and all
 passed.
