@@ -100,3 +100,4 @@ release_own_checks,7768bda,both,own_checks,,,,,,,make signoff's own checks on th
 ir_peak_release,ed56ea2,both,ir_peak,,,,,,,sums VDD 17.06 mV (2.438%) VSS 16.79 mV (2.398%) against 3%; top 12.17/11.96 mV partition 4.89/4.83 mV
 ci_158238b,158238b,both,ci,,,,,,,.ci/run on a clean clone with an empty HOME: 16 steps pass in 17 min 14 s
 make_signoff_clean,8a85979,both,make_signoff,41.5,0,4.6,,0,,one make signoff in a new clone with an empty build/: 14 of 14 steps pass in 1 h 29 min; partition SIGNOFF PASS 29 checks record 21 of 21 (+3.3/+4.6 ps); top SIGNOFF PASS 30 checks record 22 of 22 (+41.5/+6.9 ps); flat +5.9/+5.8 ps; ir-peak 2.438%/2.398%
+ci_c356762,c356762,both,ci,,,,,,,.ci/run on a clean clone with an empty HOME and a bare environment (PATH FLOW_HOME PYTHON_EXE): 16 steps pass in 12 min 30 s
