@@ -67,7 +67,7 @@ scan_run = poppy sim $(MEMORY_MODELS) $(1)/flavor_cells.v $(addprefix -v ,$(KIT_
 	tests/scan/scan_shift_tb.sv +incdir+$(1) -nospecify --top scan_shift_tb --threads $(THREADS) \
 	--build-threads $(THREADS) --cache $(or $(4),$(1)/cache) > $(3) 2>&1
 
-PARTITION_SCAN_NETLIST := build/book_partition/6_scan_stitch.v
+PARTITION_SCAN_NETLIST ?= build/book_partition/6_scan_stitch.v
 SCAN_PARTITION_BUILD := $(CHECKS_BUILD)/scan_partition
 
 scan-shift-partition:
@@ -120,8 +120,8 @@ scan-shift-partition-broken:
 # copies are held against the partition's stitch record, since the top's record lists only the top's own chains.
 TOP_NETLIST := build/top/final/event_reconstructor.v
 PARTITION_NETLIST := build/book_partition/final/book_partition.v
-TOP_STITCH_LOG := build/top/6_scan_stitch.log
-PARTITION_STITCH_LOG := build/book_partition/6_scan_stitch.log
+TOP_STITCH_LOG := build/top/8_cts.log
+PARTITION_STITCH_LOG := build/book_partition/9_clock_tree.log
 SCAN_TOP_BUILD := $(CHECKS_BUILD)/scan_top
 TOP_SHIFT_OPTIONS := --clock clk --clock ring_clk --tie test_mode=1 --tie rst_n=1 --tie ring_rst_n=1
 top_stitch_records = --stitch-log event_reconstructor=$(1) --stitch-log book_partition=$(PARTITION_STITCH_LOG)
@@ -129,7 +129,7 @@ top_stitch_records = --stitch-log event_reconstructor=$(1) --stitch-log book_par
 # Required inputs
 define require_top_scan_inputs
 @for file in $(TOP_NETLIST):top-final $(PARTITION_NETLIST):partition-final \
-	$(TOP_STITCH_LOG):top-stitch $(PARTITION_STITCH_LOG):partition-stitch; do \
+	$(TOP_STITCH_LOG):top-cts $(PARTITION_STITCH_LOG):partition-tree; do \
 	if [ ! -s "$${file%%:*}" ]; then \
 		echo "scan: FAIL, $${file%%:*} is missing; run make $${file##*:}"; exit 1; \
 	fi; \
@@ -349,3 +349,46 @@ clock-gates-broken:
 		tail -n 20 $(CLOCK_GATE_MUTANT)/trades.log; \
 		echo "clock gates: FAIL, the run failed for another reason"; exit 1; \
 	fi
+
+# Hold buffers by the pin they protect, and the scan links by their clocks, on each routed level
+CENSUS_BUILD := $(CHECKS_BUILD)/census
+CENSUS_PARTITION_RESULTS ?= build/book_partition
+CENSUS_TOP_RESULTS ?= build/top
+
+# $(1) level, $(2) database, $(3) parasitics, $(4) constraints, $(5) settings, $(6) partition's fast view, $(7) output
+census_run = CENSUS_LEVEL=$(1) CENSUS_DB=$(2) CENSUS_SPEF=$(3) CENSUS_SDC=$(4) FLOW_SETTINGS=$(strip $(5)) \
+	CENSUS_PARTITION_LIB=$(strip $(6)) CENSUS_OUT=$(strip $(7)) FLOW_RESULTS=$(CENSUS_BUILD) \
+	$(call layout_stage,checks/hold_census.tcl,$(patsubst %.txt,%.log,$(strip $(7))))
+
+.PHONY: hold-census hold-census-broken
+
+hold-census: $(CENSUS_BUILD)/partition.txt $(CENSUS_BUILD)/top.txt
+
+$(CENSUS_BUILD)/partition.txt: $(CENSUS_PARTITION_RESULTS)/14_final.odb $(CENSUS_PARTITION_RESULTS)/14_final.spef \
+	checks/hold_census.tcl flow/common/scan_links.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call census_run,partition,$<,$(CENSUS_PARTITION_RESULTS)/14_final.spef,constraints/book_partition/flow.sdc,\
+		flow/partition/settings.tcl,,$@)
+	@test -s $@ || { echo "census: FAIL, the partition's census wrote nothing"; exit 1; }
+
+$(CENSUS_BUILD)/top.txt: $(CENSUS_TOP_RESULTS)/11_final.odb $(CENSUS_TOP_RESULTS)/11_final.spef \
+	$(CENSUS_PARTITION_RESULTS)/views/book_partition_FF.lib checks/hold_census.tcl flow/common/scan_links.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call census_run,top,$<,$(CENSUS_TOP_RESULTS)/11_final.spef,constraints/event_reconstructor/flow.sdc,\
+		flow/top/settings.tcl,$(CENSUS_PARTITION_RESULTS)/views/book_partition_FF.lib,$@)
+	@test -s $@ || { echo "census: FAIL, the top's census wrote nothing"; exit 1; }
+
+# Cut the partition's parasitics after 1,000 nets and expect a refusal
+hold-census-broken: $(CENSUS_PARTITION_RESULTS)/14_final.odb
+	@mkdir -p $(CENSUS_BUILD)/broken
+	@echo "census: the partition with its parasitics cut after 1,000 nets, which the census must refuse"
+	@awk '/^\*D_NET/ && ++nets > 1000 { exit } { print }' $(CENSUS_PARTITION_RESULTS)/14_final.spef \
+		> $(CENSUS_BUILD)/broken/truncated.spef
+	@if $(call census_run,partition,$<,$(CENSUS_BUILD)/broken/truncated.spef,constraints/book_partition/flow.sdc,\
+		flow/partition/settings.tcl,,$(CENSUS_BUILD)/broken/partition.txt) > /dev/null; then \
+		echo "census: FAIL, the census passed parasitics cut short"; exit 1; \
+	fi
+	@grep '^census: FAIL .*have no parasitics' $(CENSUS_BUILD)/broken/partition.log
+	@echo "census: the parasitics cut short were refused, as they must be"

@@ -173,12 +173,41 @@ handoff-check-partition-lef: $(PARTITION_HANDOFF_VIEWS)
 		$(PARTITION_LEF_RULES))
 	python3 flow/partition/check_views.py --views $(HP) --settings flow/partition/settings.tcl
 
+# The partition's own port timing at one corner, from its netlist and parasitics
+# $(1) corner
+handoff_partition_timing = $(PARTITION_HANDOFF_ENV) HANDOFF_CORNER=$(1) HANDOFF_NETLIST=$(HP)/book_partition.v \
+	HANDOFF_SPEF=$(HP)/book_partition_$(1).spef HANDOFF_SDC=constraints/book_partition/func.sdc \
+	HANDOFF_FLAT_SDC=$(HC)/partition/level_$(1).sdc HANDOFF_REPORT=$(HC)/partition/level_$(1).txt \
+	$(call layout_stage,checks/handoff_reference.tcl,$(HC)/partition/level_$(1).log)
+
+# The top signs off on the partition's views, so a view may read no port more than this much more slack than the
+# partition itself. The half picosecond covers the tables' linear interpolation and the clock pin's own wire.
+PARTITION_OPTIMISM := 0.5
+
+# $(1) corner, $(2) view, $(3) log
+handoff_partition_lib_check = $(call handoff_model_check,$(PARTITION_HANDOFF_ENV) HANDOFF_OPTIMISM=$(PARTITION_OPTIMISM),\
+	$(1),$(2),$(HP)/book_partition.lef,$(HP)/book_partition.v,$(HC)/partition/level_$(strip $(1)).txt,$(3))
+
 handoff-check-partition-lib: $(PARTITION_HANDOFF_VIEWS)
 	@mkdir -p $(HC)/partition
 	@$(foreach corner,$(HANDOFF_CORNERS),\
+		echo "handoff: partition's own port timing at $(corner)" && \
+		$(call handoff_partition_timing,$(corner)) && \
 		echo "handoff: partition view and abstract in a wrapper at $(corner)" && \
-		$(call handoff_model_check,$(PARTITION_HANDOFF_ENV),$(corner),$(HP)/book_partition_$(corner).lib,\
-			$(HP)/book_partition.lef,$(HP)/book_partition.v,,$(HC)/partition/lib_$(corner).log) &&) true
+		$(call handoff_partition_lib_check,$(corner),$(HP)/book_partition_$(corner).lib,\
+			$(HC)/partition/lib_$(corner).log) &&) true
+
+# A partition view at SS whose hold at img_levels[475] reads 3 ps too much slack, inside the 1% but optimistic
+.PHONY: handoff-partition-lib-broken
+handoff-partition-lib-broken: $(PARTITION_HANDOFF_VIEWS)
+	@rm -rf $(HB)/partition_lib && mkdir -p $(HB)/partition_lib $(HC)/partition
+	@python3 checks/handoff_lib_break.py --source $(HP)/book_partition_SS.lib \
+		--output $(HB)/partition_lib/book_partition_SS.lib --pin 'img_levels[475]' --check hold_rising --by -3
+	@test -s $(HC)/partition/level_SS.txt || $(call handoff_partition_timing,SS)
+	@$(call handoff_refuse,a partition view at SS with 3 ps of hold slack too many at img_levels[475],\
+		$(call handoff_partition_lib_check,SS,$(HB)/partition_lib/book_partition_SS.lib,\
+			$(HB)/partition_lib/lib_SS.log),$(HB)/partition_lib/lib.log,\
+		FAIL hold of img_levels\[475\] .* more than in the level)
 
 handoff-check-partition-spef: $(PARTITION_HANDOFF_VIEWS)
 	@mkdir -p $(HC)/partition
