@@ -30,10 +30,11 @@ ci:
 # Layout targets that sign-off does not measure
 TARGET_PARTITION_DEF ?= build/book_partition/final/book_partition.def
 TARGET_TOP_DEF ?= build/top/final/event_reconstructor.def
-TARGET_ARGS = --partition-def $(TARGET_PARTITION_DEF) --top-def $(TARGET_TOP_DEF)
+TARGET_ARGS = --partition-def $(TARGET_PARTITION_DEF) --top-def $(TARGET_TOP_DEF) \
+	--census partition build/checks/census/partition.txt --census top build/checks/census/top.txt --record runs/signoff.csv
 
 .PHONY: targets targets-broken
-targets:
+targets: hold-census
 	python3 checks/targets.py $(TARGET_ARGS)
 
 # Move one partition 5 um north, which widens a channel past 12 um, and expect a refusal

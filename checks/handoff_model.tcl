@@ -151,6 +151,15 @@ set tolerance [expr {0.01 * $period}]
 puts [format "handoff: wrapper setup WNS %.1f ps, hold WNS %.1f ps; ports must agree within %.1f ps" \
   [worst_slack -max] [worst_slack -min] $tolerance]
 
+# Bound the model's optimism where the level asks for it
+set optimism [expr {[info exists ::env(HANDOFF_OPTIMISM)] ? $::env(HANDOFF_OPTIMISM) : ""}]
+if {$optimism ne ""} {
+  if {![string is double -strict $optimism] || $optimism < 0} {
+    fail "HANDOFF_OPTIMISM is $optimism, not a time in ps"
+  }
+  puts [format "handoff: no port may read more than %.2f ps more slack in the model" $optimism]
+}
+
 # Compare every port's slack with the level's own
 # A clock port's slack is that of the worst path that the clock times, and a bound that ignores clock latency
 # (the resets' own) is one that the model counts from its clock pin, so neither port is compared.
@@ -170,6 +179,7 @@ set compared 0
 set untimed 0
 set misses 0
 set worst {setup {0.0 -} hold {0.0 -}}
+set hopeful {setup {0.0 -} hold {0.0 -}}
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {![dict exists $expected $name]} {
@@ -200,9 +210,16 @@ foreach port [get_ports *] {
     if {abs($difference) > abs([lindex [dict get $worst $check] 0])} {
       dict set worst $check [list $difference $name]
     }
+    if {$difference > [lindex [dict get $hopeful $check] 0]} {
+      dict set hopeful $check [list $difference $name]
+    }
     if {abs($difference) > $tolerance} {
       puts [format "handoff: FAIL %s of %s is %.1f ps in the model against %.1f ps in the level" $check $name \
         $found $level]
+      incr misses
+    } elseif {$optimism ne "" && $difference > $optimism} {
+      puts [format "handoff: FAIL %s of %s is %.2f ps in the model, %.2f ps more than in the level" $check $name \
+        $found $difference]
       incr misses
     }
   }
@@ -217,6 +234,8 @@ foreach name [dict keys $expected] {
 foreach check {setup hold} {
   lassign [dict get $worst $check] difference name
   puts [format "handoff: %s largest %s difference %+.1f ps at %s" $process $check $difference $name]
+  lassign [dict get $hopeful $check] difference name
+  puts [format "handoff: %s most optimistic %s %+.2f ps at %s" $process $check $difference $name]
 }
 puts "handoff: $compared port checks compared, $untimed untimed in both"
 if {$misses} {

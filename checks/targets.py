@@ -13,6 +13,14 @@ class TargetError(Exception):
     pass
 
 
+# Release 1.0 figures, from the hold census of its layouts and the sign-off record
+RELEASE_1_0 = {
+    "partition": {"hold_buffers": 9847, "scan_links": 5688, "power_mw": 31.35},
+    "top": {"hold_buffers": 10246, "scan_links": 2995, "power_mw": 277.8},
+}
+DESIGN_NAMES = {"partition": "book_partition", "top": "event_reconstructor"}
+
+
 # Read the die, the units and the components of a DEF
 def read_def(path):
     try:
@@ -55,6 +63,37 @@ def vt_share(components, macros):
     return counts, total, 100.0 * counts["SL"] / total
 
 
+# Read a hold census, one figure a line
+def read_census(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise TargetError(f"cannot read {path}: {error}")
+    figures = {}
+    for line in lines:
+        match = re.match(r"^(\w+) (\S+)$", line)
+        if not match:
+            raise TargetError(f"{path}: unreadable line {line!r}")
+        figures[match.group(1)] = match.group(2)
+    for name in ("level", "hold_buffers", "class_scan_si"):
+        if name not in figures:
+            raise TargetError(f"{path} lacks {name}")
+    return figures
+
+
+# Read one level's power at the workload from the sign-off record
+def recorded_power(path, level):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise TargetError(f"cannot read {path}: {error}")
+    for line in lines[1:]:
+        fields = line.split(",")
+        if len(fields) == 3 and fields[0] == level and fields[1] == "power_mw":
+            return float(fields[2])
+    raise TargetError(f"{path} records no power_mw of {level}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition-def", required=True)
@@ -65,6 +104,9 @@ def main():
     parser.add_argument("--aspect", type=float, default=2.0)
     parser.add_argument("--aspect-tolerance", type=float, default=0.05)
     parser.add_argument("--macros", default="fakeram7_128x64,fakeram7_64x256,fakeregfile_64x64,fakeregfile_128x64")
+    parser.add_argument("--census", nargs=2, action="append", default=[], metavar=("LEVEL", "FILE"),
+                        help="a level's hold census")
+    parser.add_argument("--record", help="the sign-off record with each level's power")
     arguments = parser.parse_args()
     macros = set(arguments.macros.split(",")) | {arguments.partition}
     failures = []
@@ -105,6 +147,29 @@ def main():
                 failures.append(f"channel {low_name} to {high_name} is {channel:.3f} um")
     left, right = sorted(columns)
     print(f"targets: spine {right - (left + width):.3f} um between the columns")
+
+    # Check hold buffers and power against release 1.0
+    for level, path in arguments.census:
+        if level not in RELEASE_1_0:
+            raise TargetError(f"no release 1.0 figures for level {level}")
+        figures = read_census(path)
+        if figures["level"] != level:
+            raise TargetError(f"{path} is the census of {figures['level']}, not {level}")
+        baseline = RELEASE_1_0[level]
+        total = int(figures["hold_buffers"])
+        scan = int(figures["class_scan_si"])
+        print(f"targets: {level} {total} hold buffers, {scan} on scan links, "
+              f"against {baseline['hold_buffers']} and {baseline['scan_links']} at release 1.0")
+        if total > baseline["hold_buffers"] / 2:
+            failures.append(f"{level} holds {total} hold buffers, over half of {baseline['hold_buffers']}")
+        if scan > baseline["scan_links"] / 5:
+            failures.append(f"{level} holds {scan} hold buffers on scan links, over a fifth of {baseline['scan_links']}")
+        if arguments.record:
+            design = DESIGN_NAMES[level]
+            power = recorded_power(arguments.record, design)
+            print(f"targets: {level} power {power:.2f} mW at the workload, against {baseline['power_mw']} mW at release 1.0")
+            if power >= baseline["power_mw"]:
+                failures.append(f"{level} power {power:.2f} mW is not under {baseline['power_mw']} mW")
 
     for failure in failures:
         print(f"targets: FAIL, {failure}")

@@ -131,7 +131,12 @@ input included.
        clock period, 8.9 ps, at each corner.
    * - ``handoff-check-partition-lib``
      - The abstract and each corner's view are read into a wrapper, and their
-       pins must agree with each other and with the netlist.
+       pins must agree with each other and with the netlist. As for the top,
+       each port's setup and hold slack must agree with the routed
+       partition's own within 8.9 ps at each corner, and no port may read
+       more than 0.5 ps more optimistic than the partition.
+       ``handoff-partition-lib-broken`` lowers one input's hold check at SS
+       by 3 ps and expects a refusal.
    * - ``handoff-check-top-sdc``
      - Each mode file is read alone with the netlist and parasitics, each query
        matching something, and must give the setup and hold slack at SS, TT
@@ -158,6 +163,9 @@ path the clock times. The resets are bounded with ``set_max_delay
 pin, so it reads the resets' slack larger by the synchronizer's clock latency.
 The check prints their figures.
 
-The partition's views are not held to the 1% agreement. On long input nets,
-such as ``img_levels[475]`` with 22 fF of wire, they differ from the routed
-partition's own port slack by up to 12 ps at SS.
+The partition's views hold each input's wire as a load at the pin, and the
+model writer takes the growth of the setup checks with the port slew from the
+early timing. The views writer therefore corrects each input's checks from the
+routed partition, as What rests on estimates in the integration notes
+describes, and the remaining optimism is that of the clock pin's short wire
+and of the tables' interpolation, at most 0.2 ps.

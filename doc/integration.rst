@@ -522,12 +522,21 @@ Some figures rest on models rather than on the layout itself.
   abstract closes M1 to M6 over the partition but for the pin windows and the
   reserved M6 bands. The timing views model the partition's clock tree by its
   insertion at the clock pin.
-* On long input nets, such as ``img_levels[475]`` with 22 fF of wire, the
-  partition's Liberty views differ from the routed partition's own port slack
-  by up to -11.6 ps of setup and +10.1 ps of hold at SS. The setup error is
-  pessimistic, but the hold error is optimistic, so a hold path into such a
-  pin can have up to 10.1 ps less slack than the top's timing shows. The
-  Checks section of Views for chip integration says why these views are not
-  held to the agreement asked of the top's model.
+* A Liberty pin holds a load but not a wire. On long input nets, such as
+  ``img_levels[475]`` with 22 fF of wire, the model writer puts the whole wire
+  at the pin, and the top's driver timed into it arrives 14 to 18 ps later at
+  SS than on the routed wire, whose resistance hides most of the load. Its
+  setup checks also grew with the port slew only half as fast as the
+  partition's own late timing. The views of release 1.0 therefore read hold up
+  to 10.1 ps optimistic and setup up to 11.6 ps pessimistic at SS.
+* The views writer now takes the checks' growth with the port slew from the
+  routed partition and moves each input's checks by what the budgeted
+  ``BUFx4_ASAP7_75t_L`` costs on the routed wire against the lumped load. On
+  the released partition layout the views then agree with the partition's own
+  port slack within 0.7 ps at SS, TT and FF, and no port reads more than
+  0.2 ps optimistic. ``handoff-check-partition-lib`` holds them to 1% of the
+  period and to at most 0.5 ps of optimism. A stronger or weaker driver than
+  the budgeted one, or a long wire of the top's in front of the pin, brings
+  part of the error back.
 * The kit has one set of extraction rules, so every corner reads the same
   parasitics.

@@ -9,7 +9,8 @@ PARTITION_SOURCES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(PARTITION_FILE_LIST) 2
 PARTITION_COMMON := flow/common/open_stage.tcl $(PARTITION_SETTINGS) $(PARTITION_SDCS)
 PARTITION_ENV := FLOW_RESULTS=$(PARTITION_BUILD) FLOW_SETTINGS=$(PARTITION_SETTINGS) FLOW_SDC=$(PARTITION_SDC)
 PARTITION_LEFS := $(FLOW_HOME)/platforms/asap7/lef
-PARTITION_TIMED = $(PARTITION_COMMON) flow/partition/corners.tcl tools/layout_hooks.tcl
+PARTITION_TIMED = $(PARTITION_COMMON) flow/partition/corners.tcl tools/layout_hooks.tcl flow/common/scan_links.tcl \
+	flow/partition/gate_enables.tcl
 
 P := $(PARTITION_BUILD)
 
@@ -173,12 +174,23 @@ partition-views: $(P)/14_final.odb
 partition-early-views: $(P)/10_tree_repair.odb
 	@$(MAKE) --no-print-directory write-partition-views VIEW_SOURCE=$(P)/10_tree_repair.odb
 
+# One corner's timing view: the writer's model, its checks' growth with the port slew taken from the layout, and
+# the checks placed behind the budgeted driver as the top reads the view
+# $(1) corner
+VIEW_WORK = $(VIEW_DIR)/characterization/book_partition_$(1)
+VIEW_ENV = VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$(1) VIEW_DIR=$(VIEW_DIR) $(PARTITION_ENV)
+write_partition_view = $(VIEW_ENV) $(call layout_stage,flow/partition/views.tcl,$(VIEW_DIR)/views_$(1).log) && \
+	python3 flow/partition/input_checks.py --view $(VIEW_WORK)_raw.lib --inputs $(VIEW_WORK)_inputs.txt --growth \
+		--output $(VIEW_WORK)_slews.lib && \
+	$(VIEW_ENV) $(call layout_stage,flow/partition/view_drivers.tcl,$(VIEW_DIR)/drivers_$(1).log) && \
+	python3 flow/partition/input_checks.py --view $(VIEW_WORK)_slews.lib --inputs $(VIEW_WORK)_inputs.txt \
+		--drivers $(VIEW_WORK)_drivers.txt --output $(VIEW_DIR)/book_partition_$(1).lib
+
 .PHONY: write-partition-views
 write-partition-views:
 	@mkdir -p $(VIEW_DIR)
 	@echo "partition: views of $(VIEW_SOURCE)"
-	$(foreach corner,SS TT FF,VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$(corner) VIEW_DIR=$(VIEW_DIR) $(PARTITION_ENV) \
-		$(call layout_stage,flow/partition/views.tcl,$(VIEW_DIR)/views_$(corner).log) &&) true
+	$(foreach corner,SS TT FF,$(call write_partition_view,$(corner)) &&) true
 	VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(VIEW_DIR) $(PARTITION_ENV) \
 		$(call layout_stage,flow/partition/abstract.tcl,$(VIEW_DIR)/abstract.log)
 	python3 flow/partition/check_views.py --views $(VIEW_DIR) --settings $(PARTITION_SETTINGS)

@@ -36,7 +36,7 @@ own_checks() {
     failed=0
     failures=()
     step flat-timing make flat-timing
-    step scan-shift-partition make scan-shift-partition
+    step scan-shift-partition make scan-shift-partition PARTITION_SCAN_NETLIST=build/book_partition/final/book_partition.v
     step scan-shift-top make scan-shift-top
     step xcheck make xcheck
     step targets make targets

@@ -29,7 +29,7 @@ load_ff = 3.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops become scan flops and the sixteen chains are stitched by location after global placement"
+reason = "the flops become scan flops, and the sixteen chains are stitched by location after global placement and restitched along the clock tree once it is built"
 
 # Power of the functional mode, fed over the M6 supply pins
 # The partition has no bumps: the top feeds its M6 straps over the block pins, so no sources are named.

@@ -112,3 +112,16 @@ proc check_supply_pins {} {
   }
   puts "grid: every supply pin is connected"
 }
+
+# Repair hold with the kit's hold buffers allowed
+# The layout's list of barred cells takes them in with every other cell of under one drive strength, and setup
+# repair must not use them.
+proc repair_hold {args} {
+  if {[llength $::hold_cells]} {
+    unset_dont_use $::hold_cells
+  }
+  repair_timing -hold {*}$args
+  if {[llength $::hold_cells]} {
+    set_dont_use $::hold_cells
+  }
+}

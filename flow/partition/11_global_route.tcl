@@ -28,7 +28,7 @@ report_corners routed
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $results/11_congestion_repaired.rpt

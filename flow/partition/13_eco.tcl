@@ -18,119 +18,37 @@ proc time_extracted {round} {
   expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $slew == 0 && $capacitance == 0}
 }
 
-# Give each clock gate a copy of its enable gate beside it
-# The gates stand in their trees near their registers, while the reset that opens them all comes from the east
-# edge, and the placer left each enable gate up to 100 um from its clock gate, with a pair of inverters on the long
-# wire. The copy takes the long wires on its inputs, whose drivers are stronger, and the buffers and inverters that
-# no longer drive anything are removed. A gate behind an odd number of inverters keeps its enable.
-proc buffer_kind {cell} {
-  if {[regexp {^(INV|BUF|HB)} [[$cell getMaster] getName] -> kind] &&
-      [llength [lmap iterm [$cell getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]] == 1} {
-    return $kind
-  }
-  return ""
-}
-
-# Find the net nearest an input port with the same polarity, when a net lies in the port's buffer tree
-# The copies' reset inputs then leave the reset tree at its root, and the repair buffers them as a tree of their own.
-proc port_tree_root {net} {
-  set path {}
-  set parity 0
-  set walked $net
-  while {[set driver [$walked getFirstOutput]] ne "NULL"} {
-    set cell [$driver getInst]
-    set kind [buffer_kind $cell]
-    if {$kind eq ""} {
-      return $net
-    }
-    lappend path [list $walked $parity]
-    if {$kind eq "INV"} {
-      set parity [expr {1 - $parity}]
-    }
-    set walked [[lindex [lmap iterm [$cell getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0] getNet]
-  }
-  if {![llength [$walked getBTerms]]} {
-    return $net
-  }
-  foreach step [lreverse $path] {
-    if {[lindex $step 1] == 0} {
-      return [lindex $step 0]
-    }
-  }
-  return $net
-}
-
-proc clone_gate_enables {} {
-  global clock_gate_map
-  set block [ord::get_db_block]
-  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
-  set cloned 0
-  set removed 0
-  set gates [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ni $clock_gate_map} continue; set inst }]
-  foreach gate $gates {
-    set enable [$gate findITerm ENA]
-    set net [$enable getNet]
-    set chain {}
-    set inversions 0
-    set source NULL
-    while {[set driver [$net getFirstOutput]] ne "NULL"} {
-      set cell [$driver getInst]
-      set kind [buffer_kind $cell]
-      if {$kind ne ""} {
-        lappend chain $cell
-        if {$kind eq "INV"} {
-          incr inversions
-        }
-        set net [[lindex [lmap iterm [$cell getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0] getNet]
-        continue
-      }
-      set source $cell
-      break
-    }
-    if {$source eq "NULL" || $inversions % 2} {
+# Split each routed wire that misses its slew limit with a buffer midway
+# Repair estimates the wires from the global routes, so a detailed route that detours, such as 203 um of wire
+# between pins 40 um apart, keeps its slew violation through every round.
+proc split_slow_wires {} {
+  global slew_split_buffer
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set split 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
       continue
     }
-    lassign [$gate getLocation] x y
-    lassign [$source getLocation] source_x source_y
-    if {abs($x - $source_x) + abs($y - $source_y) <= $reach} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
       continue
     }
-
-    set name [regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]_enable
-    set copy [odb::dbInst_create $block [$source getMaster] ${name}_copy]
-    foreach iterm [$source getITerms] {
-      if {[$iterm isInputSignal]} {
-        [$copy findITerm [[$iterm getMTerm] getName]] connect [port_tree_root [$iterm getNet]]
-      } elseif {[$iterm isOutputSignal]} {
-        set output [$copy findITerm [[$iterm getMTerm] getName]]
-      }
+    set iterm [[ord::get_db_block] findITerm $name]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
     }
-    set copy_net [odb::dbNet_create $block $name]
-    $output connect $copy_net
-    $enable disconnect
-    $enable connect $copy_net
-    $copy setOrient R0
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    incr cloned
-
-    foreach cell [concat $chain [list $source]] {
-      set loads 0
-      foreach iterm [$cell getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          set cell_net [$iterm getNet]
-          set loads [expr {[llength [$cell_net getITerms]] + [llength [$cell_net getBTerms]] - 1}]
-        }
-      }
-      if {$loads > 0} {
-        break
-      }
-      odb::dbInst_destroy $cell
-      odb::dbNet_destroy $cell_net
-      incr removed
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found_driver driver_x driver_y
+    if {!$found || !$found_driver} {
+      continue
     }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $slew_split_buffer -load_pins $pin -buffer_name slew_split -net_name slew_split_net \
+      -location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+    incr split
   }
-  puts "eco: $cloned clock gate enables copied beside their gates, $removed cells left without loads removed"
+  puts "eco: $split wires over their slew limit split by a buffer"
 }
 
 # Repair one round on the extracted routes and route what changed
@@ -146,12 +64,10 @@ proc repair_round {round} {
   }
 
   global_route -start_incremental
-  if {$round == 1} {
-    clone_gate_enables
-  }
+  split_slow_wires
   repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin {*}[routed_setup_options]
-  repair_timing -hold -hold_margin $hold_margin {*}[routed_hold_options]
+  repair_hold -hold_margin $hold_margin {*}[routed_hold_options]
 
   foreach inst [$block getInsts] {
     set name [$inst getName]

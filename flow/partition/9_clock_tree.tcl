@@ -1,6 +1,7 @@
 # Partition clock tree
 
 source flow/partition/corners.tcl
+source flow/common/scan_links.tcl
 open_corners $results/8_detail_place.odb
 set block [ord::get_db_block]
 
@@ -115,6 +116,15 @@ check_placement
 # Time the tree with the port budgets counted from its mean arrival
 estimate_parasitics -placement
 time_with_tree
+
+# Restitch the scan chains along the tree
+# The chains were stitched by location before the tree existed, and links between leaves far apart in the tree took
+# most of the hold buffers of release 1.0.
+restitch_by_tree [lsort -integer [lmap bterm [$block getBTerms] {
+  if {![regexp "^$scan_in_port\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} continue
+  set bit
+}]]
+estimate_parasitics -placement
 report_tree built
 report_corners built
 report_area built

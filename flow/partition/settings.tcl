@@ -99,6 +99,9 @@ set layout_dont_use {
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
 }
 
+# Kit hold buffers, which hold repair alone may use
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Timing corners, by name and process
 set corners {slow SS fast FF}
 set view_corners {SS TT FF}
@@ -122,6 +125,9 @@ set setup_margin 10
 set hold_margin 5
 # Share of each slew limit kept free at global route for the growth of the routed wires
 set slew_margin 10
+
+# Buffer that splits a routed wire whose detour breaks its slew limit
+set slew_split_buffer BUFx4_ASAP7_75t_R
 
 # Routing and fill
 set routing_adjustment 0.25

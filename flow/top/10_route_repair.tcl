@@ -39,7 +39,7 @@ proc repair_round {} {
 
   global_route -start_incremental
   repair_setup -setup_margin $setup_margin {*}[routed_setup_options]
-  repair_timing -hold -hold_margin $hold_margin {*}[routed_hold_in_place_options]
+  repair_hold -hold_margin $hold_margin {*}[routed_hold_in_place_options]
 
   # Legalize the changed cells alone
   foreach inst [$block getInsts] {

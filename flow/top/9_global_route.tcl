@@ -43,7 +43,7 @@ report_groups routed
 global_route -start_incremental
 repair_design
 repair_setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 legalize
 check_placement
 global_route -end_incremental -congestion_report_file $results/9_congestion_repaired.rpt

@@ -97,6 +97,9 @@ set clock_routing_layers M4-M7
 set setup_margin 10
 set hold_margin 5
 
+# Kit hold buffers, which hold repair alone may use
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Routing and fill
 set routing_adjustment 0.25
 set long_net_count 300
