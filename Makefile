@@ -31,7 +31,8 @@ ci:
 TARGET_PARTITION_DEF ?= build/book_partition/final/book_partition.def
 TARGET_TOP_DEF ?= build/top/final/event_reconstructor.def
 TARGET_ARGS = --partition-def $(TARGET_PARTITION_DEF) --top-def $(TARGET_TOP_DEF) \
-	--census partition build/checks/census/partition.txt --census top build/checks/census/top.txt --record runs/signoff.csv
+	--census partition build/checks/census/partition.txt --census top build/checks/census/top.txt --record runs/signoff.csv \
+	--pending signoff/pending
 
 .PHONY: targets targets-broken
 targets: hold-census

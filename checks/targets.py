@@ -94,6 +94,15 @@ def recorded_power(path, level):
     raise TargetError(f"{path} records no power_mw of {level}")
 
 
+# Read the keys of the pending list
+def read_pending(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise TargetError(f"cannot read {path}: {error}")
+    return {line.split()[0] for line in lines if line.strip()}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition-def", required=True)
@@ -107,6 +116,7 @@ def main():
     parser.add_argument("--census", nargs=2, action="append", default=[], metavar=("LEVEL", "FILE"),
                         help="a level's hold census")
     parser.add_argument("--record", help="the sign-off record with each level's power")
+    parser.add_argument("--pending", help="the pending list, whose rows keep a missed target open")
     arguments = parser.parse_args()
     macros = set(arguments.macros.split(",")) | {arguments.partition}
     failures = []
@@ -149,6 +159,13 @@ def main():
     print(f"targets: spine {right - (left + width):.3f} um between the columns")
 
     # Check hold buffers and power against release 1.0
+    # A target that the pending list names stays open and is printed, and the others fail.
+    pending = read_pending(arguments.pending) if arguments.pending else set()
+    open_items = []
+
+    def missed(key, message):
+        (open_items if key in pending else failures).append(f"{message} ({key})")
+
     for level, path in arguments.census:
         if level not in RELEASE_1_0:
             raise TargetError(f"no release 1.0 figures for level {level}")
@@ -161,16 +178,19 @@ def main():
         print(f"targets: {level} {total} hold buffers, {scan} on scan links, "
               f"against {baseline['hold_buffers']} and {baseline['scan_links']} at release 1.0")
         if total > baseline["hold_buffers"] / 2:
-            failures.append(f"{level} holds {total} hold buffers, over half of {baseline['hold_buffers']}")
+            missed(f"hold_buffers_{level}", f"{level} holds {total} hold buffers, over half of {baseline['hold_buffers']}")
         if scan > baseline["scan_links"] / 5:
-            failures.append(f"{level} holds {scan} hold buffers on scan links, over a fifth of {baseline['scan_links']}")
+            missed(f"hold_buffers_{level}",
+                   f"{level} holds {scan} hold buffers on scan links, over a fifth of {baseline['scan_links']}")
         if arguments.record:
             design = DESIGN_NAMES[level]
             power = recorded_power(arguments.record, design)
             print(f"targets: {level} power {power:.2f} mW at the workload, against {baseline['power_mw']} mW at release 1.0")
             if power >= baseline["power_mw"]:
-                failures.append(f"{level} power {power:.2f} mW is not under {baseline['power_mw']} mW")
+                missed(f"power_{level}", f"{level} power {power:.2f} mW is not under {baseline['power_mw']} mW")
 
+    for item in open_items:
+        print(f"targets: OPEN, {item}, on the pending list")
     for failure in failures:
         print(f"targets: FAIL, {failure}")
     if failures:

@@ -560,11 +560,24 @@ follows.
      - 52,986
      - 54,000
 
-Placement adds port buffers, and the clock tree and hold repair add more. At
-the fast corner the SRAM pins need about five hold buffers an input, so the
-routed partition holds about 54,000 cells and the placed design about 490,000,
-against the 222,000 of the plan. These figures come from the runs recorded in
-``runs/``.
+Placement adds port buffers, and the clock tree and hold repair add more. The
+SRAMs hold their inputs 50 ps past the clock, so at the fast corner each SRAM
+input needs two or three of the kit's hold buffers, and the routed partition
+holds about 48,700 cells and the placed design about 422,000, against the
+222,000 of the plan. These figures come from the runs recorded in ``runs/``.
+
+The scan chains are stitched by location after global placement, where the
+equivalence check and the early sign-off see them. The partition's chains are
+stitched again along its clock tree once it is built. Each chain keeps its
+ports, its clock and its length, and consecutive flip-flops then share a leaf
+of the tree, so that a link's hold check loses no time to the derated skew of
+separate branches. A register that launches an output port takes its link
+through a buffer beside it, because the top times the partition's outputs from
+its views. The top's chains keep their order by location, since the functional
+mode times every link at the core clock and the tree's order put links of up
+to 800 um between the bands. Hold repair at both levels may use the kit's hold
+buffers (``HB1xp67`` to ``HB4xp67``, RVT), which give more delay for their area
+than a ``BUFx2``.
 
 Floorplan
 ---------
@@ -623,12 +636,15 @@ partitions' M6 straps. The partition's straps are on M5 and M6 (a pair every
 grid record gives each layer's width, pitch and tracks lost, and the drop that
 each choice buys.
 
-``make ir-peak`` checks the limit itself: static IR at 1.25 times the power of
-the bench's workload run, the top from the bumps with each partition copy at the
-partition's own power, and the partition from its M6 pins. It uses the router's
-solver, which reads up to 26% more drop than sign-off's on the partition, so
-its sum is the more cautious figure. The README gives the figures of the
-signed-off layouts.
+Each level's share is judged on sign-off's own static IR run at the workload's
+power, against 0.5% for the partition and 1.9% for the top, which are 0.625%
+and 2.375% at 1.25 times. ``make ir-peak`` checks the limit itself, the sum of
+both levels: static IR at 1.25 times the power of the bench's workload run, the
+top from the bumps with each partition copy at the partition's own power, and
+the partition from its M6 pins. It uses the router's solver, which reads up to
+26% more drop than sign-off's on the partition, so its sum is the more cautious
+figure, and its figure of each level is not held to the level's share. The
+README gives the figures of the signed-off layouts.
 
 The SRAMs count with exactly their specified power at full access rate: 1.5 mW
 for each 128x64 bank and 1R1W buffer and 3 mW for each 64x256 store, 22.5 mW per

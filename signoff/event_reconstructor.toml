@@ -97,7 +97,7 @@ model = ["rtl/memory/event_fifo/fakeregfile_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped for scan flops, stitched into chains after placement and restitched along the clock tree once it is built"
+reason = "the flops are swapped for scan flops and stitched into chains after placement"
 
 [[crossing]]
 scheme = "reset"

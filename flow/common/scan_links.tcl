@@ -77,7 +77,8 @@ proc link_source {iterm} {
 # Restitch the chains in the order of the built clock tree
 # Consecutive flops then share a leaf, whose common clock path takes the derated skew out of the link's hold check,
 # and a chain passes from one branch to the next from the later to the earlier clock. Each chain keeps its ports,
-# its clock root and its length.
+# its clock root and its length. A block whose outputs the level above times from its views buffers the links of
+# the registers that launch them.
 proc clock_midway {flop} {
   set pin [get_pins [$flop getName]/CLK]
   set early [get_property $pin arrival_min_rise]
@@ -90,7 +91,7 @@ proc clock_midway {flop} {
 
 # Collect a clock net's scan flops and child nets, the subtree's flop count and arrival sum
 proc tree_node {net} {
-  global tree_flops tree_children tree_weight
+  global tree_flops tree_children tree_weight tree_members
   set flops {}
   set children {}
   foreach iterm [$net getITerms] {
@@ -100,7 +101,9 @@ proc tree_node {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend flops $inst
+      if {![info exists tree_members] || [dict exists $tree_members $inst]} {
+        lappend flops $inst
+      }
     } elseif {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -185,27 +188,38 @@ proc tree_order {net x y} {
 }
 
 # Find the net that a chain starts from and the pin or port that ends it
+# Each chain keeps the buffers of its ports: the head is the last net of the repeaters that the input port alone
+# feeds, and the tail the input of the first repeater that feeds the output port alone.
+proc only_load {net} {
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] == 1 && [llength [$net getBTerms]] <= 1} {
+    return [lindex $loads 0]
+  }
+  return NULL
+}
+
 proc chain_head {port} {
   set net [$port getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match *_port_buffer [[$iterm getInst] getName]]} {
-      return [repeater_output [$iterm getInst]]
-    }
+  while {[set load [only_load $net]] ne "NULL" && [is_repeater [$load getInst]]} {
+    set net [repeater_output [$load getInst]]
   }
   return $net
 }
 
 proc chain_tail {port} {
+  set tail $port
   set net [$port getNet]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match *_port_buffer [[$driver getInst] getName]]} {
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal]} {
-        return $iterm
-      }
+  if {[llength [$net getITerms]] != 1} {
+    return $port
+  }
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [is_repeater [$driver getInst]]} {
+    set tail [lindex [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    set net [$tail getNet]
+    if {[only_load $net] eq "NULL"} {
+      break
     }
   }
-  return $port
+  return $tail
 }
 
 # Remove repeaters left without loads, and nets left without pins
@@ -246,8 +260,8 @@ proc remove_idle_repeaters {} {
   return $removed
 }
 
-proc restitch_by_tree {bits} {
-  global scan_in_port scan_out_port tree_flops tree_children tree_weight
+proc restitch_by_tree {bits {buffer_ports 0}} {
+  global scan_in_port scan_out_port tree_flops tree_children tree_weight tree_members
   set block [ord::get_db_block]
 
   # Read the chains as stitched
@@ -279,7 +293,7 @@ proc restitch_by_tree {bits} {
       lappend flops $flop
     }
     set root [tree_root [[lindex $flops 0] findITerm CLK]]
-    dict lappend chains $root [list $bit [llength $flops]]
+    dict lappend chains $root [list $bit [llength $flops] $flops]
     incr placed [llength $flops]
   }
   if {$placed != [llength [scan_flops]]} {
@@ -289,20 +303,27 @@ proc restitch_by_tree {bits} {
   # Order each root's flops by its tree and cut them into its chains at their lengths
   set links 0
   dict for {root members} $chains {
+    set members [lsort -integer -index 0 $members]
+    set root_net [[$block findBTerm $root] getNet]
+    set group $members
     array unset tree_flops
     array unset tree_children
     array unset tree_weight
-    set root_net [[$block findBTerm $root] getNet]
-    lassign [tree_node $root_net] count
-    set members [lsort -integer -index 0 $members]
-    set total [tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]]
-    if {$count != $total} {
-      error "scan: the tree of $root reaches $count scan flops, its chains hold $total"
+    set tree_members {}
+    foreach member $group {
+      foreach flop [lindex $member 2] {
+        dict set tree_members $flop 1
+      }
     }
-    set port_box [[port_of "$scan_in_port\[[lindex $members 0 0]\]"] getBBox]
+    lassign [tree_node $root_net] count
+    set total [tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]]
+    if {$count != $total} {
+      error "scan: the tree of $root reaches $count scan flops of chains that hold $total"
+    }
+    set port_box [[port_of "$scan_in_port\[[lindex $group 0 0]\]"] getBBox]
     lassign [tree_order $root_net [$port_box xMin] [$port_box yMin]] ordered
     set start 0
-    foreach member $members {
+    foreach member $group {
       lassign $member bit length
       set flops [lrange $ordered $start [expr {$start + $length - 1}]]
       incr start $length
@@ -320,7 +341,11 @@ proc restitch_by_tree {bits} {
       puts "scan: chain $bit on $root holds [llength $flops] flops, ending at [[lindex $flops end] getName]"
     }
   }
+  unset tree_members
   puts "scan: $links links restitched, [remove_idle_repeaters] repeaters left without loads removed"
+  if {$buffer_ports} {
+    buffer_port_links
+  }
 
   # Fail on a scan flop that feeds itself
   foreach flop [scan_flops] {
@@ -354,4 +379,48 @@ proc port_of {name} {
     error "scan: port $name is missing"
   }
   return $bterm
+}
+
+# Tell a net that reaches an output port through a few repeaters
+proc reaches_output {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      return 1
+    }
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]] &&
+        [reaches_output [repeater_output [$iterm getInst]] [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Give each register that launches an output port a buffer on its scan link
+# The link's wire on such a register's output adds to the port's path, which the level above times as it stands: a
+# 40 um link gave the partition's img_credit 50 ps more.
+proc buffer_port_links {} {
+  global scan_link_buffer
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffered 0
+  foreach flop [scan_flops] {
+    set output [[$flop findITerm QN] getNet]
+    if {$output eq "NULL" || ![reaches_output $output 3]} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "SI"} {
+        continue
+      }
+      insert_buffer -buffer_cell $scan_link_buffer -load_pins [get_pins [[$iterm getInst] getName]/SI] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name scan_link -net_name scan_link_net
+      incr buffered
+    }
+  }
+  puts "scan: $buffered links from registers that launch output ports buffered beside them"
 }

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 # Extract the routes and time them
 proc time_extracted {round} {
-  global platform_dir results
+  global platform_dir results eco_setup_target
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[extraction_options]
   write_spef $results/13_eco_round.spef
   read_spef $results/13_eco_round.spef
@@ -15,7 +15,7 @@ proc time_extracted {round} {
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
   puts "eco: round $round, $slew slew and $capacitance capacitance violations"
-  expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $slew == 0 && $capacitance == 0}
+  expr {[worst_slack -max] >= $eco_setup_target && [worst_slack -min] >= 0 && $slew == 0 && $capacitance == 0}
 }
 
 # Split each routed wire that misses its slew limit with a buffer midway

@@ -123,7 +123,9 @@ time_with_tree
 restitch_by_tree [lsort -integer [lmap bterm [$block getBTerms] {
   if {![regexp "^$scan_in_port\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} continue
   set bit
-}]]
+}]] 1
+detailed_placement
+check_placement
 estimate_parasitics -placement
 report_tree built
 report_corners built

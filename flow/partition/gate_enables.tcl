@@ -42,9 +42,9 @@ proc port_tree_root {net} {
   return $net
 }
 
-# Give the copies a port buffer of their own where their input leaves a port's buffer
+# Give the copies a buffer of their own behind the port's buffer
 # Repair otherwise buffered the copies into the port's tree of thousands of loads, three levels deep, and the reset's
-# path to the earliest clock gates missed setup by 53 ps.
+# path to the earliest clock gates missed setup by 53 ps. The port itself keeps its one buffer.
 proc gate_feed {net} {
   global gate_feeds
   if {[info exists gate_feeds($net)]} {
@@ -64,7 +64,7 @@ proc gate_feed {net} {
   set buffer [odb::dbInst_create $block [$port_buffer getMaster] ${name}_buffer]
   foreach iterm [$port_buffer getITerms] {
     if {[$iterm isInputSignal]} {
-      [$buffer findITerm [[$iterm getMTerm] getName]] connect $port_net
+      [$buffer findITerm [[$iterm getMTerm] getName]] connect $net
     } elseif {[$iterm isOutputSignal]} {
       set feed [odb::dbNet_create $block $name]
       [$buffer findITerm [[$iterm getMTerm] getName]] connect $feed
@@ -74,7 +74,7 @@ proc gate_feed {net} {
   $buffer setOrient [$port_buffer getOrient]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "eco: the clock gate enables of [$port_net getName] take a port buffer of their own"
+  puts "eco: the clock gate enables of [$port_net getName] take a buffer of their own"
   set gate_feeds($net) $feed
   return $feed
 }

@@ -99,6 +99,9 @@ set layout_dont_use {
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
 }
 
+# Buffer of the scan link from a register that launches an output port
+set scan_link_buffer BUFx2_ASAP7_75t_R
+
 # Kit hold buffers, which hold repair alone may use
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
@@ -123,6 +126,10 @@ set clock_routing_layers M4-M6
 # Repair margins in ps
 set setup_margin 10
 set hold_margin 5
+# The timing views time the routed partition with the functional constraints alone, which read up to 3.2 ps less
+# setup than the flow's, and the top takes the views' minimum period. The routed repair goes on until this much is
+# in hand.
+set eco_setup_target 5
 # Share of each slew limit kept free at global route for the growth of the routed wires
 set slew_margin 10
 

@@ -97,7 +97,8 @@ def main():
                 totals[rail] += drop
                 percent = drop / (SUPPLY_VOLTS * 10.0)
                 print(f"ir_peak: {level} {rail} worst {drop:.2f} mV, {percent:.3f}% of {SUPPLY_VOLTS:.2f} V "
-                      f"(share {share:.3f}%) at {name} ({x:.2f}, {y:.2f}), {pins} pins")
+                      f"at {name} ({x:.2f}, {y:.2f}), {pins} pins; the level's share of {share:.3f}% is judged on "
+                      f"sign-off's own solver")
     except InputError as error:
         print(f"ir_peak: FAIL {error}", file=sys.stderr)
         return 1

@@ -3,7 +3,6 @@
 source flow/top/open_top.tcl
 source tools/layout_hooks.tcl
 source flow/top/clock_trunk.tcl
-source flow/common/scan_links.tcl
 open_corners $results/6_scan_stitch.odb
 set block [ord::get_db_block]
 
@@ -34,17 +33,6 @@ report_tree balanced
 report_groups balanced
 report_corners balanced
 
-# Restitch the top's own chains along the tree
-# The chains were stitched by location before the tree existed, and their links between far leaves took about 3,000
-# hold buffers in release 1.0.
-restitch_by_tree [lsort -integer [lmap bterm [$block getBTerms] {
-  if {![regexp "^$scan_in_port\\\[(\\d+)\\\]\$" [$bterm getName] -> bit] || $bit < $scan_chain_first} continue
-  set bit
-}]]
-legalize
-time_with_tree
-estimate_parasitics -placement
-report_corners restitched
 
 # Repair setup and hold with the tree in place
 repair_setup -setup_margin $setup_margin

@@ -1,0 +1,195 @@
+Hold buffer recovery
+====================
+
+Release 1.0 spent 9,847 hold buffers in each partition copy and 10,246 in the
+top, about 79,000 cells of the whole design. ``make hold-census`` counts each
+level's hold buffers (cells named ``hold*``) by the pin that they protect,
+found by following each buffer through further hold buffers and single-input
+repeaters, and measures every scan link, from one scan flip-flop's ``QN`` to
+the next one's ``SI``, by the fast corner's clock arrival at both flip-flops.
+``make targets`` holds the counts to half of release 1.0's, and the hold
+buffers on scan links to a fifth.
+
+Release 1.0
+-----------
+
+The census of the released layouts (c8561c9 and 33a50de) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin protected
+     - Partition
+     - Top
+   * - scan link ``SI``
+     - 5,688
+     - 2,995
+   * - SRAM input
+     - 3,203
+     - 0
+   * - flip-flop ``D``
+     - 822
+     - 6,488
+   * - clock gate, partition pin, output port
+     - 0
+     - 352
+   * - other logic
+     - 134
+     - 411
+   * - total
+     - 9,847
+     - 10,246
+
+Half of the scan links' buffers in the partition (2,266) stood on links whose
+capture flip-flop was clocked no later than the launching one. The reason is
+in the hold check of such a link at FF::
+
+   132.3   launching flip-flop's clock, behind the stage 7 gate's branch
+    32.4   clock to QN
+   155.1   capturing flip-flop's clock, behind another gate's branch (late)
+     8.0   uncertainty
+    -5.4   clock reconvergence pessimism, common only to the first three buffers
+     6.0   hold time
+
+The late and early arrivals of one flip-flop lie 22 ps apart under the derates,
+and only the few buffers common to both branches are given back. A link
+between two flip-flops on one leaf gets the whole tree back and meets hold by
+about 19 ps with no buffer. The chains had been stitched by location before the
+tree existed, so most links joined leaves of different branches.
+
+At the top, the flip-flop ``D`` class comes from short paths between the top's
+own flip-flops on separate leaves of its 500 ps deep tree (the event merge's
+queue entries, which shift into each other, and the steer units' counters). The
+leaf padding that aligns the port registers makes some of those leaves later
+still. A sample of 1,331 such ends found the start at a top flip-flop in
+1,329 and at a partition output in 2.
+
+Changes
+-------
+
+* The partition's chains are stitched again once its clock tree is built, in
+  the tree's order: from each clock net the branches are visited latest first,
+  and the flip-flops of one leaf in a walk from the nearest. Each chain keeps
+  its ports, its port buffers, clock root and length, and the 16 chains are cut
+  from the one order.
+* A partition register that launches an output port takes its scan link
+  through a ``BUFx2`` beside it (50 links). Without it the link from
+  ``img_credit``'s register ran 40 um on the port's path, the partition's view
+  gave ``img_credit`` 50 ps more than release 1.0's, and the top missed by
+  15.2 ps at sign-off on ``u_partition_7/img_credit``.
+* Hold repair at both levels may use ``HB1xp67`` to ``HB4xp67`` (RVT). The
+  layout's list of barred cells takes them in with the other cells under one
+  drive strength, and only hold repair lifts the bar. Detailed routing of both
+  levels reached their pins with no marker.
+* The partition copies each far clock gate enable beside its gate in the tree
+  repair, where cells can still move, instead of in the routed repair, and the
+  copies take a buffer of their own behind the reset port's buffer. In the
+  routed repair the copies had been buffered three levels deep into the reset
+  tree and missed setup by 53 ps, and the repair that followed changed 4,573
+  cells and left 52 router markers. A first version drove the copies' buffer
+  from the port itself, which sign-off's electrical check refused, since every
+  port must meet one buffer.
+* The routed repair of the partition splits with a buffer each wire whose
+  detailed route breaks its slew limit (203 um of wire between pins 40 um apart
+  read 347 ps against 320 ps), since the repair estimates wires from the global
+  routes and never saw it. It also goes on until 5 ps of setup is in hand: the
+  views time the partition with the functional constraints alone, which read
+  3.2 ps less, and at +1.8 ps in the flow the SS view's minimum period came to
+  890.26 ps, which the top's sign-off refused at every copy.
+
+Tried and dropped
+-----------------
+
+The SRAMs hold their inputs 50 ps past the clock, and their leaf buffers clock
+them 40 to 50 ps after the registers that feed them. Feeding each SRAM's leaf
+buffer from a net higher in the tree, as far as the inputs' setup allowed,
+took the SRAM class of the tree repair from 2,988 to 2,096 (then 778 with the
+hold buffers of the kit). The long wires to the SRAMs loaded the upper nets,
+though, and registers below them were clocked up to 50 ps later at SS
+(``evt_valid`` 270.7 to 307.3 ps, ``trd_credit`` 259.4 to 308.7 ps). The top,
+which times the partition's outputs as they are, then missed by 70 ps on the
+paths from ``evt_valid`` to the event merge's clock gates. With each SRAM's
+leaf buffer beside the driver of its new feed the two registers came back to
+278 and 275 ps, but hold at FF fell to -120.6 ps before repair. The SRAM
+clocks stay as in release 1.0.
+
+The top's chains were stitched along its tree in three ways, and each failed
+its timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order of the top's chains
+     - Hold buffers (scan links)
+     - Setup at SS
+   * - the tree's order over all the top's flip-flops, cut into its 8 chains
+     - not counted
+     - -453.4 ps after the clock tree's repair, -261.2 ps routed (flow)
+   * - the tree's order within each chain's own flip-flops
+     - 3,889 (131)
+     - -15.3 ps routed (flow), -15.2 ps at sign-off on the partition's
+       ``img_credit``, then -155.1 ps (flow) with the buffered partition
+   * - as above, links over 40 um buffered, and the links given eleven cycles
+       in the flow's constraints
+     - 4,083 (98)
+     - -1.2 ps routed (flow), -441.3 ps at sign-off on a link from the trade
+       steer to the event merge
+
+The cause is the same in each. Sign-off's functional mode times every scan
+link at the core clock, because the scan flip-flop's checks at ``SI`` do not
+depend on ``scan_en`` in the kit's views, and the top's tree is 500 ps deep and
+spans both bands, so its order joins registers up to 800 um apart. A chain of
+the top holds 602 flip-flops of one region only if the cut falls at the band
+edges, which the order does not give. The top's chains therefore keep their
+order by location, and hold repair there gains only from the kit's hold
+buffers.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition 1.0
+     - Partition now
+     - Top 1.0
+     - Top now
+   * - hold buffers
+     - 9,847
+     - 4,032
+     - 10,246
+     - 7,454
+   * - on scan links
+     - 5,688
+     - 10
+     - 2,995
+     - 3,073
+   * - at SRAM inputs
+     - 3,203
+     - 2,031
+     - 0
+     - 0
+   * - at flip-flop ``D``
+     - 822
+     - 1,855
+     - 6,488
+     - 3,336
+   * - scan links with the capture clock more than 5 ps later at FF
+     - 777
+     - 35
+     - 577
+     - 497
+   * - cells of the routed layout
+     - 54,215
+     - 48,050
+     - 41,793
+     - 38,953
+
+The partition's flow reads +9.2 ps of setup at SS and +14.4 and +9.4 ps of
+hold at SS and FF on its extracted wires, with no router marker, and its SS
+view a minimum period of 880.3 ps. The top's flow reads +5.9 ps of setup and
++24.8 and +6.9 ps of hold, and sign-off's slack check alone gave +10.9 ps and
++6.9 ps. The targets of half the hold buffers and a fifth on scan links are met
+at the partition and missed at the top (7,454 against 5,123, and 3,073 against
+599).
