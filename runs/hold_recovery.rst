@@ -193,3 +193,43 @@ view a minimum period of 880.3 ps. The top's flow reads +5.9 ps of setup and
 +6.9 ps. The targets of half the hold buffers and a fifth on scan links are met
 at the partition and missed at the top (7,454 against 5,123, and 3,073 against
 599).
+
+Checks on the layouts of 250a8a3
+--------------------------------
+
+These were run on the layouts above, with the build of that commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/book_partition.toml --record``
+     - SIGNOFF PASS, 28 checks; setup +11.9 ps, hold +8.5 ps, power
+       31.143 mW, IR 0.443% and 0.498% at the workload
+   * - ``signoff run signoff/event_reconstructor.toml --record``
+     - SIGNOFF PASS, 29 checks; setup +10.9 ps, hold +6.9 ps, power
+       272.39 mW, IR 1.00% and 0.96% at the workload
+   * - ``make scan-shift-partition`` on the final netlist
+     - PASS, 16 chains (684 flops, the last 675) without a mismatch
+   * - ``make scan-shift-top``
+     - PASS, 136 chains without a mismatch, the partition's 16 matching the
+       record of its clock tree stage
+   * - ``make handoff``
+     - PASS; the partition's views agree with the routed partition within
+       8.9 ps at every port, and are at most 0.19 ps (SS), 0.15 ps (TT) and
+       0.12 ps (FF) more optimistic
+   * - ``make handoff-partition-lib-broken``
+     - refused, as it must be: hold of ``img_levels[475]`` 2.77 ps more in
+       the broken view than in the partition
+   * - ``make flat-timing``
+     - PASS; func SS setup +8.6 ps, FF hold +6.9 ps
+   * - ``make clock-levels``, ``make xcheck``
+     - both finish; xcheck PASS
+   * - ``make hold-census-broken``
+     - the census refuses parasitics cut after 1,000 nets
+   * - CI, ``.ci/run`` on a clean clone of 60717b6 in a bare environment
+     - 16 steps pass in 12 min 52 s
+
+Not run: ``signoff run --release`` at either level, ``make ir-peak`` and a
+clean ``make signoff`` of these flows.

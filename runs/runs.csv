@@ -101,3 +101,12 @@ ir_peak_release,ed56ea2,both,ir_peak,,,,,,,sums VDD 17.06 mV (2.438%) VSS 16.79 
 ci_158238b,158238b,both,ci,,,,,,,.ci/run on a clean clone with an empty HOME: 16 steps pass in 17 min 14 s
 make_signoff_clean,8a85979,both,make_signoff,41.5,0,4.6,,0,,one make signoff in a new clone with an empty build/: 14 of 14 steps pass in 1 h 29 min; partition SIGNOFF PASS 29 checks record 21 of 21 (+3.3/+4.6 ps); top SIGNOFF PASS 30 checks record 22 of 22 (+41.5/+6.9 ps); flat +5.9/+5.8 ps; ir-peak 2.438%/2.398%
 ci_c356762,c356762,both,ci,,,,,,,.ci/run on a clean clone with an empty HOME and a bare environment (PATH FLOW_HOME PYTHON_EXE): 16 steps pass in 12 min 30 s
+sram_clock_earlier,3b12e7f,partition,final,10.3,0.0,9.6,,0,7574.9,"working copy after 3b12e7f: SRAM leaf buffers fed from higher in the tree; partition output registers up to 50 ps later at SS, top missed by 70.2 ps on evt_valid; dropped"
+top_tree_order_die,3b12e7f,top,final,-261.2,-28972.8,32.5,,0,,"top chains in the tree's order over the whole die; -453.4 ps after the clock tree's repair; dropped"
+top_tree_order_chains,3b12e7f,top,final,-15.3,-81.2,27.9,,0,4575.9,"top chains in the tree's order within each chain; sign-off slack -15.2 ps on the partition's img_credit; 3,889 hold buffers"
+top_link_multicycle,3b12e7f,top,final,-1.2,-2.3,28.9,,0,4741.6,"as above with far links buffered and eleven cycles on SI in the flow's constraints; sign-off slack -441.3 ps on a link in func SS; 4,083 hold buffers; dropped"
+partition_hold_recovery,250a8a3,partition,final,9.2,0.0,9.4,,0,7614.9,"tree-order chains, kit hold buffers, port-launch links buffered, 5 ps kept by the routed repair; 4,032 hold buffers (10 on scan links); SS view minimum period 880.3 ps"
+partition_record_1_1,250a8a3,partition,signoff,11.9,,8.5,,0,7614.9,"SIGNOFF PASS with --record, 28 checks; power 31.143 mW; IR 0.44% and 0.50%"
+top_location_chains,250a8a3,top,final,5.9,0.0,6.9,,0,5065.2,"chains by location, kit hold buffers; 7,454 hold buffers (3,073 on scan links); sign-off slack check +10.9 and +6.9 ps"
+top_record_1_1,250a8a3,top,signoff,10.9,,6.9,,0,5065.3,"SIGNOFF PASS with --record, 29 checks; power 272.39 mW; IR 1.00% and 0.96%"
+ci_60717b6,60717b6,both,ci,,,,,,,".ci/run on a clean clone in a bare environment: 16 steps pass in 12 min 52 s"
