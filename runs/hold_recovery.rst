@@ -231,5 +231,10 @@ These were run on the layouts above, with the build of that commit:
    * - CI, ``.ci/run`` on a clean clone of 60717b6 in a bare environment
      - 16 steps pass in 12 min 52 s
 
-Not run: ``signoff run --release`` at either level, ``make ir-peak`` and a
-clean ``make signoff`` of these flows.
+``make ir-peak`` at 1.25 times the workload's power passed with sums of
+2.019% on VDD and 1.996% on VSS (release 1.0: 2.438% and 2.398%). The router's
+solver reads the partition at 0.697% and 0.687%, and sign-off's figures times
+1.25 give 0.554% and 0.623% against the partition's share of 0.625%.
+
+Not run: ``signoff run --release`` at the top, and a clean ``make signoff`` of
+these flows.
