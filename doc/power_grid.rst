@@ -210,7 +210,8 @@ beside the image steer's launch registers. On 01ea492 it lay in the middle of
 the north band, 40 um north of the last row of bumps. The partition's lies at a clock buffer beside the north
 queue store on VDD and at the port buffers of the east edge on VSS. The maps
 show each rail at 1.25 times the workload's power on the layouts of 250a8a3,
-where the worst drops lie at the same places. The solver reports one pin of
+where the top's worst drop lies at the same place and the partition's lies on
+both rails at the clock buffer beside the north queue store. The solver reports one pin of
 a rail for a partition copy or an SRAM, so each is drawn whole at that value.
 
 .. list-table::
