@@ -236,5 +236,10 @@ These were run on the layouts above, with the build of that commit:
 solver reads the partition at 0.697% and 0.687%, and sign-off's figures times
 1.25 give 0.554% and 0.623% against the partition's share of 0.625%.
 
+``signoff run signoff/book_partition.toml --release`` on the same layout passed
+(SIGNOFF PASS, 29 checks, record 21 of 21). The partition rebuilt from
+synthesis in an empty folder with the flow of 16aa720 gave the same final DEF,
+netlist and scan records.
+
 Not run: ``signoff run --release`` at the top, and a clean ``make signoff`` of
 these flows.
