@@ -113,3 +113,4 @@ ci_60717b6,60717b6,both,ci,,,,,,,".ci/run on a clean clone in a bare environment
 ir_peak_1_1,250a8a3,both,ir_peak,,,,,,,"sums VDD 14.13 mV (2.019%) VSS 13.97 mV (1.996%) against 3%; top 9.25/9.16 mV, partition 4.88/4.81 mV in the router's solver"
 partition_release_1_1,250a8a3,partition,signoff,11.9,,8.5,,0,7614.9,"SIGNOFF PASS with --release, 29 checks, record 21 of 21"
 partition_rebuild_1_1,16aa720,partition,final,9.2,0.0,9.4,,0,7614.9,"rebuilt from synthesis in an empty folder: final DEF, netlist and scan records equal to 250a8a3's"
+ci_89da315,89da315,both,ci,,,,,,,".ci/run on a clean clone in a bare environment: 16 steps pass in 12 min 32 s"
