@@ -134,7 +134,8 @@ $(T)/6_scan_stitch.stamp: $(T)/5_global_place.odb flow/top/6_scan_stitch.tcl $(T
 $(T)/7_placed_report.stamp: $(T)/6_scan_stitch.odb flow/top/7_placed_report.tcl $(TOP_COMMON) FORCE
 	$(refresh_stamp)
 
-$(T)/8_cts.stamp: $(T)/6_scan_stitch.odb flow/top/8_cts.tcl flow/top/clock_trunk.tcl tools/top_hooks.tcl $(TOP_COMMON) FORCE
+$(T)/8_cts.stamp: $(T)/6_scan_stitch.odb flow/top/8_cts.tcl flow/top/clock_trunk.tcl flow/top/scan_order.tcl \
+	flow/common/scan_links.tcl tools/top_hooks.tcl $(TOP_COMMON) FORCE
 	$(refresh_stamp)
 
 $(T)/9_global_route.stamp: $(T)/8_cts.odb flow/top/9_global_route.tcl flow/top/clock_trunk.tcl tools/top_hooks.tcl \

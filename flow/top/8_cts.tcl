@@ -3,6 +3,7 @@
 source flow/top/open_top.tcl
 source tools/layout_hooks.tcl
 source flow/top/clock_trunk.tcl
+source flow/top/scan_order.tcl
 open_corners $results/6_scan_stitch.odb
 set block [ord::get_db_block]
 
@@ -33,6 +34,17 @@ report_tree balanced
 report_groups balanced
 report_corners balanced
 
+# Order the top's chains along the tree, a band at a time, then repeat the one link of a chain that crosses the die
+set top_chains {}
+for {set bit $scan_chain_first} {$bit < $scan_chain_first + $scan_chain_count} {incr bit} {
+  lappend top_chains $bit
+}
+restitch_top_chains $top_chains
+estimate_parasitics -placement
+repair_design
+legalize
+estimate_parasitics -placement
+report_slack "chains restitched"
 
 # Repair setup and hold with the tree in place
 repair_setup -setup_margin $setup_margin

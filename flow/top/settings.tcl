@@ -74,6 +74,8 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set synchronizer_patterns {*_sync.stage_*}
+# A register that launches an output port takes its scan link through this buffer beside it
+set scan_link_buffer BUFx2_ASAP7_75t_R
 
 # Clock tree
 # Clock wires are estimated on M5, and the tree's skew is bounded, or the tree builder spends it on timing.
