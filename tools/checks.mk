@@ -120,7 +120,7 @@ scan-shift-partition-broken:
 # copies are held against the partition's stitch record, since the top's record lists only the top's own chains.
 TOP_NETLIST := build/top/final/event_reconstructor.v
 PARTITION_NETLIST := build/book_partition/final/book_partition.v
-TOP_STITCH_LOG := build/top/6_scan_stitch.log
+TOP_STITCH_LOG := build/top/8_cts.log
 PARTITION_STITCH_LOG := build/book_partition/9_clock_tree.log
 SCAN_TOP_BUILD := $(CHECKS_BUILD)/scan_top
 TOP_SHIFT_OPTIONS := --clock clk --clock ring_clk --tie test_mode=1 --tie rst_n=1 --tie ring_rst_n=1
@@ -129,7 +129,7 @@ top_stitch_records = --stitch-log event_reconstructor=$(1) --stitch-log book_par
 # Required inputs
 define require_top_scan_inputs
 @for file in $(TOP_NETLIST):top-final $(PARTITION_NETLIST):partition-final \
-	$(TOP_STITCH_LOG):top-stitch $(PARTITION_STITCH_LOG):partition-tree; do \
+	$(TOP_STITCH_LOG):top-cts $(PARTITION_STITCH_LOG):partition-tree; do \
 	if [ ! -s "$${file%%:*}" ]; then \
 		echo "scan: FAIL, $${file%%:*} is missing; run make $${file##*:}"; exit 1; \
 	fi; \
