@@ -456,9 +456,11 @@ chain shifted its pattern through without a mismatch. The top's chains are
 stitched again in every layout of the top and their lengths follow its
 flip-flop count, so run ``make scan-shift-top`` on the layout you receive.
 The partitions' chains change only with the partition's layout, and are
-stitched again along its clock tree in every layout of the partition. On the
-layouts of 250a8a3 ``make scan-shift-top`` traced and shifted the same 136
-chains, of the same lengths, without a mismatch.
+stitched again along its clock tree in every layout of the partition. The
+top's own chains are stitched again along the top's tree too, each keeping its
+flip-flops, so their lengths stay as above. On the layouts of 250a8a3, and on
+the top of dbdd4cb with that partition, ``make scan-shift-top`` traced and
+shifted the same 136 chains, of the same lengths, without a mismatch.
 
 Register ring
 -------------

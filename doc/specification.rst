@@ -567,15 +567,19 @@ holds about 48,700 cells and the placed design about 422,000, against the
 222,000 of the plan. These figures come from the runs recorded in ``runs/``.
 
 The scan chains are stitched by location after global placement, where the
-equivalence check and the early sign-off see them. The partition's chains are
-stitched again along its clock tree once it is built. Each chain keeps its
-ports, its clock and its length, and consecutive flip-flops then share a leaf
-of the tree, so that a link's hold check loses no time to the derated skew of
-separate branches. A register that launches an output port takes its link
-through a buffer beside it, because the top times the partition's outputs from
-its views. The top's chains keep their order by location, since the functional
-mode times every link at the core clock and the tree's order put links of up
-to 800 um between the bands. Hold repair at both levels may use the kit's hold
+equivalence check and the early sign-off see them. Each level stitches them
+again along its clock tree once the tree is built, and each chain keeps its
+ports, its clock and its length. Consecutive flip-flops then share a leaf of
+the tree, so that a link's hold check loses no time to the derated skew of
+separate branches, and a chain passes from one branch to the next from the
+later clock to the earlier. The partition orders all the flip-flops of a
+clock root by its tree and cuts its chains from that order. The top keeps each
+chain's own flip-flops and orders them by its tree one half of the die at a
+time, since the functional mode times every link at the core clock and the
+top's tree spans both bands: a chain crosses between the bands at most once,
+on one repeated link. A register that launches an output port takes its link
+through a buffer beside it, because the level above times the outputs from
+the views. Hold repair at both levels may use the kit's hold
 buffers (``HB1xp67`` to ``HB4xp67``, RVT), which give more delay for their area
 than a ``BUFx2``.
 

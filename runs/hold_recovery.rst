@@ -138,14 +138,61 @@ its timing:
 The cause is the same in each. Sign-off's functional mode times every scan
 link at the core clock, because the scan flip-flop's checks at ``SI`` do not
 depend on ``scan_en`` in the kit's views, and the top's tree is 500 ps deep and
-spans both bands, so its order joins registers up to 800 um apart. A chain of
-the top holds 602 flip-flops of one region only if the cut falls at the band
-edges, which the order does not give. The top's chains therefore keep their
-order by location, and hold repair there gains only from the kit's hold
-buffers.
+spans both bands, so its order joins registers up to 800 um apart.
+
+Top chains ordered one half of the die at a time
+------------------------------------------------
+
+A census of the top's scan links on the layout of 250a8a3 (each link's fast
+corner clock arrival at both flip-flops, and the hold buffers on it) showed
+that the buffers did not follow the sign of the skew: 2,067 of the 3,064 stood
+on links whose arrivals differ by less than 5 ps either way. At the top a leaf
+is about 360 ps from the clock port at FF, and a link between separate
+branches gets back only the common part of that path from the derates. The
+order of the tree is what saves the buffers, and its far links are what cost
+setup.
+
+The chains by location are strips of the two bands: six of the seven core
+clock chains lie within one band (the south band holds 3,165 of the core
+clock's 4,683 scan flip-flops, the north band 1,518), and one chain runs from
+the south band's last strip to the north band's first. Cutting every chain at
+the band edges would unbalance them (633 and 759 flip-flops), so the fourth
+order keeps each chain's own flip-flops and ports, splits them by the half of
+the die that they stand in, orders each half by the tree (branches latest
+first, one leaf's flip-flops in a walk from the nearest), and joins the
+halves, the half of the chain's first flip-flop first. The one chain that
+spans the bands then crosses once, and the clock tree stage repeats that link
+(11 buffers on one net) before timing repair. The registers that launch output
+ports take their links through a ``BUFx2`` beside them, as in the partition
+(267 links).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of the top at dbdd4cb
+     - Setup at SS
+     - Hold at FF
+   * - chains restitched, before repair
+     - -430.6 ps
+     - -75.4 ps
+   * - clock tree stage repaired
+     - +5.7 ps
+     - +7.2 ps
+   * - routed repair (flow, extracted)
+     - +5.0 ps
+     - +9.5 ps
+
+The routed top holds 36,618 cells with no router marker and SLVT at 25.0%.
+``make hold-census`` counts 4,944 hold buffers, 103 of them on scan links
+(target at most 5,123 and 599), and 28 links whose capture clock is more than
+5 ps later at FF (497 before).
 
 Results
 -------
+
+The partition's layout is that of 250a8a3. The top's is that of 250a8a3
+(chains by location) and of dbdd4cb (chains by the tree, a half at a time),
+each on that partition.
 
 .. list-table::
    :header-rows: 1
@@ -154,20 +201,24 @@ Results
      - Partition 1.0
      - Partition now
      - Top 1.0
-     - Top now
+     - Top 250a8a3
+     - Top dbdd4cb
    * - hold buffers
      - 9,847
      - 4,032
      - 10,246
      - 7,454
+     - 4,944
    * - on scan links
      - 5,688
      - 10
      - 2,995
      - 3,073
+     - 103
    * - at SRAM inputs
      - 3,203
      - 2,031
+     - 0
      - 0
      - 0
    * - at flip-flop ``D``
@@ -175,24 +226,34 @@ Results
      - 1,855
      - 6,488
      - 3,336
+     - 3,683
+   * - other pins
+     - 134
+     - 136
+     - 763
+     - 1,045
+     - 1,158
    * - scan links with the capture clock more than 5 ps later at FF
      - 777
      - 35
      - 577
      - 497
+     - 28
    * - cells of the routed layout
      - 54,215
      - 48,050
      - 41,793
      - 38,953
+     - 36,618
 
 The partition's flow reads +9.2 ps of setup at SS and +14.4 and +9.4 ps of
 hold at SS and FF on its extracted wires, with no router marker, and its SS
-view a minimum period of 880.3 ps. The top's flow reads +5.9 ps of setup and
-+24.8 and +6.9 ps of hold, and sign-off's slack check alone gave +10.9 ps and
-+6.9 ps. The targets of half the hold buffers and a fifth on scan links are met
-at the partition and missed at the top (7,454 against 5,123, and 3,073 against
-599).
+view a minimum period of 880.3 ps. The top of 250a8a3 read +5.9 ps of setup
+and +24.8 and +6.9 ps of hold in its flow, and sign-off's slack check alone
+gave +10.9 ps and +6.9 ps; that of dbdd4cb reads +5.0 ps of setup and +29.4
+and +9.5 ps of hold. The targets of half the hold buffers and a fifth on scan
+links are met at the partition, and at the top with the chains of dbdd4cb
+(4,944 against 5,123, and 103 against 599).
 
 Checks on the layouts of 250a8a3
 --------------------------------
@@ -241,5 +302,36 @@ solver reads the partition at 0.697% and 0.687%, and sign-off's figures times
 synthesis in an empty folder with the flow of 16aa720 gave the same final DEF,
 netlist and scan records.
 
-Not run: ``signoff run --release`` at the top, and a clean ``make signoff`` of
-these flows.
+Checks on the top of dbdd4cb
+----------------------------
+
+These were run on the top of dbdd4cb, built on the partition of 250a8a3,
+which that commit leaves unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/event_reconstructor.toml --record``
+     - SIGNOFF PASS, 29 checks; setup +14.8 ps, hold +9.3 ps, power
+       274.64 mW, IR 1.04% and 1.00% at the workload (drc 2,545 s)
+   * - ``make scan-shift-top``
+     - PASS, 136 chains without a mismatch, the top's 8 matching the record
+       of its clock tree stage and the partition's 16 that of the partition's
+   * - ``make flat-timing``
+     - PASS; func SS setup +8.6 ps (into the partitions +13.2 ps, out of them
+       +14.9 ps), FF hold +9.3 ps
+   * - ``make handoff``
+     - PASS; the partition's views at most 0.19 ps more optimistic than the
+       partition, the top's model within 1.5 ps of the routed top and at most
+       1.12 ps more optimistic (hold of ``ring_node_id[3]`` at TT)
+   * - ``make targets``
+     - PASS, every target of this job met
+   * - ``make ir-peak``
+     - PASS, sums 2.066% on VDD and 2.057% on VSS against 3%
+
+The top's power rose from 272.39 mW (250a8a3) to 274.64 mW, still under
+release 1.0's 277.8 mW: the 267 link buffers and the repair of the ordered
+chains took 151 um2 more cell area, while 2,510 fewer hold buffers stand in
+the layout.

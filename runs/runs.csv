@@ -114,3 +114,7 @@ ir_peak_1_1,250a8a3,both,ir_peak,,,,,,,"sums VDD 14.13 mV (2.019%) VSS 13.97 mV 
 partition_release_1_1,250a8a3,partition,signoff,11.9,,8.5,,0,7614.9,"SIGNOFF PASS with --release, 29 checks, record 21 of 21"
 partition_rebuild_1_1,16aa720,partition,final,9.2,0.0,9.4,,0,7614.9,"rebuilt from synthesis in an empty folder: final DEF, netlist and scan records equal to 250a8a3's"
 ci_89da315,89da315,both,ci,,,,,,,".ci/run on a clean clone in a bare environment: 16 steps pass in 12 min 32 s"
+top_tree_order_halves,dbdd4cb,top,final,5.0,0.0,9.5,,0,5216.3,"top chains in the tree's order within each chain's own flip-flops, one half of the die at a time (one crossing); 36,618 cells; 4,944 hold buffers (103 on scan links); SLVT 25.0%"
+top_record_dbdd4cb,dbdd4cb,top,signoff,14.8,,9.3,,0,5216.3,"SIGNOFF PASS with --record, 29 checks; power 274.64 mW; IR 1.04% and 1.00%; drc 2545 s"
+own_checks_dbdd4cb,dbdd4cb,both,own_checks,8.6,0,9.3,,,,"with partition 250a8a3: make flat-timing PASS (func SS +8.6, FF hold +9.3 ps); scan-shift-top PASS 136 chains; handoff PASS (top model within 1.5 ps, at most 1.12 ps optimistic); targets PASS"
+ir_peak_dbdd4cb,dbdd4cb,both,ir_peak,,,,,,,"sums VDD 14.46 mV (2.066%) VSS 14.40 mV (2.057%) against 3%; top 9.58/9.59 mV, partition 4.88/4.81 mV in the router's solver"
