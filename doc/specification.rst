@@ -563,7 +563,7 @@ follows.
 Placement adds port buffers, and the clock tree and hold repair add more. The
 SRAMs hold their inputs 50 ps past the clock, so at the fast corner each SRAM
 input needs two or three of the kit's hold buffers, and the routed partition
-holds about 48,700 cells and the placed design about 422,000, against the
+holds about 48,000 cells and the placed design about 421,000, against the
 222,000 of the plan. These figures come from the runs recorded in ``runs/``.
 
 The scan chains are stitched by location after global placement, where the

@@ -1,8 +1,64 @@
 Release sign-off runs
 =====================
 
+Release 1.1: one clean ``make signoff``
+---------------------------------------
+
+``SIGNOFF_JOBS=10 make signoff`` ran once, end to end, in a new clone of
+commit 928799f with an empty ``build/``, on a machine with 15 cores and 47 GB.
+All 14 steps passed in 1 h 16 min (09:03 to 10:19 UTC on 2026-12-24). The
+rebuilt layouts equal those of the runs with ``--record`` (the final DEF and
+netlist of each level, and the top's chain records, are byte for byte those
+of the build that the records came from), and both release runs matched
+``runs/signoff.csv`` in every figure (record 21 of 21 and 22 of 22).
+
+.. code-block:: text
+
+   signoff: partition-layout passed in 610 s
+   signoff: top-layout passed in 330 s
+   signoff: sram-views passed in 1 s
+   signoff: partition-signoff passed in 1020 s
+   signoff: partition-signoff: SIGNOFF PASS book_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: flat-timing passed in 85 s
+   signoff: scan-shift-partition passed in 9 s
+   signoff: scan-shift-top passed in 14 s
+   signoff: xcheck passed in 1 s
+   signoff: targets passed in 9 s
+   signoff: grid-ir passed in 2 s
+   signoff: clock-levels passed in 47 s
+   signoff: handoff passed in 69 s
+   signoff: top-signoff passed in 2610 s
+   signoff: top-signoff: SIGNOFF PASS event_reconstructor: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: ir-peak passed in 18 s
+   signoff: failed steps: none
+   14 passed, 0 failed
+
+Lines of the two release runs' reports:
+
+.. code-block:: text
+
+   book_partition       PASS  slack    36 of 36   setup +11.889 ps, hold +8.479 ps
+   book_partition       PASS  power     3 of 3    31.143 mW
+   book_partition       PASS  ir        2 of 2    VDD 0.44286 % (at most 0.5), VSS 0.49829 % (at most 0.5)
+   book_partition       PASS  drc       3 of 3    746 s
+   book_partition       PASS  record   21 of 21
+   event_reconstructor  PASS  slack    36 of 36   setup +14.783 ps, hold +9.317 ps
+   event_reconstructor  PASS  power     4 of 4    274.64 mW
+   event_reconstructor  PASS  ir        2 of 2    VDD 1.0357 % (at most 1.9), VSS 0.99629 % (at most 1.9)
+   event_reconstructor  PASS  drc       3 of 3    2606 s
+   event_reconstructor  PASS  record   22 of 22
+
+``make ir-peak`` gave sums of 2.066% on VDD and 2.057% on VSS against 3%, and
+``make targets`` passed with every target of the release met (partition 4,032
+hold buffers, 10 on scan links; top 4,944, 103 on scan links). The records
+were written by runs of their own with ``--record``: the partition's on
+250a8a3 and the top's on dbdd4cb, each on the layout that this run rebuilt.
+
+Release 1.0
+-----------
+
 One clean ``make signoff``
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``SIGNOFF_JOBS=10 make signoff`` ran once, end to end, in a new clone of
 commit 8a85979 with an empty ``build/``, on a machine with 15 cores and 47 GB.
@@ -75,7 +131,7 @@ record unchanged there was nothing new to write.
      - PASS, VDD 17.06 mV (2.438%), VSS 16.79 mV (2.398%) against 3%
 
 The earlier release runs
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both levels were judged under the release bars from one clean checkout with an
 empty ``build/``. The checkout was made at commit 7768bda, and ``make
@@ -92,7 +148,7 @@ runs ``--release`` alone, and the whole runs were started by hand in the same
 checkout, in the order that the script gives them.
 
 Record
-~~~~~~
+^^^^^^
 
 The partition's figures in ``runs/signoff.csv`` are those of its layout of
 c8561c9, written by the rebuild's whole run with ``--record`` on a048f13, and
@@ -104,7 +160,7 @@ power figure again after the partition's release run, which the top's power
 reads (commit ed56ea2). The top's release run was then made at that commit.
 
 Partition
-~~~~~~~~~
+^^^^^^^^^
 
 ``signoff run signoff/book_partition.toml -j 8 --release`` at 7768bda took
 44 minutes.
@@ -137,7 +193,7 @@ Partition
      - 37,335 synthesized, 24,616 um2
 
 Top
-~~~
+^^^
 
 ``signoff run signoff/event_reconstructor.toml -j 10 --release`` at ed56ea2,
 after the partition's release run, took 95 minutes, 90 of them in the drc
@@ -184,7 +240,7 @@ clock-gates`` catches it on the RTL, as the record of the mutant tests says.
 
 
 Own checks
-~~~~~~~~~~
+^^^^^^^^^^
 
 The own checks of ``make signoff`` ran on the clean checkout's layouts and all
 passed.
@@ -225,7 +281,7 @@ passed.
      - PASS, sums VDD 2.438% and VSS 2.398% against 3%
 
 CI
---
+~~
 
 ``.ci/run`` passed on a clean clone of 158238b, with an empty ``HOME``, in 17 min 14 s while the top's release run
 was going: 16 steps, none failed.
