@@ -119,3 +119,4 @@ top_record_dbdd4cb,dbdd4cb,top,signoff,14.8,,9.3,,0,5216.3,"SIGNOFF PASS with --
 own_checks_dbdd4cb,dbdd4cb,both,own_checks,8.6,0,9.3,,,,"with partition 250a8a3: make flat-timing PASS (func SS +8.6, FF hold +9.3 ps); scan-shift-top PASS 136 chains; handoff PASS (top model within 1.5 ps, at most 1.12 ps optimistic); targets PASS"
 ir_peak_dbdd4cb,dbdd4cb,both,ir_peak,,,,,,,"sums VDD 14.46 mV (2.066%) VSS 14.40 mV (2.057%) against 3%; top 9.58/9.59 mV, partition 4.88/4.81 mV in the router's solver"
 make_signoff_1_1,928799f,both,make_signoff,14.8,0,8.5,,0,,"one make signoff in a new clone with an empty build/: 14 of 14 steps pass in 1 h 16 min; partition SIGNOFF PASS 29 checks record 21 of 21 (+11.9/+8.5 ps); top SIGNOFF PASS 30 checks record 22 of 22 (+14.8/+9.3 ps); layouts equal to 250a8a3 and dbdd4cb; ir-peak 2.066%/2.057%"
+ci_9dd9f62,9dd9f62,both,ci,,,,,,,".ci/run on a clean clone in a bare environment: 16 steps pass in 12 min 7 s"
