@@ -168,4 +168,9 @@ model writer takes the growth of the setup checks with the port slew from the
 early timing. The views writer therefore corrects each input's checks from the
 routed partition, as What rests on estimates in the integration notes
 describes, and the remaining optimism is that of the clock pin's short wire
-and of the tables' interpolation, at most 0.2 ps.
+and of the tables' interpolation, at most 0.2 ps. That holds for the budgeted
+driver alone. ``make flat-timing`` compares the views with flat timing
+through each pin of each copy under the top's own drivers, and on the
+released layouts it finds six inputs, at 29 pins of the copies, up to 10.2 ps
+optimistic,
+as What rests on estimates in the integration notes describes.

@@ -543,5 +543,15 @@ Some figures rest on models rather than on the layout itself.
   period and to at most 0.5 ps of optimism. A stronger or weaker driver than
   the budgeted one, or a long wire of the top's in front of the pin, brings
   part of the error back.
+* ``make flat-timing`` compares the views with flat timing through every pin
+  of every copy, under the drivers that the top really gives them, and holds
+  them to 0.6 ps of optimism and 8.9 ps either way. On the released layouts
+  it fails at 29 pins, six data inputs in most copies, whose first cell
+  stands 32 to 46 um from the pin: they read up to 10.2 ps of hold
+  (``u_partition_2/img_levels[474]``) and 11.9 ps of setup optimistic at SS.
+  Flat timing passes, with at least 13.2 ps of slack at any of these pins,
+  but the top's sign-off figure at one of them is not bounded by the views. The record
+  *Partition views against flat timing* gives the figures and the attempts
+  to keep every input's buffer at its pin.
 * The kit has one set of extraction rules, so every corner reads the same
   parasitics.

@@ -54,6 +54,34 @@ hold buffers, 10 on scan links; top 4,944, 103 on scan links). The records
 were written by runs of their own with ``--record``: the partition's on
 250a8a3 and the top's on dbdd4cb, each on the layout that this run rebuilt.
 
+Release 1.0 rebuilt from its tag after release 1.1
+--------------------------------------------------
+
+Release 1.1 changed the layout flow only, and release 1.0 must still build
+from its tag. ``SIGNOFF_JOBS=10 make signoff`` ran once in a new clone
+checked out at ``v1.0`` (ed56ea2), with an empty ``build/`` and an empty
+``HOME``, on 2026-12-24 from 11:13:56 to 12:29:35 UTC (1 h 16 min), on the
+machine with 15 cores and 47 GB. ``signoff lock`` passed in that checkout
+first: the testbench, model and hand-worked cases that the lock took in at
+1.1 hold their 1.0 content there.
+
+All 14 steps passed. The final DEF of each level is byte for byte the one
+of the 1.0 build (MD5 84c736b6fce1... for the partition, aded8389f5dd...
+for the top), and every figure of the release came back.
+
+.. code-block:: text
+
+   signoff: partition-layout passed in 508 s
+   signoff: top-layout passed in 257 s
+   signoff: partition-signoff: SIGNOFF PASS book_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: top-signoff: SIGNOFF PASS event_reconstructor: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: failed steps: none
+   14 passed, 0 failed
+
+The release runs read the partition at setup +3.253 ps, hold +4.595 ps and
+31.354 mW, and the top at +41.469 ps, +6.937 ps and 277.80 mW; ``make
+ir-peak`` read 2.438% on VDD and 2.398% on VSS, as release 1.0 recorded.
+
 Release 1.0
 -----------
 

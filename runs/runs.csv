@@ -120,3 +120,11 @@ own_checks_dbdd4cb,dbdd4cb,both,own_checks,8.6,0,9.3,,,,"with partition 250a8a3:
 ir_peak_dbdd4cb,dbdd4cb,both,ir_peak,,,,,,,"sums VDD 14.46 mV (2.066%) VSS 14.40 mV (2.057%) against 3%; top 9.58/9.59 mV, partition 4.88/4.81 mV in the router's solver"
 make_signoff_1_1,928799f,both,make_signoff,14.8,0,8.5,,0,,"one make signoff in a new clone with an empty build/: 14 of 14 steps pass in 1 h 16 min; partition SIGNOFF PASS 29 checks record 21 of 21 (+11.9/+8.5 ps); top SIGNOFF PASS 30 checks record 22 of 22 (+14.8/+9.3 ps); layouts equal to 250a8a3 and dbdd4cb; ir-peak 2.066%/2.057%"
 ci_9dd9f62,9dd9f62,both,ci,,,,,,,".ci/run on a clean clone in a bare environment: 16 steps pass in 12 min 7 s"
+make_signoff_v1_0_tag,ed56ea2,both,make_signoff,41.5,0,4.6,,0,,"make signoff in a new clone at tag v1.0 with empty build/ and HOME after release 1.1: 14 of 14 steps pass in 1 h 16 min; both final DEFs byte for byte those of release 1.0; partition +3.3/+4.6 ps 31.35 mW, top +41.5/+6.9 ps 277.8 mW; ir-peak 2.438%/2.398%"
+flat_views_5ee7444,5ee7444,both,flat_timing,8.6,0,9.3,,,,"make flat-timing with the views comparison on layouts dbdd4cb with 250a8a3: flat passes; comparison FAIL at 29 pins (34/29/34/29 checks in func SS/FF and shift SS/FF), worst +10.20 ps hold u_partition_2/img_levels[474] and +11.90 ps setup u_partition_6/img_levels[474] at SS"
+views_at_pins_1,scratch,partition,global_route,-85.1,-25754,-27.5,,,,"port nets don't-touch at detailed placement: stopped at global route (TNS -25.8 ns against -2.9 ns, FF hold -27.5 ps); the far buffers came from global placement"
+views_at_pins_2,scratch,partition,final,10.1,0,7.6,,,,"layout tool's keep-port-buffers setting: far inputs stayed; +821 cells, +285 hold buffers; dropped"
+views_at_pins_3,scratch,partition,tree_repair,,,,,,,"lone buffers moved to pins and marked don't-touch: repair behind the tree dragged 16 away again, up to 107 um"
+views_at_pins_4,2224fcf,both,signoff,7.9,0,7.4,,,,"input buffers locked at pins: comparison PASS (at most +0.42 ps); partition sign-off FAIL ir VDD 0.658% VSS 0.780% under clock-tree BUFx12f at row ends beside the bank column"
+views_at_pins_6,scratch,partition,signoff,7.0,0,7.6,,33,,"clock buffers over straps, input buffers locked and sized by repair: partition sign-off FAIL ir VSS 0.548% under input buffers at the pin edge, routing 33 markers and lvs 14 shorts left by the routed repair"
+views_at_pins_7,35c426c,partition,signoff,-1.8,0,7.1,,0,,"input buffers over the straps nearest their pins, routed repair routes until clean: SIGNOFF FAIL on slack only, setup -1.8 ps at SS rst to u_queue_update.u_stage9_gate ENA; ir 0.450%, 31.12 mW, lvs and routing pass; top not built"
