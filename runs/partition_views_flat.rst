@@ -165,13 +165,18 @@ pin; its sign-off run with ``--record`` failed on one setup end at SS,
 -1.8 ps, from ``rst`` to ``u_queue_update.u_stage9_gate.u_cell/ENA``: the
 routed repair ran its last round at -4.1 ps in its own extraction and
 stopped at its round limit, its last three rounds at the same -4.1 ps, on a path
-that starts at the reset's locked buffer. Every other
+that starts at the reset's locked buffer. The reset's budget counts from
+the registers' mean clock arrival, which rose from 243.7 to 257.0 ps at SS
+against release 1.1, while the clock gates that it enables are clocked about
+96 ps after the root; the 13 ps that the tree's mean moved is the miss and
+more. Every other
 check passed: hold +7.1 ps, IR drop 0.450% (against 0.5%, release 1.1 had
 0.498%), 31.12 mW, routing and LVS clean (27 checks pass). The top was not
 built on it.
 
 Main keeps the flow and layouts of release 1.1 until a partition on the
 branch passes sign-off and the top is rebuilt on it. What remains: close the
-reset's path (the routed repair stalls on it, so the reset's buffer and the
-cells behind it need another start before the lock), run both levels
+reset's path (find what raised the tree's mean arrival by 13 ps, the
+clock buffers moved over the straps being the first suspect, since the routed
+repair stalls on the path), run both levels
 with ``--record``, and a clean ``make signoff``.
