@@ -128,3 +128,4 @@ views_at_pins_3,scratch,partition,tree_repair,,,,,,,"lone buffers moved to pins 
 views_at_pins_4,2224fcf,both,signoff,7.9,0,7.4,,,,"input buffers locked at pins: comparison PASS (at most +0.42 ps); partition sign-off FAIL ir VDD 0.658% VSS 0.780% under clock-tree BUFx12f at row ends beside the bank column"
 views_at_pins_6,scratch,partition,signoff,7.0,0,7.6,,33,,"clock buffers over straps, input buffers locked and sized by repair: partition sign-off FAIL ir VSS 0.548% under input buffers at the pin edge, routing 33 markers and lvs 14 shorts left by the routed repair"
 views_at_pins_7,35c426c,partition,signoff,-1.8,0,7.1,,0,,"input buffers over the straps nearest their pins, routed repair routes until clean: SIGNOFF FAIL on slack only, setup -1.8 ps at SS rst to u_queue_update.u_stage9_gate ENA; ir 0.450%, 31.12 mW, lvs and routing pass; top not built"
+ci_85fd04c,85fd04c,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME after release 1.1: 16 steps pass in 13 min 32 s, two partition layout runs beside it"
