@@ -106,8 +106,8 @@ Attempts
 --------
 
 Each ran the partition in a scratch clone at the flow's own thread counts.
-The fourth is commit 2224fcf and the seventh 35c426c on the branch
-``views-at-pins``; the others were scratch edits between them.
+The fourth is commit 2224fcf, the seventh 35c426c and the eighth 8fc8d9d on
+the branch ``views-at-pins``; the others were scratch edits between them.
 
 1. Every port net marked don't-touch at detailed placement. Stopped at
    global route: setup TNS after repair -25.8 ns against -2.9 ns, and hold at
@@ -154,29 +154,87 @@ The fourth is commit 2224fcf and the seventh 35c426c on the branch
    no marker is left, failing the flow if any remain. Its repair rounds also
    no longer release the input buffers' lock.
 
+8. As the seventh, with the reset's pin at the middle of the image pins'
+   stretch of the edge instead of its north end, where the pin placer had
+   put it (commit 8fc8d9d on the branch). The analysis that led to it is
+   below. The reset's paths to the clock gates closed with room: the worst,
+   to ``u_event_packer.u_output_gate``, read +49.1 ps at SS on the routed
+   layout, against -4.1 ps in the seventh. But detailed routing stopped with
+   51 markers after 1,062 s (the seventh: none after 253 s), and the routed
+   repair, which met slew and reached -5.7 ps of setup, ended with 77, so the
+   flow stopped at its marker check. Every marker lay at the south store's
+   north-east corner, at (70 to 77, 47 to 49) um and along the event FIFO's
+   pin edge above it. That corner holds about 30% of the global route's
+   overflow in release 1.1's layout too (4,784 of 15,480 tracks in the
+   window from (62, 42) to (92, 60) um, against 6,008 of 20,171 here), with
+   a cell density of only 20%: it is wires, not cells, that crowd it. The
+   routes of release 1.1 and the seventh attempt closed there; this
+   placement did not.
+
+Analysis of the seventh attempt's miss
+--------------------------------------
+
+The seventh attempt was rebuilt on a new machine from commit 35c426c and
+gave the same figures (flow setup -4.1 ps at SS, mean insertion 257.0 ps).
+The reset's path at SS, against release 1.1's layout rebuilt beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the check
+     - Release 1.1
+     - Seventh attempt
+   * - reference register's late clock arrival (the budget's start)
+     - 264.0 ps
+     - 278.5 ps
+   * - clock gate's clock arrival
+     - 92.0 ps
+     - 95.5 ps
+   * - reset's data path, pin to ``ENA``
+     - 140.1 ps
+     - 141.8 ps
+   * - enable setup of the ``ICGx1`` gate
+     - 30.9 ps (falling)
+     - 38.8 ps (rising)
+   * - slack
+     - +16.8 ps
+     - -4.1 ps
+
+The reference register is the one that ``at_mean_arrival`` takes, nearest
+the registers' mean at both corners, and the budget counts from its late
+arrival. Of the 20.9 ps lost, the reference register's later arrival takes
+14.5 ps, and the enable's last gate, which now makes the enable's late edge
+a rising one, 7.9 ps of longer setup; the gate's later clock gives 3.5 ps
+back, and the data path costs 1.7 ps more. The clock buffers moved over the straps
+are not the cause: stage 9 of the seventh attempt run with no buffer moved
+built a tree of 251.2 ps mean insertion at SS, against 251.6 ps with the
+moves and 243.3 ps in release 1.1; the tree differs with the placement
+around the locked input buffers. The routed repair could not mend the path
+in either form tried on the seventh's routed layout: with cell moves allowed
+it ended at the same -4.1 ps, and limited to few cells at a time at -4.3 ps.
+
+The reset's pin stood at the north end of the edge, (111, 214) um, and its
+path to ``u_queue_update.u_stage9_gate`` at (67, 69) ran about 190 um through
+four inverters. The 30 clock gates stand from 38 to 191 um up the partition,
+so a pin at the middle of the edge halves the longest way, which the eighth
+attempt took.
+
 State
 -----
 
-The fourth and seventh attempts are on the branch ``views-at-pins`` (the
-seventh is 35c426c, with ``flow/partition/port_buffers.tcl`` and
-``flow/partition/clock_straps.tcl``). The partition of the seventh closed
-routing, LVS and the flow's checks, with every input's net within 6 um of its
-pin; its sign-off run with ``--record`` failed on one setup end at SS,
--1.8 ps, from ``rst`` to ``u_queue_update.u_stage9_gate.u_cell/ENA``: the
-routed repair ran its last round at -4.1 ps in its own extraction and
-stopped at its round limit, its last three rounds at the same -4.1 ps, on a path
-that starts at the reset's locked buffer. The reset's budget counts from
-the registers' mean clock arrival, which rose from 243.7 to 257.0 ps at SS
-against release 1.1, while the clock gates that it enables are clocked about
-96 ps after the root; the 13 ps that the tree's mean moved is the miss and
-more. Every other
-check passed: hold +7.1 ps, IR drop 0.450% (against 0.5%, release 1.1 had
-0.498%), 31.12 mW, routing and LVS clean (27 checks pass). The top was not
-built on it.
+The fourth, seventh and eighth attempts are on the branch ``views-at-pins``
+(the seventh is 35c426c, the eighth 8fc8d9d). The seventh's partition
+closed routing, LVS and every sign-off check but one: its sign-off run with
+``--record`` failed on one setup end at SS, -1.8 ps, from ``rst`` to
+``u_queue_update.u_stage9_gate.u_cell/ENA`` (hold +7.1 ps, IR drop 0.450%
+against 0.5%, 31.12 mW, 27 checks pass). The eighth closes that path by
+53 ps but does not route. The top was built on neither.
 
 Main keeps the flow and layouts of release 1.1 until a partition on the
-branch passes sign-off and the top is rebuilt on it. What remains: close the
-reset's path (find what raised the tree's mean arrival by 13 ps, the
-clock buffers moved over the straps being the first suspect, since the routed
-repair stalls on the path), run both levels
-with ``--record``, and a clean ``make signoff``.
+branch passes sign-off and the top is rebuilt on it. What remains: route
+the eighth attempt's placement at the south store's north-east corner (the
+wires there come from the store's east-edge pins, the FIFO's west-edge pins
+and the logic and hold buffers of the pocket east of the store), sign off
+the partition with ``--record``, rebuild and sign off the top on its views,
+pass ``make flat-timing`` with the comparison, and run a clean ``make
+signoff``.

@@ -129,3 +129,9 @@ views_at_pins_4,2224fcf,both,signoff,7.9,0,7.4,,,,"input buffers locked at pins:
 views_at_pins_6,scratch,partition,signoff,7.0,0,7.6,,33,,"clock buffers over straps, input buffers locked and sized by repair: partition sign-off FAIL ir VSS 0.548% under input buffers at the pin edge, routing 33 markers and lvs 14 shorts left by the routed repair"
 views_at_pins_7,35c426c,partition,signoff,-1.8,0,7.1,,0,,"input buffers over the straps nearest their pins, routed repair routes until clean: SIGNOFF FAIL on slack only, setup -1.8 ps at SS rst to u_queue_update.u_stage9_gate ENA; ir 0.450%, 31.12 mW, lvs and routing pass; top not built"
 ci_85fd04c,85fd04c,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME after release 1.1: 16 steps pass in 13 min 32 s, two partition layout runs beside it"
+views_at_pins_7_rebuild,35c426c,partition,final,-4.1,-5.7,13.1,,0,,"seventh attempt rebuilt on a new machine: the same flow figures, mean insertion 257.0 ps at SS; reset path to u_queue_update.u_stage9_gate: reference register 278.5 ps late (1.1: 264.0), enable setup 38.8 ps rising (1.1: 30.9 falling)"
+release_1_1_partition_rebuild_2,85fd04c,partition,final,9.2,0,9.4,,0,7614.9,"release 1.1 partition rebuilt beside it for comparison: mean insertion 243.7 ps at SS; reset path to u_queue_update.u_stage9_gate +16.8 ps"
+views_at_pins_7_no_strap_moves,scratch,partition,clock_tree,-161.4,,-47.2,,,,"stage 9 of the seventh attempt with no clock buffer moved over the straps: built mean insertion 251.2 ps at SS against 251.6 ps with the moves; the moves are not the cause"
+views_at_pins_7_eco_moves,scratch,partition,eco,-4.1,-5.7,13.1,,0,,"routed repair of the seventh attempt with cell moves allowed: the same -4.1 ps"
+views_at_pins_7_eco_few_cells,scratch,partition,eco,-4.3,-6.6,13.2,,0,,"routed repair of the seventh attempt with few cells at a time and cell moves: -4.3 ps"
+views_at_pins_8,8fc8d9d,partition,eco,-5.7,-5.7,14.4,,77,,"reset pin centered among the image pins: reset paths to the clock gates +49.1 ps at SS after detailed routing (seventh: -4.1); detailed routing left 51 markers and the routed repair 77 at the south store's north-east corner; flow stopped at its marker check"
