@@ -171,6 +171,21 @@ the branch ``views-at-pins``; the others were scratch edits between them.
    routes of release 1.1 and the seventh attempt closed there; this
    placement did not.
 
+9. As the eighth, but with every other port where the seventh attempt had
+   it: the ports are spread as before, and the reset's pin is then moved
+   alone to the middle of the image pins' stretch, on an M4 track between
+   two of them (commit 4e16e59 on the branch). The eighth had spread the
+   reset with the image ports, which shifted every port of two stretches;
+   its global route carried 18,742 tracks of overflow against 15,216 for the
+   seventh, and 16,046 for this one. Detailed routing ended with no marker
+   (998 s), the routed repair met its target in its first round, and the
+   flow closed at +10.0 ps of setup at SS and +9.2 ps of hold at FF, with
+   48,925 cells. The routed repair had put a hold buffer between
+   ``img_side``'s pin and its locked buffer, 6.1 um from the pin, so an
+   input's net may now reach 6.5 um (``port_net_limit``); the buffers still
+   start over the straps within 6 um. Its results are under *The ninth
+   attempt* below.
+
 Analysis of the seventh attempt's miss
 --------------------------------------
 
@@ -219,22 +234,91 @@ four inverters. The 30 clock gates stand from 38 to 191 um up the partition,
 so a pin at the middle of the edge halves the longest way, which the eighth
 attempt took.
 
+The ninth attempt
+-----------------
+
+Partition 4e16e59 on the branch, and the top built on its views in the same
+checkout; every figure below is from that checkout. The sign-off records
+are commits e715a0a (partition) and 0a758f9 (top) on the branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Ninth attempt
+   * - partition sign-off, ``--record``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+   * - partition setup at SS, hold
+     - +11.9 ps, +8.5 ps
+     - +23.3 ps, +9.6 ps
+   * - partition power at the workload
+     - 31.14 mW
+     - 31.17 mW
+   * - partition IR drop (sign-off), VDD and VSS
+     - 0.44%, 0.50%
+     - 0.37%, 0.33%
+   * - partition cells, hold buffers (scan links)
+     - 48,050, 4,032 (10)
+     - 48,925, 3,779 (8)
+   * - top sign-off, ``--record``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - top setup at SS, hold
+     - +14.8 ps, +9.3 ps
+     - +11.0 ps, +7.1 ps
+   * - top power at the workload
+     - 274.64 mW
+     - 271.36 mW
+   * - top IR drop (sign-off), VDD and VSS
+     - 1.04%, 1.00%
+     - 0.95%, 0.91%
+   * - top hold buffers (scan links)
+     - 4,944 (103)
+     - 4,496 (108)
+   * - ``make ir-peak``, sums at 1.25 times the workload
+     - 2.066%, 2.057%
+     - 1.730%, 1.764%
+   * - ``make handoff``, ``make targets``
+     - PASS, PASS
+     - PASS, PASS
+   * - ``make flat-timing``: flat timing
+     - PASS
+     - PASS (func SS +9.7 ps setup, FF +7.1 ps hold)
+   * - ``make flat-timing``: views against flat
+     - FAIL at 29 pins, up to +10.20 ps
+     - FAIL at one pin, +0.70 ps
+
+Every input now agrees with flat timing: the most optimistic input reads
++0.37 ps (setup at SS, ``u_partition_6/img_levels[346]``), against up to
++11.90 ps on release 1.1. The one failure is an output:
+``u_partition_6/evt_data[23]`` reads its hold at SS 0.70 ps more
+optimistically on the views (273.3 ps against 272.6 ps flat), in func and
+shift alike, against the comparison's 0.6 ps. Its flat hold slack is
+272.6 ps. The top's first cell on that net, ``rebuffer3403``, stands 54 um
+from the partition's pin, and the view's output driver takes the top's
+wire as a lumped load, which is slower on the early edge than the resistive
+wire. The allowance of 0.1 ps beyond the hand-off check's 0.5 ps was set
+for short top wires at the outputs, and release 1.1 read +0.56 ps there.
+The fix is the outputs' mirror of the inputs': the top's first cell beside
+each partition output pin. It was not tried in this session.
+
+Not run on the ninth attempt's layouts: ``make scan-shift-partition``,
+``make scan-shift-top``, ``make xcheck``, ``make clock-levels``, ``make
+top-grid-ir``, the release runs (``--release``) and a clean ``make
+signoff``.
+
 State
 -----
 
-The fourth, seventh and eighth attempts are on the branch ``views-at-pins``
-(the seventh is 35c426c, the eighth 8fc8d9d). The seventh's partition
-closed routing, LVS and every sign-off check but one: its sign-off run with
-``--record`` failed on one setup end at SS, -1.8 ps, from ``rst`` to
-``u_queue_update.u_stage9_gate.u_cell/ENA`` (hold +7.1 ps, IR drop 0.450%
-against 0.5%, 31.12 mW, 27 checks pass). The eighth closes that path by
-53 ps but does not route. The top was built on neither.
-
-Main keeps the flow and layouts of release 1.1 until a partition on the
-branch passes sign-off and the top is rebuilt on it. What remains: route
-the eighth attempt's placement at the south store's north-east corner (the
-wires there come from the store's east-edge pins, the FIFO's west-edge pins
-and the logic and hold buffers of the pocket east of the store), sign off
-the partition with ``--record``, rebuild and sign off the top on its views,
-pass ``make flat-timing`` with the comparison, and run a clean ``make
-signoff``.
+The fourth, seventh, eighth and ninth attempts are on the branch
+``views-at-pins`` (35c426c the seventh, 8fc8d9d the eighth, 4e16e59 the
+ninth, with its two sign-off records after it). The ninth passes sign-off at
+both levels and every own check that was run but the views comparison,
+which fails at one output by 0.1 ps over its allowance. Main keeps the flow
+and layouts of release 1.1, on which the comparison fails at 29 pins, until
+the branch passes ``make flat-timing`` and a clean ``make signoff``. What
+remains: the top's first cell beside each partition output pin, a rebuild of
+the top and its sign-off with ``--record``, the own checks not yet run, the
+merge, and a clean ``make signoff``.

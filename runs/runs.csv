@@ -135,3 +135,8 @@ views_at_pins_7_no_strap_moves,scratch,partition,clock_tree,-161.4,,-47.2,,,,"st
 views_at_pins_7_eco_moves,scratch,partition,eco,-4.1,-5.7,13.1,,0,,"routed repair of the seventh attempt with cell moves allowed: the same -4.1 ps"
 views_at_pins_7_eco_few_cells,scratch,partition,eco,-4.3,-6.6,13.2,,0,,"routed repair of the seventh attempt with few cells at a time and cell moves: -4.3 ps"
 views_at_pins_8,8fc8d9d,partition,eco,-5.7,-5.7,14.4,,77,,"reset pin centered among the image pins: reset paths to the clock gates +49.1 ps at SS after detailed routing (seventh: -4.1); detailed routing left 51 markers and the routed repair 77 at the south store's north-east corner; flow stopped at its marker check"
+views_at_pins_7_gr_rerun,35c426c,partition,global_route,-52.2,-3139.8,14.2,15216,,,"seventh attempt rebuilt to global route for comparison: overflow 15,216 tracks"
+views_at_pins_9,4e16e59,partition,final,10.0,0,9.2,16046,0,7725.3,"reset pin moved alone to the middle of the image pins' stretch, every other port as in the seventh: global route overflow 16,046 (eighth 18,742); detailed routing clean in 998 s; routed repair met its target in round 1; 48,925 cells"
+views_at_pins_9_partition_record,e715a0a,partition,signoff,23.3,,9.6,,0,7725.3,"SIGNOFF PASS with --record, 28 checks; 31.17 mW; IR 0.37% and 0.33%; 3,779 hold buffers (8 on scan links)"
+views_at_pins_9_top_record,0a758f9,top,signoff,11.0,,7.1,,0,4673.6,"top on the ninth partition's views: SIGNOFF PASS with --record, 29 checks; 271.36 mW; IR 0.95% and 0.91%; 4,496 hold buffers (108 on scan links)"
+views_at_pins_9_own_checks,0a758f9,both,own_checks,9.7,0,7.1,,,,"make flat-timing: flat PASS, views comparison FAIL at one output, u_partition_6/evt_data[23] hold at SS +0.70 ps against 0.6 (top's first cell 54 um from the pin); inputs at most +0.37 ps; make handoff PASS; make targets PASS; make ir-peak PASS 1.730%/1.764%; scan-shift, xcheck, clock-levels, grid-ir not run"
