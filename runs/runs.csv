@@ -140,3 +140,4 @@ views_at_pins_9,4e16e59,partition,final,10.0,0,9.2,16046,0,7725.3,"reset pin mov
 views_at_pins_9_partition_record,e715a0a,partition,signoff,23.3,,9.6,,0,7725.3,"SIGNOFF PASS with --record, 28 checks; 31.17 mW; IR 0.37% and 0.33%; 3,779 hold buffers (8 on scan links)"
 views_at_pins_9_top_record,0a758f9,top,signoff,11.0,,7.1,,0,4673.6,"top on the ninth partition's views: SIGNOFF PASS with --record, 29 checks; 271.36 mW; IR 0.95% and 0.91%; 4,496 hold buffers (108 on scan links)"
 views_at_pins_9_own_checks,0a758f9,both,own_checks,9.7,0,7.1,,,,"make flat-timing: flat PASS, views comparison FAIL at one output, u_partition_6/evt_data[23] hold at SS +0.70 ps against 0.6 (top's first cell 54 um from the pin); inputs at most +0.37 ps; make handoff PASS; make targets PASS; make ir-peak PASS 1.730%/1.764%; scan-shift, xcheck, clock-levels, grid-ir not run"
+ci_e2fd950,e2fd950,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 16 steps pass in 13 min 41 s"
