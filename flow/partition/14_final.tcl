@@ -10,6 +10,8 @@ filler_placement $fill_cells
 global_connect
 check_placement
 check_supply_pins
+source flow/partition/port_buffers.tcl
+check_input_buffers $port_buffer_reach
 
 # Write the database, layout and netlist before extraction, which drops the router's patches
 save_stage 14_final

@@ -3,13 +3,17 @@
 source flow/partition/corners.tcl
 open_corners $results/6_scan_stitch.odb
 
-# Put a buffer on every port, so that no port meets logic directly
+# Put a buffer on every port, so that no port meets logic directly, each input's beside its pin
+source flow/partition/port_buffers.tcl
+bring_input_buffers_to_pins $port_buffer_reach
 buffer_ports -inputs -outputs
 
-# Legalize and mirror for shorter nets
+# Legalize and mirror for shorter nets, then keep the input buffers where they stand
 detailed_placement
 optimize_mirroring
 check_placement
+keep_input_buffers
+check_input_buffers $port_buffer_reach
 
 # Report slack on the placement's wire estimates
 estimate_parasitics -placement

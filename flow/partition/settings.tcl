@@ -32,6 +32,13 @@ set pin_edge_keepout 0.1
 set spine_channel 15.12
 set macro_orients {R0 MY}
 
+# Port buffers
+# An input's first cell may stand at most this far from its pin, in um. The timing view holds the wire in between as a
+# lumped load at the pin, which a top driver reads slower than the routed wire: in release 1.1 six inputs kept a buffer
+# of global placement's repair 32 to 46 um from the pin, and eight scan inputs one of the scan repair up to 118 um,
+# with up to 24 fF of wire, and the top read hold on the view up to 10 ps more optimistic than flat.
+set port_buffer_reach 5
+
 # Routing layers
 set min_routing_layer M2
 set max_routing_layer M6
