@@ -355,5 +355,60 @@ foreach {check delay figure} [list setup max [lindex $figures 0] hold min [linde
     set failed 1
   }
 }
+
+# Record the worst setup and hold slack through each pin of each copy, for the comparison with the partition's views
+# This comes after the verdict, since the top's port budgets are taken off first.
+# A pin's slack is the worst over the cells that its net reaches on the far side: the copy's cells behind an input,
+# the top's behind an output. Every path through the pin passes one of them, and no other path reaches them.
+proc far_side_slacks {pin} {
+  set name [get_full_name $pin]
+  set copy [lindex [split $name /] 0]
+  if {[get_property $pin direction] eq "input"} {
+    set nets [get_nets -quiet $name]
+  } else {
+    set nets [get_nets -quiet -of_objects $pin]
+  }
+  if {[llength $nets] == 0} {
+    fail "$::tag no net meets $name"
+  }
+  set worst {max {} min {}}
+  foreach net $nets {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property $load is_hierarchical]} {
+        continue
+      }
+      set inside [string equal -length [string length $copy/] $copy/ [get_full_name $load]]
+      if {$inside != ([get_property $pin direction] eq "input")} {
+        continue
+      }
+      foreach side {max min} {
+        foreach edge {rise fall} {
+          set slack [get_property $load slack_${side}_$edge]
+          if {[string is double -strict $slack] && abs($slack) < 1e20 &&
+              ([dict get $worst $side] eq "" || $slack < [dict get $worst $side])} {
+            dict set worst $side $slack
+          }
+        }
+      }
+    }
+  }
+  lmap side {max min} { expr {[dict get $worst $side] eq "" ? "untimed" : [format %.3f [dict get $worst $side]]} }
+}
+source checks/port_budgets.tcl
+drop_port_budgets $tag ${prefix}_unbudgeted.sdc
+set channel [open ${prefix}_pins.txt w]
+set recorded 0
+foreach copy $copies {
+  foreach pin [get_pins $copy/*] {
+    if {$pin in $clock_pins} {
+      continue
+    }
+    puts $channel [list [get_full_name $pin] [get_property $pin direction] {*}[far_side_slacks $pin]]
+    incr recorded
+  }
+}
+close $channel
+puts "flat: $tag slack through $recorded pins of the copies in ${prefix}_pins.txt"
+
 puts "flat: $tag done in [elapsed], [expr {$failed ? "failed" : "passed"}]"
 exit $failed
