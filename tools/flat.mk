@@ -33,8 +33,27 @@ flat_run = FLOW_RESULTS=$(FLAT_BUILD) FLOW_SETTINGS=flow/partition/settings.tcl 
 	FLAT_PARTITION_NETLIST=$(subst %,$(2),$(FLAT_PARTITION_NETLIST)) FLAT_PARTITION_SPEFS="$(4)" \
 	$(call layout_stage,checks/flat_timing.tcl,$(3)/$(1)_$(2).log)
 
+# The partition's views against the flat design, pin by pin
+# The top signs off on the partition's views of each corner, so through each pin of each copy the views may read at
+# most VIEW_OPTIMISM more slack than the flat design, and differ from it by at most 1% of the 888.9 ps period either
+# way, as the specification's hand-off section asks of a timing view. The tenth of a picosecond above the hand-off
+# check's half covers the top's RC load at each output, which the view's driver takes as a table of lumped loads.
+FLAT_VIEWS ?= build/book_partition/views/book_partition_%.lib
+VIEW_OPTIMISM := 0.6
+VIEW_WINDOW := 8.9
+
+# Time one mode at one corner on the views and compare each pin with the flat session's
+# $(1) mode, $(2) corner, $(3) reports folder, $(4) view, $(5) another constraints folder
+view_pins_run = FLOW_RESULTS=$(FLAT_BUILD) FLOW_SETTINGS=flow/partition/settings.tcl FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	FLAT_REPORTS=$(3) FLAT_TOP=event_reconstructor FLAT_PARTITION=book_partition \
+	FLAT_SDC=$(or $(5),$(FLAT_CONSTRAINTS))/$(1).sdc \
+	FLAT_TOP_NETLIST=$(subst %,$(2),$(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(subst %,$(2),$(FLAT_TOP_SPEF)) \
+	FLAT_VIEW=$(subst %,$(2),$(4)) $(call layout_stage,checks/view_pins.tcl,$(3)/$(1)_$(2)_views.log) && \
+	python3 checks/view_pins.py --flat $(3)/$(1)_$(2)_pins.txt --views $(3)/$(1)_$(2)_view_pins.txt --tag "$(1) $(2)" \
+		--optimism $(VIEW_OPTIMISM) --window $(VIEW_WINDOW) | tee $(3)/$(1)_$(2)_compare.log
+
 # Lines of a session's log that its summary keeps
-FLAT_FIGURES := ^flat: ([a-z]+ [A-Z]+ ([0-9]+ of [0-9]+ drivers|clock mean|((into|out of) partitions |between registers )?setup WNS|done)|FAIL)
+FLAT_FIGURES := ^(flat: ([a-z]+ [A-Z]+ ([0-9]+ of [0-9]+ drivers|clock mean|((into|out of) partitions |between registers )?setup WNS|done)|FAIL)|views: ([a-z]+ [A-Z]+ (inputs|outputs|[0-9]+ checks)|FAIL))
 
 .PHONY: flat-timing flat-timing-broken
 
@@ -46,11 +65,21 @@ flat-timing:
 	@failed=""; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
 		echo "flat: $(mode) at $(corner)"; \
-		$(call flat_run,$(mode),$(corner),$(FLAT_BUILD)/reports,$(call flat_spefs,$(corner))) || failed="$$failed $(mode)_$(corner)";)) \
+		rm -f $(addprefix $(FLAT_BUILD)/reports/$(mode)_$(corner)_,pins.txt view_pins.txt compare.log); \
+		$(call flat_run,$(mode),$(corner),$(FLAT_BUILD)/reports,$(call flat_spefs,$(corner))) || failed="$$failed $(mode)_$(corner)"; \
+		echo "flat: $(mode) at $(corner) on the partition's views"; \
+		$(call view_pins_run,$(mode),$(corner),$(FLAT_BUILD)/reports,$(FLAT_VIEWS)) || failed="$$failed $(mode)_$(corner)_views";)) \
 	echo "flat: summary"; \
-	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
-		grep -h -E '$(FLAT_FIGURES)' $(FLAT_BUILD)/reports/$(mode)_$(corner).log;)) > $(FLAT_BUILD)/summary.txt; \
+	{ $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+		grep -h -E '$(FLAT_FIGURES)' $(FLAT_BUILD)/reports/$(mode)_$(corner).log $(FLAT_BUILD)/reports/$(mode)_$(corner)_views.log \
+			$(FLAT_BUILD)/reports/$(mode)_$(corner)_compare.log;)) } > $(FLAT_BUILD)/summary.txt; \
 	for session in $$failed; do \
+		case $$session in *_views) \
+			grep -q -E '^views: ([a-z]+ [A-Z]+ [0-9]+ checks|FAIL)' $(FLAT_BUILD)/reports/$${session%_views}_compare.log 2>/dev/null || \
+				echo "flat: FAIL $$session stopped before its comparison, see $(FLAT_BUILD)/reports/$${session%_views}_views.log" \
+				>> $(FLAT_BUILD)/summary.txt; \
+			continue;; \
+		esac; \
 		if ! grep -q -E '^flat: [a-z]+ [A-Z]+ done in .*, failed$$' $(FLAT_BUILD)/reports/$$session.log; then \
 			echo "flat: FAIL $$session stopped before its verdict on slack, see $(FLAT_BUILD)/reports/$$session.log" >> $(FLAT_BUILD)/summary.txt; \
 		fi; \
@@ -58,7 +87,8 @@ flat-timing:
 	if [ -n "$$failed" ]; then \
 		echo "flat: FAIL in$$failed" >> $(FLAT_BUILD)/summary.txt; \
 	else \
-		echo "flat: PASS, setup and hold met in every mode at every corner" >> $(FLAT_BUILD)/summary.txt; \
+		echo "flat: PASS, setup and hold met in every mode at every corner, and the partition's views agree at every pin" \
+			>> $(FLAT_BUILD)/summary.txt; \
 	fi; \
 	cat $(FLAT_BUILD)/summary.txt; \
 	[ -z "$$failed" ]
@@ -106,3 +136,14 @@ flat-timing-broken:
 	@grep -q '^flat: func FF done in .*, failed$$' $(BROKEN)/slack/func_FF.log
 	@test -s $(BROKEN)/slack/func_FF_setup.rpt && test -s $(BROKEN)/slack/func_FF_between_hold.rpt
 	@echo "flat: the negative slack was refused after every report was written, as it must be"
+	@echo "flat: func at SS on a partition view whose hold at img_levels[475] reads 3 ps too much slack, which the comparison must refuse"
+	@mkdir -p $(BROKEN)/views
+	@test -s $(FLAT_BUILD)/reports/func_SS_pins.txt || $(call flat_run,func,SS,$(FLAT_BUILD)/reports,$(call flat_spefs,SS))
+	python3 checks/handoff_lib_break.py --source $(subst %,SS,$(FLAT_VIEWS)) --output $(BROKEN)/views/book_partition_SS.lib \
+		--pin 'img_levels[475]' --check hold_rising --by -3
+	@cp $(FLAT_BUILD)/reports/func_SS_pins.txt $(BROKEN)/views/func_SS_pins.txt
+	@if $(call view_pins_run,func,SS,$(BROKEN)/views,$(BROKEN)/views/book_partition_%.lib) > $(BROKEN)/views/run.log 2>&1; then \
+		echo "flat: FAIL, the comparison passed a view with optimistic hold"; exit 1; \
+	fi
+	@grep -m 3 -E '^views: FAIL func SS hold through u_partition_[0-7]/img_levels\[475\] reads \+[0-9.]+ ps on the views' $(BROKEN)/views/func_SS_compare.log
+	@echo "flat: the optimistic view was refused, as it must be"
