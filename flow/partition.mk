@@ -10,7 +10,7 @@ PARTITION_COMMON := flow/common/open_stage.tcl $(PARTITION_SETTINGS) $(PARTITION
 PARTITION_ENV := FLOW_RESULTS=$(PARTITION_BUILD) FLOW_SETTINGS=$(PARTITION_SETTINGS) FLOW_SDC=$(PARTITION_SDC)
 PARTITION_LEFS := $(FLOW_HOME)/platforms/asap7/lef
 PARTITION_TIMED = $(PARTITION_COMMON) flow/partition/corners.tcl tools/layout_hooks.tcl flow/common/scan_links.tcl \
-	flow/partition/gate_enables.tcl flow/partition/port_buffers.tcl
+	flow/partition/gate_enables.tcl flow/partition/port_buffers.tcl flow/partition/clock_straps.tcl
 
 P := $(PARTITION_BUILD)
 

@@ -69,19 +69,20 @@ proc repair_round {round} {
   repair_timing -setup -setup_margin $setup_margin {*}[routed_setup_options]
   repair_hold -hold_margin $hold_margin {*}[routed_hold_options]
 
+  # Only the cells locked here are released again; the input buffers stay locked at their pins.
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq
         [list [[$inst getMaster] getName] [$inst getLocation]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   detailed_placement
   check_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 
   set dirty {}
@@ -120,6 +121,13 @@ proc repair_round {round} {
   puts "eco: round $round, $changed new, resized or moved cells, $unwired nets to route again"
 
   global_route -end_incremental -congestion_report_file $results/13_eco_congestion.rpt
+  route_markers "round $round"
+}
+
+# Route in detail and count the markers left
+proc route_markers {label} {
+  global results
+  file delete $results/13_eco_drc.rpt
   detailed_route -output_drc $results/13_eco_drc.rpt -verbose 1
   set markers 0
   if {[file exists $results/13_eco_drc.rpt]} {
@@ -127,8 +135,10 @@ proc repair_round {round} {
     set markers [regexp -all -line {^violation type} [read $report]]
     close $report
   }
-  puts "route: round $round, $markers violations left"
+  set ::eco_markers $markers
+  puts "route: $label, $markers violations left"
 }
+set eco_markers 0
 
 # Repair until the extracted layout meets timing and slew, for at most a few rounds
 routed_repair_trade
@@ -140,5 +150,17 @@ while {![time_extracted $round] && $round <= $eco_rounds} {
 }
 report_check_types -max_slew -max_capacitance -violators
 file delete $results/13_eco_round.spef
+
+# Route again where the last round left markers, and stop the flow if any remain
+# A round that ended with markers was followed by one that met timing and routed nothing, and the markers (33 shorts)
+# reached sign-off.
+set tries 0
+while {$eco_markers > 0 && $tries < 3} {
+  incr tries
+  route_markers "again $tries"
+}
+if {$eco_markers > 0} {
+  error "route: $eco_markers violations left after the repair"
+}
 
 save_stage 13_eco

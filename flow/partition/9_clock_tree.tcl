@@ -110,6 +110,10 @@ foreach sram [lsort -unique [lmap pin $sram_pins { $pin getInst }]] {
     -location $location -buffer_name sram_clkbuf -net_name sram_clknet]
   puts [format "clock: %s clocked by its own leaf buffer, fed from %s %.1f um away" [$sram getName] [$feed getName] [expr {$best_distance / $dbu}]]
 }
+
+# Put the clock buffers near the supply straps of their rows, then legalize
+source flow/partition/clock_straps.tcl
+bring_clock_buffers_to_straps $clock_buffers M5 $clock_strap_reach
 detailed_placement
 check_placement
 

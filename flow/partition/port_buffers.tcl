@@ -1,9 +1,11 @@
 # Partition input buffers at their pins
+
+source flow/partition/clock_straps.tcl
 # The timing view holds the wire between an input pin and its first cell as a lumped load at the pin, which a top
 # driver reads slower than the routed wire. In release 1.1, repair in global placement and after the scan stitch had
 # buffered six data inputs 32 to 46 um from their pins and eight scan inputs up to 118 um, with up to 24 fF of wire,
 # and the top read hold on the view up to 10 ps more optimistic than flat timing did. Each input's buffer therefore
-# stands beside its pin, and repair may neither move, resize nor remove it.
+# stands beside its pin, locked there.
 
 # List each data input's net and its lone buffer, or NULL where the net has other loads
 proc input_buffers {} {
@@ -63,8 +65,69 @@ proc bring_input_buffers_to_pins {reach} {
   puts "place: $moved input buffers moved beside their pins"
 }
 
-# Keep each input's buffer from repair, once every input has one
-# Repair moves cells that it may not touch along late paths, so the buffers are locked in place as well.
+# Stand each input's buffer over the supply straps nearest its pin, where they lie within the reach
+# The pins sit at the end of the rows, 4 um past the last M5 straps, and sign-off read the partition's worst VSS drop,
+# 3.8 mV against 3.5 mV allowed, under input buffers there: the rows' thin rails carried their current from one side.
+proc put_input_buffers_on_straps {reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set vdd [supply_straps VDD M5]
+  set vss [supply_straps VSS M5]
+  set rows [lmap row [$block getRows] { set box [$row getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+  set moved 0
+  foreach entry [input_buffers] {
+    lassign $entry bterm buffer
+    if {$buffer eq "NULL"} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$buffer getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach row $rows {
+      lassign $row x_low y_low x_high y_high
+      if {$x < $x_low || $x > $x_high || $y < $y_low || $y > $y_high} {
+        continue
+      }
+      set to_vdd [nearest_strap $vdd $x $y $x_low $x_high]
+      set to_vss [nearest_strap $vss $x $y $x_low $x_high]
+      if {$to_vdd eq "" || $to_vss eq ""} {
+        break
+      }
+      set target [expr {($to_vdd + $to_vss) / 2}]
+      if {abs($target - $pin_x) + abs($y - $pin_y) > $reach * $dbu || abs($target - $x) < $dbu / 2} {
+        break
+      }
+      set width [expr {[$box xMax] - [$box xMin]}]
+      $buffer setLocation [expr {min(max($target - $width / 2, $x_low), $x_high - $width)}] [$box yMin]
+      incr moved
+      break
+    }
+  }
+  puts "place: $moved input buffers moved over the supply straps nearest their pins"
+}
+
+# Give the named inputs' buffers their cells, ahead of legalization
+proc size_input_buffers {cells} {
+  set sized 0
+  foreach entry [input_buffers] {
+    lassign $entry bterm buffer
+    if {$buffer ne "NULL" && [dict exists $cells [$bterm getName]]} {
+      $buffer swapMaster [[ord::get_db] findMaster [dict get $cells [$bterm getName]]]
+      incr sized
+    }
+  }
+  if {$sized != [dict size $cells]} {
+    error "place: [dict size $cells] input buffers named for sizing, $sized found"
+  }
+  puts "place: $sized input buffers given their cells"
+}
+
+# Keep each input's buffer at its pin, once every input has one
+# Repair moved even buffers that it could not otherwise touch along late paths, so each is locked in place; repair may
+# still size it, as the reset's and the valid flags' buffers need.
 proc keep_input_buffers {} {
   set kept 0
   foreach entry [input_buffers] {
@@ -72,11 +135,10 @@ proc keep_input_buffers {} {
     if {$buffer eq "NULL"} {
       error "place: input [$bterm getName] has no buffer of its own to keep"
     }
-    set_dont_touch [get_cells [$buffer getName]]
     $buffer setPlacementStatus LOCKED
     incr kept
   }
-  puts "place: $kept input buffers kept from repair"
+  puts "place: $kept input buffers locked at their pins"
 }
 
 # Fail where an input's net reaches a cell farther from the pin than the reach

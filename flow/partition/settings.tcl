@@ -37,7 +37,15 @@ set macro_orients {R0 MY}
 # lumped load at the pin, which a top driver reads slower than the routed wire: in release 1.1 six inputs kept a buffer
 # of global placement's repair 32 to 46 um from the pin, and eight scan inputs one of the scan repair up to 118 um,
 # with up to 24 fF of wire, and the top read hold on the view up to 10 ps more optimistic than flat.
-set port_buffer_reach 5
+# With the pins 4 um past the last M5 straps, each input buffer stands over those straps, about 5 um from its pin.
+set port_buffer_reach 6
+# Inputs start with this buffer, and repair sizes it where timing needs more. The default, BUFx3 in SLVT, drew more
+# current at the pin edge, where the rails are longest.
+set input_port_buffer BUFx2_ASAP7_75t_R
+# Locked at its pin, a buffer is not sized by repair any more. The reset reaches every clock gate's enable and is the
+# partition's worst path, and the image's valid flag fans out as widely: they take the cells that release 1.1's repair
+# gave them.
+set input_port_cells {rst BUFx12f_ASAP7_75t_SL img_valid BUFx6f_ASAP7_75t_SL}
 
 # Routing layers
 set min_routing_layer M2
@@ -122,6 +130,10 @@ set view_corners {SS TT FF}
 set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+# A clock buffer may stand at most this far from the M5 straps of both supplies in its row, in um: half the strap pitch,
+# the most that a cell inside a row ever sees. Buffers at the ends of rows beside the bank column stood up to 4.6 um
+# away and read the partition's worst IR drop.
+set clock_strap_reach 2.7
 set clock_max_skew 30
 # Smaller and tighter leaf clusters keep the clock slew at every register under sign-off's 60 ps at TT, which a
 # 31-sink leaf behind the stage 7 gate broke by 11 ps.
