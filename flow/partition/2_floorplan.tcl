@@ -164,13 +164,13 @@ foreach {pattern share} $pin_regions {
 }
 set others [lmap bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {$name in $grouped} continue
+  if {$name in $grouped || $name in $centered_ports} continue
   set name
 }]
 set_io_pin_constraint -pin_names $others -region $pin_edge:*
 place_pins -hor_layers $pin_layers -ver_layers M5
 
-# Spread the ports over their stretches
+# Spread the ports over their stretches, with the centered ports at the middle of theirs
 # place_pins packs each interface at the middle of its stretch, where the top's router found no room for V6 cuts
 # beside the M6 pins. The ports keep its order, and stand at even steps over the whole stretch, alternately on M4
 # and on M6 tracks outside the reserved bands.
@@ -213,20 +213,25 @@ foreach {pattern share} $pin_regions {
 }
 set m4_ports 0
 set m6_ports 0
-foreach stretch $stretches {
+foreach stretch $stretches {pattern share} $pin_regions {
   lassign $stretch low high
   set ports {}
   foreach bterm [$block getBTerms] {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$y >= $low && $y < $high} {
+    if {$y >= $low && $y < $high && [$bterm getName] ni $centered_ports} {
       lappend ports [list $y [$bterm getName]]
     }
+  }
+  set ports [lsort -integer -index 0 $ports]
+  if {$pattern eq $centered_stretch} {
+    set middle [expr {[llength $ports] / 2}]
+    set ports [linsert $ports $middle {*}[lmap name $centered_ports { list 0 $name }]]
   }
   set step [expr {double($high - $low) / [llength $ports]}]
   set last_layer M6
   set index 0
-  foreach port [lsort -integer -index 0 $ports] {
+  foreach port $ports {
     set target [expr {$low + ($index + 0.5) * $step}]
     set y6 [track_nearest M6 $target]
     if {$last_layer eq "M4" && ![in_band $y6 $band_spans]} {
