@@ -11,7 +11,7 @@ global_connect
 check_placement
 check_supply_pins
 source flow/partition/port_buffers.tcl
-check_input_buffers $port_buffer_reach
+check_input_buffers $port_net_limit
 
 # Write the database, layout and netlist before extraction, which drops the router's patches
 save_stage 14_final

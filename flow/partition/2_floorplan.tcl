@@ -164,13 +164,13 @@ foreach {pattern share} $pin_regions {
 }
 set others [lmap bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {$name in $grouped || $name in $centered_ports} continue
+  if {$name in $grouped} continue
   set name
 }]
 set_io_pin_constraint -pin_names $others -region $pin_edge:*
 place_pins -hor_layers $pin_layers -ver_layers M5
 
-# Spread the ports over their stretches, with the centered ports at the middle of theirs
+# Spread the ports over their stretches
 # place_pins packs each interface at the middle of its stretch, where the top's router found no room for V6 cuts
 # beside the M6 pins. The ports keep its order, and stand at even steps over the whole stretch, alternately on M4
 # and on M6 tracks outside the reserved bands.
@@ -213,25 +213,20 @@ foreach {pattern share} $pin_regions {
 }
 set m4_ports 0
 set m6_ports 0
-foreach stretch $stretches {pattern share} $pin_regions {
+foreach stretch $stretches {
   lassign $stretch low high
   set ports {}
   foreach bterm [$block getBTerms] {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$y >= $low && $y < $high && [$bterm getName] ni $centered_ports} {
+    if {$y >= $low && $y < $high} {
       lappend ports [list $y [$bterm getName]]
     }
-  }
-  set ports [lsort -integer -index 0 $ports]
-  if {$pattern eq $centered_stretch} {
-    set middle [expr {[llength $ports] / 2}]
-    set ports [linsert $ports $middle {*}[lmap name $centered_ports { list 0 $name }]]
   }
   set step [expr {double($high - $low) / [llength $ports]}]
   set last_layer M6
   set index 0
-  foreach port $ports {
+  foreach port [lsort -integer -index 0 $ports] {
     set target [expr {$low + ($index + 0.5) * $step}]
     set y6 [track_nearest M6 $target]
     if {$last_layer eq "M4" && ![in_band $y6 $band_spans]} {
@@ -252,6 +247,36 @@ foreach stretch $stretches {pattern share} $pin_regions {
   }
 }
 puts "floorplan: $m4_ports ports on M4 and $m6_ports on M6, spread over their stretches"
+
+# Move the centered ports to the middle of their stretch, between two of its ports, on the M4 track nearest the
+# midpoint; every other port keeps its place, and with it the placement that routed
+set centered_low [expr {round(($core_bottom + [lindex [dict get $pin_regions $centered_stretch] 0] * $core_height) * $dbu)}]
+set centered_high [expr {round(($core_bottom + [lindex [dict get $pin_regions $centered_stretch] 1] * $core_height) * $dbu)}]
+set stretch_ports {}
+foreach bterm [$block getBTerms] {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y >= $centered_low && $y < $centered_high && [$bterm getName] ni $centered_ports} {
+    lappend stretch_ports $y
+  }
+}
+set stretch_ports [lsort -integer $stretch_ports]
+set middle [expr {[llength $stretch_ports] / 2}]
+set gap_low [lindex $stretch_ports [expr {$middle - 1}]]
+set gap_high [lindex $stretch_ports $middle]
+set gap [expr {($gap_high - $gap_low) / ([llength $centered_ports] + 1)}]
+set index 1
+foreach name $centered_ports {
+  set y [track_nearest M4 [expr {$gap_low + $index * $gap}]]
+  if {$y <= $gap_low || $y >= $gap_high} {
+    error "floorplan: no M4 track free between the ports at [expr {double($gap_low) / $dbu}] and [expr {double($gap_high) / $dbu}] um for $name"
+  }
+  place_pin -pin_name $name -layer M4 -pin_size {0.084 0.024} \
+    -location [list [expr {double($die_right) / $dbu - 0.042}] [expr {double($y) / $dbu}]]
+  puts [format "floorplan: %s moved to %.3f um, between the ports at %.3f and %.3f um" $name [expr {double($y) / $dbu}] \
+    [expr {double($gap_low) / $dbu}] [expr {double($gap_high) / $dbu}]]
+  incr index
+}
 
 # Report the starting utilization
 set placed_area 0.0

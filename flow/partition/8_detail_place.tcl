@@ -16,7 +16,7 @@ detailed_placement
 optimize_mirroring
 check_placement
 keep_input_buffers
-check_input_buffers $port_buffer_reach
+check_input_buffers $port_net_limit
 
 # Report slack on the placement's wire estimates
 estimate_parasitics -placement

@@ -37,10 +37,11 @@ set macro_orients {R0 MY}
 # lumped load at the pin, which a top driver reads slower than the routed wire: in release 1.1 six inputs kept a buffer
 # of global placement's repair 32 to 46 um from the pin, and eight scan inputs one of the scan repair up to 118 um,
 # with up to 24 fF of wire, and the top read hold on the view up to 10 ps more optimistic than flat.
-# With the pins 4 um past the last M5 straps, each input buffer stands over those straps, about 5 um from its pin,
-# and the legalizer may move it a site or two further: with the reset centered among the image pins, scan_in[9]
-# ended 6.02 um away.
-set port_buffer_reach 6.5
+# With the pins 4 um past the last M5 straps, each input buffer stands over those straps, about 5 um from its pin.
+set port_buffer_reach 6
+# An input's net may reach this far, in um: hold repair on the routed layout may put a hold buffer between the pin and
+# its locked buffer, beside it (img_side's stood 6.1 um from the pin in the ninth attempt).
+set port_net_limit 6.5
 # Inputs start with this buffer, and repair sizes it where timing needs more. The default, BUFx3 in SLVT, drew more
 # current at the pin edge, where the rails are longest.
 set input_port_buffer BUFx2_ASAP7_75t_R
@@ -64,9 +65,10 @@ set pin_regions {
   img_* {0.30 0.70}
   evt_* {0.00 0.30}
 }
-# Ports placed at the middle of one interface's stretch, in its order. The reset opens every clock gate, and the
-# gates stand from 38 to 191 um up the partition; at the north end of the edge, where the pin placer had put it, its
-# path to the farthest gates ran up to 200 um and was the partition's worst setup path.
+# Ports moved to the middle of one interface's stretch, once every port is spread. The reset opens every clock gate,
+# and the gates stand from 38 to 191 um up the partition; at the north end of the edge, where the pin placer had put
+# it, its path to the farthest gates ran up to 200 um and was the partition's worst setup path. Spread with the image
+# ports instead, it shifted every port of two stretches, and the placement that followed did not route.
 set centered_ports {rst}
 set centered_stretch img_*
 
