@@ -94,7 +94,7 @@ $(T)/1_synth.v: $(T)/1_synth.stamp
 		else print "top: " $$2 " cells against the plan of 14,000" }' $(T)/synth_results.txt
 
 # Layout stages, each from the database of the one before
-TOP_COMMON := flow/common/open_stage.tcl flow/top/open_top.tcl $(TOP_SETTINGS) $(TOP_SDCS) $(TOP_PARTITION_LIB)
+TOP_COMMON := flow/common/open_stage.tcl flow/top/open_top.tcl flow/top/partition_outputs.tcl $(TOP_SETTINGS) $(TOP_SDCS) $(TOP_PARTITION_LIB)
 TOP_ENV = FLOW_RESULTS=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_SDC=$(TOP_SDC) \
 	TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) TOP_PARTITION_LIB=$(TOP_PARTITION_LIB)
 TOP_STAGES := 2_floorplan 3_scan_swap 4_power_grid 5_global_place 6_scan_stitch 8_cts 9_global_route 10_detail_route \

@@ -17,6 +17,7 @@ foreach vt {L R SL} {
 filler_placement $fills
 global_connect
 check_placement
+check_output_buffers $output_buffer_reach
 check_supply_pins
 
 # Write the database, layout and netlist before extraction, which drops the router's patches

@@ -6,6 +6,9 @@ open_stage $results/4_power_grid.odb
 # Spread the fenced cells over their bands, for timing and routability
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
+# Buffer each partition output beside its pin
+buffer_partition_outputs $output_buffer
+
 # Count where the cells went
 # A fenced cell outside its band fails, since only repeaters belong in the spine and the channels.
 set block [ord::get_db_block]

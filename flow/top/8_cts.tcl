@@ -51,6 +51,7 @@ repair_setup -setup_margin $setup_margin
 repair_hold -hold_margin $hold_margin
 legalize
 check_placement
+check_output_buffers $output_buffer_reach
 estimate_parasitics -placement
 report_corners repaired
 report_area repaired

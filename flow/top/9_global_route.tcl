@@ -46,6 +46,7 @@ repair_setup -setup_margin $setup_margin
 repair_hold -hold_margin $hold_margin
 legalize
 check_placement
+check_output_buffers $output_buffer_reach
 global_route -end_incremental -congestion_report_file $results/9_congestion_repaired.rpt
 
 estimate_parasitics -global_routing

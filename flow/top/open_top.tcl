@@ -1,6 +1,7 @@
 # Top stage set-up
 
 source flow/common/open_stage.tcl
+source flow/top/partition_outputs.tcl
 
 # Read the partition's timing view after the kit, whose first library sets the units
 rename read_slow_corner read_kit_slow_corner
@@ -88,6 +89,7 @@ proc regroup_repair_cells {} {
 # Legalize, naming the cells that moved furthest
 proc legalize {} {
   regroup_repair_cells
+  bring_output_buffers_to_pins $::output_buffer_reach
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set before {}

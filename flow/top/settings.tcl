@@ -42,6 +42,12 @@ set port_hor_layers {M4 M6}
 set port_ver_layers {M5}
 set port_buffer BUFx4_ASAP7_75t_L
 
+# Partition outputs
+# Each partition output drives one top buffer of this cell beside its pin, which repair may size, and the buffer
+# stands at most this far from the pin, in um: the partition's timing view lumps the top wire at the pin.
+set output_buffer BUFx4_ASAP7_75t_L
+set output_buffer_reach 5
+
 # Bands of the top's own logic
 # Every cell of these units, and the logic that reads or feeds only them, is fenced into its band, so that the
 # spine and the channels are left to the repeaters of repair and the clock tree.
