@@ -173,6 +173,13 @@ $(T)/final/event_reconstructor.gds: $(T)/final/event_reconstructor.def flow/top/
 	FLOW_RESULTS=$(T) PARTITION_GDS=build/book_partition/final/book_partition.gds \
 		TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) bash flow/top/stream_gds.sh
 
+# Refusal of a partition output buffer moved off its pin
+.PHONY: top-output-buffers-broken
+top-output-buffers-broken: $(T)/final/event_reconstructor.def
+	@echo "top: a partition output buffer moved 10 um off its pin must be refused"
+	$(TOP_ENV) $(call layout_stage,flow/top/output_buffers_broken.tcl,$(T)/output_buffers_broken.log)
+	@grep -q "^broken: the output buffer of .* was refused" $(T)/output_buffers_broken.log
+
 # Picture of the routed top
 TOP_CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
