@@ -94,7 +94,7 @@ $(T)/1_synth.v: $(T)/1_synth.stamp
 		else print "top: " $$2 " cells against the plan of 14,000" }' $(T)/synth_results.txt
 
 # Layout stages, each from the database of the one before
-TOP_COMMON := flow/common/open_stage.tcl flow/top/open_top.tcl $(TOP_SETTINGS) $(TOP_SDCS) $(TOP_PARTITION_LIB)
+TOP_COMMON := flow/common/open_stage.tcl flow/top/open_top.tcl flow/top/partition_outputs.tcl $(TOP_SETTINGS) $(TOP_SDCS) $(TOP_PARTITION_LIB)
 TOP_ENV = FLOW_RESULTS=$(T) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_SDC=$(TOP_SDC) \
 	TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) TOP_PARTITION_LIB=$(TOP_PARTITION_LIB)
 TOP_STAGES := 2_floorplan 3_scan_swap 4_power_grid 5_global_place 6_scan_stitch 8_cts 9_global_route 10_detail_route \
@@ -172,6 +172,13 @@ $(T)/final/event_reconstructor.gds: $(T)/final/event_reconstructor.def flow/top/
 	@echo "top: GDS"
 	FLOW_RESULTS=$(T) PARTITION_GDS=build/book_partition/final/book_partition.gds \
 		TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) bash flow/top/stream_gds.sh
+
+# Refusal of a partition output buffer moved off its pin
+.PHONY: top-output-buffers-broken
+top-output-buffers-broken: $(T)/final/event_reconstructor.def
+	@echo "top: a partition output buffer moved 10 um off its pin must be refused"
+	$(TOP_ENV) $(call layout_stage,flow/top/output_buffers_broken.tcl,$(T)/output_buffers_broken.log)
+	@grep -q "^broken: the output buffer of .* was refused" $(T)/output_buffers_broken.log
 
 # Picture of the routed top
 TOP_CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

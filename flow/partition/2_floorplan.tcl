@@ -248,6 +248,36 @@ foreach stretch $stretches {
 }
 puts "floorplan: $m4_ports ports on M4 and $m6_ports on M6, spread over their stretches"
 
+# Move the centered ports to the middle of their stretch, between two of its ports, on the M4 track nearest the
+# midpoint; every other port keeps its place, and with it the placement that routed
+set centered_low [expr {round(($core_bottom + [lindex [dict get $pin_regions $centered_stretch] 0] * $core_height) * $dbu)}]
+set centered_high [expr {round(($core_bottom + [lindex [dict get $pin_regions $centered_stretch] 1] * $core_height) * $dbu)}]
+set stretch_ports {}
+foreach bterm [$block getBTerms] {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y >= $centered_low && $y < $centered_high && [$bterm getName] ni $centered_ports} {
+    lappend stretch_ports $y
+  }
+}
+set stretch_ports [lsort -integer $stretch_ports]
+set middle [expr {[llength $stretch_ports] / 2}]
+set gap_low [lindex $stretch_ports [expr {$middle - 1}]]
+set gap_high [lindex $stretch_ports $middle]
+set gap [expr {($gap_high - $gap_low) / ([llength $centered_ports] + 1)}]
+set index 1
+foreach name $centered_ports {
+  set y [track_nearest M4 [expr {$gap_low + $index * $gap}]]
+  if {$y <= $gap_low || $y >= $gap_high} {
+    error "floorplan: no M4 track free between the ports at [expr {double($gap_low) / $dbu}] and [expr {double($gap_high) / $dbu}] um for $name"
+  }
+  place_pin -pin_name $name -layer M4 -pin_size {0.084 0.024} \
+    -location [list [expr {double($die_right) / $dbu - 0.042}] [expr {double($y) / $dbu}]]
+  puts [format "floorplan: %s moved to %.3f um, between the ports at %.3f and %.3f um" $name [expr {double($y) / $dbu}] \
+    [expr {double($gap_low) / $dbu}] [expr {double($gap_high) / $dbu}]]
+  incr index
+}
+
 # Report the starting utilization
 set placed_area 0.0
 foreach inst [$block getInsts] {

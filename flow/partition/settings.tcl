@@ -32,6 +32,24 @@ set pin_edge_keepout 0.1
 set spine_channel 15.12
 set macro_orients {R0 MY}
 
+# Port buffers
+# An input's first cell may stand at most this far from its pin, in um. The timing view holds the wire in between as a
+# lumped load at the pin, which a top driver reads slower than the routed wire: in release 1.1 six inputs kept a buffer
+# of global placement's repair 32 to 46 um from the pin, and eight scan inputs one of the scan repair up to 118 um,
+# with up to 24 fF of wire, and the top read hold on the view up to 10 ps more optimistic than flat.
+# With the pins 4 um past the last M5 straps, each input buffer stands over those straps, about 5 um from its pin.
+set port_buffer_reach 6
+# An input's net may reach this far, in um: hold repair on the routed layout may put a hold buffer between the pin and
+# its locked buffer, beside it (img_side's stood 6.1 um from the pin in the ninth attempt).
+set port_net_limit 6.5
+# Inputs start with this buffer, and repair sizes it where timing needs more. The default, BUFx3 in SLVT, drew more
+# current at the pin edge, where the rails are longest.
+set input_port_buffer BUFx2_ASAP7_75t_R
+# Locked at its pin, a buffer is not sized by repair any more. The reset reaches every clock gate's enable and is the
+# partition's worst path, and the image's valid flag fans out as widely: they take the cells that release 1.1's repair
+# gave them.
+set input_port_cells {rst BUFx12f_ASAP7_75t_SL img_valid BUFx6f_ASAP7_75t_SL}
+
 # Routing layers
 set min_routing_layer M2
 set max_routing_layer M6
@@ -47,6 +65,12 @@ set pin_regions {
   img_* {0.30 0.70}
   evt_* {0.00 0.30}
 }
+# Ports moved to the middle of one interface's stretch, once every port is spread. The reset opens every clock gate,
+# and the gates stand from 38 to 191 um up the partition; at the north end of the edge, where the pin placer had put
+# it, its path to the farthest gates ran up to 200 um and was the partition's worst setup path. Spread with the image
+# ports instead, it shifted every port of two stretches, and the placement that followed did not route.
+set centered_ports {rst}
+set centered_stretch img_*
 
 # Power grid
 # M5 straps cost 8 of 112 tracks in each 5.4 um and M6 straps 24 of 170 in each 10.88 um. With the reservation
@@ -115,6 +139,10 @@ set view_corners {SS TT FF}
 set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+# A clock buffer may stand at most this far from the M5 straps of both supplies in its row, in um: half the strap pitch,
+# the most that a cell inside a row ever sees. Buffers at the ends of rows beside the bank column stood up to 4.6 um
+# away and read the partition's worst IR drop.
+set clock_strap_reach 2.7
 set clock_max_skew 30
 # Smaller and tighter leaf clusters keep the clock slew at every register under sign-off's 60 ps at TT, which a
 # 31-sink leaf behind the stage 7 gate broke by 11 ps.
