@@ -544,14 +544,20 @@ Some figures rest on models rather than on the layout itself.
   the budgeted one, or a long wire of the top's in front of the pin, brings
   part of the error back.
 * ``make flat-timing`` compares the views with flat timing through every pin
-  of every copy, under the drivers that the top really gives them, and holds
-  them to 0.6 ps of optimism and 8.9 ps either way. On the released layouts
-  it fails at 29 pins, six data inputs in most copies, whose first cell
-  stands 32 to 46 um from the pin: they read up to 10.2 ps of hold
-  (``u_partition_2/img_levels[474]``) and 11.9 ps of setup optimistic at SS.
-  Flat timing passes, with at least 13.2 ps of slack at any of these pins,
-  but the top's sign-off figure at one of them is not bounded by the views. The record
-  *Partition views against flat timing* gives the figures and the attempts
-  to keep every input's buffer at its pin.
+  of every copy, under the drivers and loads that the top really gives them,
+  and holds them to 0.6 ps of optimism and 8.9 ps either way. On the layouts
+  of release 1.1 it failed at 29 pins, six data inputs in most copies, whose
+  first cell stood 32 to 46 um from the pin inside the partition: they read
+  up to 10.2 ps of hold (``u_partition_2/img_levels[474]``) and 11.9 ps of
+  setup optimistic at SS. The partition's layout now keeps each input's
+  buffer locked within 6.5 um of its pin (the longest input wire 0.65 fF), and
+  the top gives each partition output one buffer of its own within 5 um of
+  the pin, on a net that repair may not buffer, since the view lumps the top's
+  wire on an output at the partition's driver. On the current layouts the
+  views read at most 0.34 ps more slack than flat timing through any pin and
+  differ from it by at most 0.62 ps. A top that reuses the views must keep both
+  rules: a first cell beside every output pin, and no change inside the
+  partition. The record *Partition views against flat timing* gives the
+  figures and the ten attempts.
 * The kit has one set of extraction rules, so every corner reads the same
   parasitics.

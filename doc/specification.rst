@@ -593,7 +593,11 @@ The partition is a 2:1 rectangle sized from its first synthesis: 5,830 um2 of
 cells and 6,750 um2 of SRAM at 53% utilization give a core of 109.3 by 218.7 um
 and a die of 111.456 by 220.86 um. All ports are on the east edge, the long
 edge that faces the spine, on M4 and M6, in stretches by interface: prints at
-the north, images in the middle and events at the south. The east column of the
+the north, images in the middle and events at the south. The reset pin stands
+at the middle of the image stretch, on an M4 track, where its path to the
+clock gates is shortest. Each input's first cell is a buffer locked within
+6.5 um of its pin, since the timing views hold the wire behind an input pin as
+a load at the pin. The east column of the
 top uses the same abstract mirrored about the vertical axis.
 
 The eight image banks stand in one column along the west edge with their pins
@@ -620,7 +624,10 @@ ports are on the north edge, event ports on the south edge, the ring ports on
 the east edge beside the south band, and the scan ports on the south edge in
 the spine. The core clock enters at the middle of the east edge. The steer
 units and the reset control are fenced into the north band, and the event merge and the ring node into the south band, so the spine
-holds only repeaters and the clock trunk. The top routes signals on M2 to M7.
+holds only repeaters and the clock trunk. Each partition output drives one
+top buffer of its own within 5 um of the pin, since the partition's views hold
+the top's wire on an output as a load at the partition's driver. The top
+routes signals on M2 to M7.
 
 Power
 -----

@@ -186,6 +186,19 @@ the branch ``views-at-pins``; the others were scratch edits between them.
    start over the straps within 6 um. Its results are under *The ninth
    attempt* below.
 
+10. The ninth attempt's partition unchanged, and at the top one buffer
+    (``BUFx4_ASAP7_75t_L``, which repair may size) beside each partition
+    output pin, just past the partition's halo, placed after global
+    placement (commit 4c7ce83 on the branch). The net between the pin and
+    the buffer is marked don't-touch, so that repair can neither buffer it
+    nor remove the buffer; before each legalization a buffer that repair
+    moved farther than 5 um is put back beside its pin, and the CTS, global
+    route and final stages fail if one stands farther. 528 outputs were
+    buffered; repair moved 75 of them, and all stood within 5 um at the
+    end. ``make top-output-buffers-broken`` moves one 10 um off its pin and
+    sees the check refuse it by name. Its results are under *The tenth
+    attempt* below.
+
 Analysis of the seventh attempt's miss
 --------------------------------------
 
@@ -309,16 +322,89 @@ Not run on the ninth attempt's layouts: ``make scan-shift-partition``,
 top-grid-ir``, the release runs (``--release``) and a clean ``make
 signoff``.
 
+The tenth attempt
+-----------------
+
+The ninth attempt's partition (4e16e59, record e715a0a), and the top of
+4c7ce83 built on its views, with one buffer beside each partition output pin.
+The top's sign-off record is dacd5e5 on the branch; every figure below is
+from that checkout (``make top-final``, ``make flat-timing``, the sign-off
+run and the own checks), merged to main as d14df80.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Ninth attempt
+     - Tenth attempt
+   * - top flow, setup at SS and hold at FF (the flow's final extraction)
+     - +9.7 ps, +7.1 ps
+     - +3.3 ps, +8.2 ps
+   * - top sign-off, ``--record``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - top setup at SS, hold
+     - +11.0 ps, +7.1 ps
+     - +3.5 ps, +6.6 ps
+   * - top power at the workload
+     - 271.36 mW
+     - 270.80 mW
+   * - top IR drop (sign-off), VDD and VSS
+     - 0.95%, 0.91%
+     - 0.98%, 0.92%
+   * - top cells (the flow's final count), cell area (sign-off)
+     - 35,680, 4,673.6 um2
+     - 35,949, 4,647.9 um2
+   * - top hold buffers (scan links), flip-flop ``D`` class
+     - 4,496 (108), 3,688
+     - 3,537 (118), 2,569
+   * - ``make ir-peak``, sums at 1.25 times the workload
+     - 1.730%, 1.764%
+     - 1.754%, 1.832%
+   * - ``make flat-timing``: flat timing
+     - PASS (func SS +9.7 ps setup, FF +7.1 ps hold)
+     - PASS (func SS +3.0 ps setup, FF +6.7 ps hold)
+   * - ``make flat-timing``: views against flat
+     - FAIL at one pin, +0.70 ps
+     - PASS, at most +0.34 ps, at most 0.62 ps apart
+   * - outputs, most optimistic hold (SS, FF)
+     - +0.70 ps, +0.51 ps
+     - +0.02 ps, +0.04 ps
+
+Every pin now passes in all four sessions. The most optimistic check is an
+input's setup, ``u_partition_7/img_levels[346]``, +0.34 ps at SS and
++0.29 ps at FF; the largest difference either way is ``u_partition_3/
+evt_valid``'s setup at SS, 0.62 ps pessimistic. The output buffers cost the
+top setup: the buffer at the pin drives the whole spine wire that repair had
+split from 54 um out, global route read -39.7 ps against -37.3 ps before
+repair on the routes, and the routed repair closed at +3.3 ps against +9.7 ps.
+Flat timing keeps +3.0 ps at SS, into the partitions and between registers.
+The same buffers delay the partition-to-register paths at FF, and the top's
+hold buffers at flip-flop ``D`` pins fell from 3,688 to 2,569.
+
+Also run on these layouts, each passing: ``make scan-shift-partition``,
+``make scan-shift-top``, ``make xcheck``, ``make clock-levels``, ``make
+top-grid-ir`` (grid alone 1.276% and 1.478% against 1.9%), ``make handoff``
+(the partition's views at most 0.23 ps more optimistic than the routed
+partition, the top's model at most 0.69 ps), ``make targets`` and ``make
+ir-peak``. ``make top-output-buffers-broken`` sees the final check refuse a
+buffer moved 10 um off its pin. CI passed on the branch head d5fc8a3 in
+12 min 32 s.
+
+The first top sign-off run with ``--record`` in this checkout failed its
+``levels`` check: the partition's own run stood in a folder of another name,
+not under ``build/signoff``, so the top counted no partition copy's power and
+wrote 21.43 mW. Its record was discarded, the partition's run was copied
+under ``build/signoff/book_partition`` (``--only levels`` then passed), and
+the whole run was repeated; that run is the record above.
+
 State
 -----
 
-The fourth, seventh, eighth and ninth attempts are on the branch
-``views-at-pins`` (35c426c the seventh, 8fc8d9d the eighth, 4e16e59 the
-ninth, with its two sign-off records after it). The ninth passes sign-off at
-both levels and every own check that was run but the views comparison,
-which fails at one output by 0.1 ps over its allowance. Main keeps the flow
-and layouts of release 1.1, on which the comparison fails at 29 pins, until
-the branch passes ``make flat-timing`` and a clean ``make signoff``. What
-remains: the top's first cell beside each partition output pin, a rebuild of
-the top and its sign-off with ``--record``, the own checks not yet run, the
-merge, and a clean ``make signoff``.
+The ten attempts are on the branch ``views-at-pins`` (35c426c the seventh,
+8fc8d9d the eighth, 4e16e59 the ninth and 4c7ce83 the tenth, the last two
+with their sign-off records after them), and the tenth is merged to main as d14df80. On
+main the views comparison passes through every pin, both levels pass
+sign-off with ``--record``, and every own check passes. A clean ``make
+signoff`` of d14df80, which runs both levels under the release bars, is
+recorded in the README's release runs.

@@ -141,3 +141,9 @@ views_at_pins_9_partition_record,e715a0a,partition,signoff,23.3,,9.6,,0,7725.3,"
 views_at_pins_9_top_record,0a758f9,top,signoff,11.0,,7.1,,0,4673.6,"top on the ninth partition's views: SIGNOFF PASS with --record, 29 checks; 271.36 mW; IR 0.95% and 0.91%; 4,496 hold buffers (108 on scan links)"
 views_at_pins_9_own_checks,0a758f9,both,own_checks,9.7,0,7.1,,,,"make flat-timing: flat PASS, views comparison FAIL at one output, u_partition_6/evt_data[23] hold at SS +0.70 ps against 0.6 (top's first cell 54 um from the pin); inputs at most +0.37 ps; make handoff PASS; make targets PASS; make ir-peak PASS 1.730%/1.764%; scan-shift, xcheck, clock-levels, grid-ir not run"
 ci_e2fd950,e2fd950,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 16 steps pass in 13 min 41 s"
+views_at_pins_10,4c7ce83,top,final,3.3,0,8.2,,0,4647.9,"ninth attempt's partition; one BUFx4 top buffer beside each of 528 partition output pins on a don't-touch net, 75 brought back after repair moved them; 35,949 cells, SLVT 25.0%; routing clean"
+views_at_pins_10_flat,4c7ce83,both,flat_timing,3.0,0,6.7,,,,"make flat-timing PASS: flat func SS setup +3.0 ps, FF hold +6.7 ps; views against flat through 5,552 pins at most +0.34 ps optimistic and 0.62 ps apart in all four sessions (outputs' hold +0.02 ps at SS, was +0.70)"
+views_at_pins_10_top_record_levels_fail,dacd5e5,top,signoff,3.5,,6.6,,0,4647.9,"first --record run: 28 checks pass, levels fails because the partition's run stood outside build/signoff, so the top counted no partition power (21.43 mW); record discarded"
+views_at_pins_10_top_record,dacd5e5,top,signoff,3.5,,6.6,,0,4647.9,"SIGNOFF PASS with --record, 29 checks; 270.80 mW; IR 0.98% and 0.92%; 3,537 hold buffers (118 on scan links)"
+views_at_pins_10_own_checks,dacd5e5,both,own_checks,3.0,0,6.7,,,,"make targets PASS; make ir-peak PASS 1.754%/1.832%; make handoff PASS; scan-shift-partition, scan-shift-top, xcheck, clock-levels, top-grid-ir PASS; top-output-buffers-broken refuses a buffer moved 10 um"
+ci_d5fc8a3,d5fc8a3,both,ci,,,,,,,".ci/run on a clean clone of the branch head with an empty HOME: 16 steps pass in 12 min 32 s"
