@@ -271,7 +271,8 @@ are commits e715a0a (partition) and 0a758f9 (top) on the branch.
      - 31.17 mW
    * - partition IR drop (sign-off), VDD and VSS
      - 0.44%, 0.50%
-     - 0.37%, 0.33%
+     - 0.33%, 0.37% (0.37% and 0.33% in the first version of this table,
+       the rails swapped)
    * - partition cells, hold buffers (scan links)
      - 48,050, 4,032 (10)
      - 48,925, 3,779 (8)
@@ -405,6 +406,6 @@ The ten attempts are on the branch ``views-at-pins`` (35c426c the seventh,
 8fc8d9d the eighth, 4e16e59 the ninth and 4c7ce83 the tenth, the last two
 with their sign-off records after them), and the tenth is merged to main as d14df80. On
 main the views comparison passes through every pin, both levels pass
-sign-off with ``--record``, and every own check passes. A clean ``make
-signoff`` of d14df80, which runs both levels under the release bars, is
-recorded in the README's release runs.
+sign-off with ``--record``, and every own check passes. One clean ``make
+signoff`` of d14df80 passed all 14 steps, both levels under the release bars;
+*Release sign-off runs* gives its lines.

@@ -1,6 +1,59 @@
 Release sign-off runs
 =====================
 
+After release 1.1: one clean ``make signoff`` of the views fix
+--------------------------------------------------------------
+
+``SIGNOFF_JOBS=10 make signoff`` ran once, end to end, in a new clone of
+commit d14df80 (the merge of ``views-at-pins``) with an empty ``build/`` and an
+empty ``HOME``, on a machine with 15 cores and 47 GB. All 14 steps passed in
+1 h 35 min (23:19 UTC on 2026-12-24 to 00:54 on 2026-12-25); a CI run shared
+the machine during the layout stages. The final DEF and netlist of each level
+are byte for byte those of the builds that the records came from (partition
+4e16e59, record e715a0a; top 4c7ce83, record dacd5e5), and both release runs
+matched ``runs/signoff.csv`` in every figure.
+
+.. code-block:: text
+
+   signoff: partition-layout passed in 1205 s
+   signoff: top-layout passed in 396 s
+   signoff: sram-views passed in 1 s
+   signoff: partition-signoff passed in 1236 s
+   signoff: partition-signoff: SIGNOFF PASS book_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: flat-timing passed in 105 s
+   signoff: scan-shift-partition passed in 9 s
+   signoff: scan-shift-top passed in 17 s
+   signoff: xcheck passed in 1 s
+   signoff: targets passed in 10 s
+   signoff: grid-ir passed in 2 s
+   signoff: clock-levels passed in 52 s
+   signoff: handoff passed in 73 s
+   signoff: top-signoff passed in 2859 s
+   signoff: top-signoff: SIGNOFF PASS event_reconstructor: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: ir-peak passed in 21 s
+   signoff: failed steps: none
+   14 passed, 0 failed
+
+Lines of the two release runs' reports:
+
+.. code-block:: text
+
+   book_partition       PASS  slack    36 of 36   setup +23.279 ps, hold +9.642 ps
+   book_partition       PASS  power     3 of 3    31.17 mW
+   book_partition       PASS  ir        2 of 2    VDD 0.33429 % (at most 0.5), VSS 0.36514 % (at most 0.5)
+   book_partition       PASS  drc       3 of 3    796 s
+   book_partition       PASS  record   21 of 21
+   event_reconstructor  PASS  slack    36 of 36   setup +3.510 ps, hold +6.614 ps
+   event_reconstructor  PASS  power     4 of 4    270.80 mW
+   event_reconstructor  PASS  ir        2 of 2    VDD 0.97914 % (at most 1.9), VSS 0.92386 % (at most 1.9)
+   event_reconstructor  PASS  drc       3 of 3    2854 s
+   event_reconstructor  PASS  record   22 of 22
+
+The flat check passed with every pin of the partition's views within 0.6 ps
+of optimism in all four sessions, ``make ir-peak`` gave sums of 1.754% on VDD
+and 1.832% on VSS against 3%, and ``make targets`` passed (partition 3,779
+hold buffers, 8 on scan links; top 3,537, 118 on scan links).
+
 Release 1.1: one clean ``make signoff``
 ---------------------------------------
 

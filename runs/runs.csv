@@ -147,3 +147,5 @@ views_at_pins_10_top_record_levels_fail,dacd5e5,top,signoff,3.5,,6.6,,0,4647.9,"
 views_at_pins_10_top_record,dacd5e5,top,signoff,3.5,,6.6,,0,4647.9,"SIGNOFF PASS with --record, 29 checks; 270.80 mW; IR 0.98% and 0.92%; 3,537 hold buffers (118 on scan links)"
 views_at_pins_10_own_checks,dacd5e5,both,own_checks,3.0,0,6.7,,,,"make targets PASS; make ir-peak PASS 1.754%/1.832%; make handoff PASS; scan-shift-partition, scan-shift-top, xcheck, clock-levels, top-grid-ir PASS; top-output-buffers-broken refuses a buffer moved 10 um"
 ci_d5fc8a3,d5fc8a3,both,ci,,,,,,,".ci/run on a clean clone of the branch head with an empty HOME: 16 steps pass in 12 min 32 s"
+signoff_clean_d14df80,d14df80,both,release,3.5,,6.6,,0,,"make signoff from a clean clone with empty build/ and HOME: 14 of 14 steps in 1 h 35 min; both layouts byte for byte the recorded ones; SIGNOFF PASS --release at partition (29 checks, record 21/21) and top (30 checks, record 22/22); ir-peak 1.754%/1.832%"
+ci_f77d915,f77d915,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 16 steps pass in 12 min 26 s, beside the layout stages of the clean make signoff"
