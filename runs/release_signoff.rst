@@ -1,17 +1,235 @@
 Release sign-off runs
 =====================
 
-After release 1.1: one clean ``make signoff`` of the views fix
---------------------------------------------------------------
+This record gives the runs of each release, release 1.0 against release 1.1,
+and each release run with its report lines, the newest first.
+
+Runs of each release
+--------------------
+
+Runs of release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+The runs of release 1.2's layouts, made after release 1.1 (the fix of the
+partition's views); the clean ``make signoff`` of d14df80 is release 1.2's
+release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+   * - ``signoff run signoff/book_partition.toml --record``
+     - e715a0a (layout 4e16e59)
+     - SIGNOFF PASS, 28 checks; +23.3 and +9.6 ps, 31.17 mW, IR VDD 0.33%
+       and VSS 0.37%
+   * - ``signoff run signoff/event_reconstructor.toml --record``, first
+     - dacd5e5 (layout 4c7ce83)
+     - SIGNOFF FAIL, 28 checks pass and ``levels`` fails: the partition's own
+       run stood outside ``build/signoff``, so the top counted no partition
+       power (21.43 mW); not recorded
+   * - ``signoff run signoff/event_reconstructor.toml --record``, again
+       with the partition's run under ``build/signoff``
+     - dacd5e5 (layout 4c7ce83)
+     - SIGNOFF PASS, 29 checks; +3.5 and +6.6 ps, 270.80 mW, IR 0.98% and
+       0.92%
+   * - ``make flat-timing``, ``make targets``, ``make ir-peak``, ``make
+       handoff``, ``make scan-shift-partition``, ``make scan-shift-top``,
+       ``make xcheck``, ``make clock-levels``, ``make top-grid-ir``
+     - 4c7ce83 with 4e16e59
+     - every one passes; views against flat within +0.34 ps; IR at 1.25
+       times peak 1.754% and 1.832%
+   * - ``make top-output-buffers-broken``
+     - d5fc8a3
+     - the output buffer of ``u_partition_0/evt_data[0]`` moved 10 um off
+       its pin is refused by name
+   * - CI, ``.ci/run`` on a clean clone with an empty ``HOME``
+     - d5fc8a3, f77d915
+     - 16 steps pass in 12 min 32 s and in 12 min 26 s (the second beside
+       the layout stages of the run below)
+   * - ``make signoff`` from a clean checkout with an empty ``build/``, in
+       one invocation: release 1.2's release run
+     - d14df80
+     - 14 of 14 steps pass in 1 h 35 min; both layouts byte for byte those
+       recorded; SIGNOFF PASS under the release bars at the partition (29
+       checks, record 21 of 21) and the top (30 checks, record 22 of 22);
+       IR at 1.25 times peak 1.754% and 1.832%
+
+Runs of release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+   * - ``signoff run signoff/book_partition.toml --record``
+     - 250a8a3
+     - SIGNOFF PASS, 28 checks, 19 figures recorded
+   * - ``signoff run signoff/book_partition.toml --release``
+     - 250a8a3
+     - SIGNOFF PASS, 29 checks, record 21 of 21
+   * - rebuild of the partition from synthesis in an empty folder
+     - 16aa720
+     - final DEF, netlist and scan records equal to those of 250a8a3
+   * - ``signoff run signoff/event_reconstructor.toml --record``
+     - dbdd4cb
+     - SIGNOFF PASS, 29 checks, 20 figures recorded
+   * - ``make scan-shift-top``, ``make flat-timing``, ``make handoff``,
+       ``make targets``, ``make ir-peak``
+     - dbdd4cb with 250a8a3
+     - every one passes; IR at 1.25 times peak 2.066% and 2.057%
+   * - ``make signoff`` from a clean checkout with an empty ``build/``, in
+       one invocation
+     - 928799f
+     - 14 of 14 steps pass in 1 h 16 min, both release runs SIGNOFF PASS with
+       records 21 of 21 and 22 of 22, both layouts equal to those recorded
+   * - CI, ``.ci/run`` on a clean clone in a bare environment
+     - 9dd9f62
+     - 16 steps pass in 12 min 7 s
+   * - ``make signoff`` in a new clone at the tag ``v1.0``, empty ``build/``
+       and ``HOME``, after release 1.1
+     - ed56ea2 (``v1.0``)
+     - 14 of 14 steps pass in 1 h 16 min; both layouts byte for byte those
+       of release 1.0, every release 1.0 figure again
+   * - CI, ``.ci/run`` on a clean clone with an empty ``HOME``, after
+       release 1.1
+     - 85fd04c
+     - 16 steps pass in 13 min 32 s (with two layout runs beside it); at
+       e2fd950 in 13 min 41 s
+   * - the top's chains in three earlier orders along its tree
+     - 3b12e7f
+     - each missed setup (-261.2, -155.1 and -441.3 ps); recorded in
+       *Hold buffer recovery*
+
+Runs of release 1.0
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+   * - ``make signoff`` from a clean checkout with an empty ``build/``, in
+       one invocation
+     - 8a85979
+     - 14 of 14 steps pass in 1 h 29 min: both layouts, SIGNOFF PASS at the
+       partition (29 checks, record 21 of 21) and the top (30 checks, record
+       22 of 22), flat timing, scan shift at both levels, the four-state
+       check, targets, grid-only IR, clock levels, hand-off views and IR at
+       1.25 times peak
+   * - ``make signoff`` from a clean checkout with an empty ``build/``, the
+       first attempt
+     - 7768bda
+     - both layouts built equal to c8561c9 and 33a50de; every own check passes
+   * - ``signoff run signoff/book_partition.toml --release``
+     - 7768bda
+     - SIGNOFF PASS, 29 checks, record 21 of 21
+   * - ``signoff run signoff/event_reconstructor.toml --release``
+     - ed56ea2
+     - SIGNOFF PASS, 30 checks, record 22 of 22
+   * - ``make ir-peak``
+     - ed56ea2
+     - PASS, 2.438% and 2.398% against 3%
+   * - CI, ``.ci/run`` on a clean clone with an empty ``HOME``
+     - c356762
+     - 16 steps pass in 12 min 30 s (17 min 14 s at 158238b)
+
+At release 1.0, the first ``make signoff`` asked for ``--release`` and
+``--record`` in one run, which the sign-off command refuses. Its two sign-off
+steps were then run outside the script in the same checkout, the record of the
+top first written by a run of its own with ``--record``. The script now runs
+``--release`` alone, and its run at 8a85979 passed end to end in one
+invocation, each release run matching the committed record. The section
+*Release 1.0* below gives both, with their report lines.
+
+Release 1.0 against release 1.1
+-------------------------------
+
+The census is ``make hold-census`` (each level's hold buffers by the pin they
+protect). Release 1.0's layouts are those of c8561c9 and 33a50de, release
+1.1's those of 250a8a3 and dbdd4cb.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition 1.0
+     - Partition 1.1
+     - Top 1.0
+     - Top 1.1
+   * - routed cells (taps and fill aside)
+     - 54,215
+     - 48,050
+     - 41,793
+     - 36,618
+   * - hold buffers (target at most half of 1.0)
+     - 9,847
+     - 4,032
+     - 10,246
+     - 4,944
+   * - on scan links (target at most a fifth of 1.0)
+     - 5,688
+     - 10
+     - 2,995
+     - 103
+   * - at SRAM inputs
+     - 3,203
+     - 2,031
+     - 0
+     - 0
+   * - at flip-flop ``D`` pins
+     - 822
+     - 1,855
+     - 6,488
+     - 3,683
+   * - other pins
+     - 134
+     - 136
+     - 763
+     - 1,158
+   * - power at the workload (target under 1.0)
+     - 31.35 mW
+     - 31.14 mW
+     - 277.8 mW
+     - 274.64 mW
+   * - setup and hold slack at sign-off
+     - +3.3 and +4.6 ps
+     - +11.9 and +8.5 ps
+     - +41.5 and +6.9 ps
+     - +14.8 and +9.3 ps
+   * - static IR at the workload, sign-off, VDD and VSS
+     - 0.44% and 0.47%
+     - 0.44% and 0.50%
+     - 1.32% and 1.26%
+     - 1.04% and 1.00%
+   * - static IR at 1.25 times peak, both levels together (``make ir-peak``)
+     - 2.438% and 2.398%
+     - 2.066% and 2.057%
+     - (the same run)
+     - (the same run)
+
+Each level's figures come from its sign-off run with ``--record``. At 1.25
+times the workload's power, sign-off's IR of the partition reads 0.55% and
+0.62% against its share of 0.625%; the router's solver, which ``make ir-peak``
+uses, reads 0.697% and 0.687%, and the specification judges each level's share
+on sign-off's figures.
+
+Release 1.2: its release run, one clean ``make signoff`` of d14df80
+-------------------------------------------------------------------
 
 ``SIGNOFF_JOBS=10 make signoff`` ran once, end to end, in a new clone of
 commit d14df80 (the merge of ``views-at-pins``) with an empty ``build/`` and an
 empty ``HOME``, on a machine with 15 cores and 47 GB. All 14 steps passed in
-1 h 35 min (23:19 UTC on 2026-12-24 to 00:54 on 2026-12-25); a CI run shared
+1 h 35 min (23:19 UTC on 2026-12-24 to 00:54 on 2026-12-25); a CI run used
 the machine during the layout stages. The final DEF and netlist of each level
 are byte for byte those of the builds that the records came from (partition
 4e16e59, record e715a0a; top 4c7ce83, record dacd5e5), and both release runs
-matched ``runs/signoff.csv`` in every figure.
+matched ``runs/signoff.csv`` in every figure. This run, made after release
+1.1, is the release run of release 1.2, which is declared on d14df80.
 
 .. code-block:: text
 
@@ -225,7 +443,7 @@ The first ``make signoff`` gave ``--release`` and ``--record`` together, which
 the sign-off command refuses (``SIGNOFF ERROR: CI and releases compare figures
 with the record; write it in a run of your own``), so both of its sign-off
 steps failed at once and its IR step found no power report. The script now
-runs ``--release`` alone, and the whole runs were started by hand in the same
+runs ``--release`` alone, and the whole runs were then made outside the script in the same
 checkout, in the order that the script gives them.
 
 Record
