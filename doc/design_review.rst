@@ -181,3 +181,243 @@ Second review
        minimum reset length counts them.
      - bench runs ``test=reset_ring`` and ``test=reset_core``
      - passes: reset runs (CI steps run by hand at 24d50ea); the ring reset is also taken into the core domain (9213282)
+
+Review of release 1.3's discarded prints
+----------------------------------------
+
+The change of release 1.3 was reviewed from the interface text and the plan in
+ECO of release 1.3 alone, without the RTL, the patches, the bench or the model.
+Each finding names a case that fails or cannot be decided, the fix proposed to
+the interface or to the plan, and the test or run that should cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 26 20 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - E1
+     - Only the sections Trade print and Discarded prints of the interface were
+       changed. Trade attribution still says that each print is stored as a
+       record, that a print which finds its side full is dropped and counted in
+       ``DROPS``, and that a print is always stored below 56 held records. Order
+       of prints and images still makes every same-key print accepted up to an
+       image's cycle visible to it, and ``DROPS`` counts "prints dropped". Read
+       literally, a discarded print that arrives while its side is full is
+       counted in ``DROPS``, and one in the cycle of a same-key image is visible
+       to it, against Discarded prints. The words "the top drops it" in
+       Discarded prints make the clash with ``DROPS`` worse.
+     - moderate
+     - Write "kept print" for "print" in Trade attribution, in the rule of 56
+       and 64 records and in Order of prints and images. Give ``DROPS`` the
+       content "kept prints dropped by partition ``p`` because their side had no
+       free record". In Discarded prints, say that the top discards the print,
+       not that it drops it, and that this holds whether or not its side is
+       full.
+     - bench run ``test=discard_full_side``, with 64 kept records held and then
+       discarded prints, 55 held and 300 discarded before a kept print, and a
+       ring write that clears ``DROPS`` in the cycle of a discarded print
+     - fixed in the interface text (Trade attribution, Order of prints and
+       images and ``DROPS`` speak of kept prints); the bench run is in the
+       patched testbench, not yet run on an ECO'd layout
+   * - E2
+     - The claim that throughput and latency are those of release 1.2 cannot be
+       checked. The interface gives no rate for prints and no rule for when
+       ``trd_ready`` falls, and the table's release 1.2 column says that
+       ``trd_ready`` may fall after a zero-quantity print, so a mixed stream is
+       faster in release 1.3, not equal. Only images of the print's own key are
+       said not to wait for it. Images of other keys of the same partition, and
+       with them the latency bound of 16 cycles, are left undecided.
+     - moderate
+     - Replace the bullet on throughput and latency with one rule. "A run
+       behaves at every port and in every register, cycle for cycle, as the
+       same run with each discarded print's transfer replaced by a cycle with
+       ``trd_valid`` low." Add that ``trd_ready`` is high in the cycle after a
+       discarded print's transfer unless a core reset takes effect, and that
+       discarded prints alone are taken at one per cycle. The bullets on order,
+       stalls and resets then follow from the rule and can be shortened.
+     - bench run ``test=discard_as_idle``, each random stream run as is and with
+       its discarded prints replaced by idle cycles, compared cycle for cycle at
+       every port and register, with same-cycle images of the same and of other
+       keys, ``evt_ready`` stalls, disabled partitions and core and ring resets,
+       and bench run ``test=discard_rate``
+     - fixed in the interface text (the rule of a cycle with ``trd_valid``
+       low); bench coverage open
+   * - E3
+     - The text leaves ``ID`` at 0x4F455201, so a release 1.2 node and a release
+       1.3 node read the same over the ring. A release 1.2 node ignores bit 10
+       and attributes off-book trades as executions, and neither software nor a
+       bench can tell from the ring which rule a node applies.
+     - minor
+     - State in Registers that ``ID`` keeps 0x4F455201 in release 1.3, that the
+       release cannot be read from the ring, and that a source must not rely on
+       bit 10 toward a node of release 1.2 or earlier. If ``ID`` is to change
+       instead, the new value must be given and the ring read path's endpoints
+       added to the plan's expected list.
+     - bench run ``test=regs`` on the release 1.3 model
+     - stated in the interface text (``ID`` keeps its value); no new ``ID``,
+       since the change request asks for none
+   * - E4
+     - The discard decision needs ``trd_data[10]`` and the 32 quantity bits in
+       the cycle of the transfer, for the port register's valid bit and, through
+       the same-cycle print, for the 16 stamp bits of ``image_steer``. In
+       release 1.2 these bits reached only the port data register. With 445 ps
+       of the 888.9 ps clock spent outside the top, about 444 ps remain for a
+       33-input reduction, the stamp's increment and mux, the wire from the
+       ``trd_`` pins to ``image_steer``, setup and skew. Step 5 repairs added
+       cells only, and step 3 may reuse a routed increment whose carry-in is
+       the late bit, so a failing path may not be repairable at all.
+     - serious
+     - The plan gives the budget of these paths and an estimate from the
+       synthesized cone, placed at the ``trd_`` pins and at ``image_steer``,
+       before the layout steps. The reduction is one added tree beside the
+       ``trd_`` pins, and the late "kept" bit only selects between the count
+       and the count plus one, both formed from registers, in front of the
+       stamp registers. The stage stops if the estimate leaves less than 40 ps
+       of slack.
+     - ``make flat-timing`` on the ECO'd top, with the paths from
+       ``trd_data[10]`` and ``trd_data[95:64]`` to the 17 changed endpoints
+       reported at the slow corner
+     - open: three ECO layouts missed setup at SS in the flow's timing, by
+       281.3, 209.6 and 66.8 ps (ECO of release 1.3)
+   * - E5
+     - Each of the 33 input nets gains a load and is rerouted in step 6, yet
+       step 5 holds every start net and the plan says that the rest of the top
+       stays as released. The added load and the new route change the released
+       paths from these pins to the port data register, at setup and at hold,
+       and the plan does not time them again. The new short paths from the pins
+       to the port valid bit need hold repair at the fast corner against the
+       top's minimum input delay, and delay cells there eat the setup budget of
+       E4.
+     - moderate
+     - The plan names the 33 input nets as changed, gives each of them exactly
+       one added load on a cell placed next to its pin, and times both the old
+       and the new paths from these pins. Hold repair runs at the fast corner
+       with the top's minimum input delay, and the setup slack of the paths of
+       E4 is checked again after it.
+     - sign-off hold at the fast corner of the ECO'd top and ``make
+       flat-timing`` on the ECO'd top, both with the input paths from
+       ``trd_data`` reported
+     - open
+   * - E6
+     - Step 2 stops only on a count other than 17, so a wrong set of 17 passes,
+       for example a missed stamp bit beside a spurious change elsewhere. The
+       plan does not say why the running print count that feeds the stamps is
+       not a changed endpoint, nor how the partitions' own counts stay in step
+       with stamps that now skip discarded prints. If any counter still counted
+       discarded prints, images would wait for prints that never arrive, or see
+       the wrong ones once the 8-bit counts wrap.
+     - moderate
+     - Step 2 compares the changed endpoints by name with the 17 listed and
+       stops on any difference. The plan names the register that holds the
+       running count, states that it advances on the port register's valid bit
+       and so counts kept prints alone without a change, and states that each
+       partition counts only the prints it receives.
+     - bench run ``test=discard_wrap``, with 255, 256, 257 and 1,000 discarded
+       prints between a kept print and a same-key image, also with
+       ``evt_ready`` low so that images back up
+     - fixed: the patch stage names the 17 endpoints that may change and stops
+       on any other (ECO of release 1.3)
+   * - E7
+     - A zero quantity shows only in a pattern with all 32 quantity bits at 0,
+       bit 10 at 0 and both handshakes high. Biased patterns that push the
+       inputs toward 0 also push ``trd_valid`` toward 0, so the zero-quantity
+       term may never show. Its reduction then has the signature of a constant
+       or of another wide OR, and step 3 may take such a routed net in its
+       place. The ECO'd netlist then fails the equivalence check at sign-off,
+       after the layout steps.
+     - moderate
+     - Add directed patterns to the 4,096 for the four cases of bit 10 and a
+       zero quantity, each with both handshakes high and with an image accepted
+       in the same cycle. Treat a signature match in step 3 as a candidate only,
+       and prove each reused net equal by a formal check before step 4.
+     - sign-off equiv of the ECO'd top, and the directed patterns' results kept
+       in the record of step 2
+     - open
+   * - E8
+     - The plan says neither whether the patched synthesis inserts and stitches
+       scan as release 1.2's settings may do, nor whether ``scan_en`` and
+       ``test_mode`` are held at 0 in step 2, nor whether a changed endpoint is
+       a register's functional data input or its scan input. A chain order that
+       differs from the routed top's shows as many changed endpoints. An added
+       cone tied to the wrong input breaks the chain or the function in shift
+       mode only, which a comparison with ``scan_en`` at 0 never sees.
+     - moderate
+     - The plan states that ``scan_en`` and ``test_mode`` are 0 in step 2, that
+       only functional data inputs can be changed endpoints, and that the scan
+       data and enable nets of every register are start nets kept as routed. A
+       check that the chains' order, count, balance and ports match release 1.2
+       is added after step 6.
+     - ``make scan-shift-top`` on the ECO'd top, and the chain check against
+       release 1.2
+     - partly fixed: the comparison holds ``scan_en`` and ``test_mode`` at 0
+       and compares the functional ``D`` input; scan shift on an ECO'd top not
+       yet run
+   * - E9
+     - The frozen table keeps placement, but steps 3 and 4 remove cells, remove
+       fill and add cells, so the check either fails on the intended change or
+       is loosened until a moved start cell passes too. The goals bound the
+       cells moved, although step 4 locks every start cell, so any move is an
+       error. Step 3 removes every cell of the old cones that drives nothing,
+       with no limit on the kinds of cell. The plan does not check that the
+       rebuilt start database is the released top before step 1.
+     - moderate
+     - The table keeps every start cell's name, master, location and
+       orientation, except the cells in step 3's removal list and the fill under
+       added cells. The goals set the moved start cells to 0, and make the cells
+       added and removed and the nets rerouted equal to lists taken from the
+       synthesized cone. Removal is limited to logic cells of the old cones and
+       never takes fill, tap, tie, decap or clock cells. Before step 1 the
+       rebuilt top is compared byte for byte with release 1.2's layout.
+     - the ECO's sign-off check of the frozen table, and one run with a start
+       cell moved on purpose, which must be refused by name
+     - open
+   * - E10
+     - Step 6 writes the DEF, GDS, netlist and database only. The top's timing
+       at ``trd_data[10]`` and ``trd_data[95:64]`` changes, so the timing view,
+       parasitics and delays handed off for chip integration change, while the
+       abstract and the partition's views must not. The plan lists neither
+       which views are built again and which must stay byte for byte, nor that
+       the rerouted nets keep release 1.2's blockages over the partitions.
+     - moderate
+     - The plan lists each view of Views for chip integration as "built again"
+       or "identical to release 1.2", compares the identical ones byte for byte,
+       the partition's cells inside the top's GDS among them, and keeps the
+       routing blockages over the partitions from release 1.2.
+     - comparison of the ECO'd top's hand-off views with release 1.2's, and the
+       partition's views compared byte for byte
+     - open
+   * - E11
+     - Sign-off proves the ECO'd netlist equal to the patched synthesis and
+       compares it with the patched RTL. Nothing proves that the patch changes
+       only the discard, so a slip in the patched RTL away from the 17 endpoints
+       passes every formal step and is left to a random comparison and the
+       bench.
+     - moderate
+     - Add a run that proves the ECO'd top equal to release 1.2's routed top
+       under the constraint that every transfer at ``trd_`` has bit 10 at 0 and
+       a quantity above 0, and that shows only the 17 endpoints differing
+       without the constraint.
+     - sign-off equiv of the ECO'd top against release 1.2 under the kept-print
+       constraint
+     - open
+   * - E12
+     - The plan adds tests to the bench without naming them and says nothing of
+       release 1.2's tests. A generator that set bit 10 at random as a reserved
+       bit now discards half of its prints, and a full-side case built from
+       zero quantities no longer fills its side, so old tests may pass while
+       covering much less. No gate-level run of the ECO'd top is planned, and
+       no fallback is given for a stop in step 2 or an open path after step 5.
+     - moderate
+     - The plan names the new tests, the covers of E1, E2 and E6 among them, and
+       states that every release 1.2 test runs on the release 1.3 model with
+       bit 10 at 0 and quantities above 0 unless it aims at discards. It adds
+       sign-off gate-level runs of the ECO'd top, and names the fallback, a new
+       layout of the top around the released partition.
+     - bench runs ``test=trades`` and ``test=samekey`` and the new discard tests
+       on the release 1.3 model, and sign-off gate-level runs of the ECO'd top
+     - open

@@ -130,8 +130,81 @@ Trade print
      - price
    * - ``[95:64]``
      - quantity
-   * - ``[31:10]``, ``[127:96]``
+   * - ``[10]``
+     - ``off_book`` from release 1.3 (see Discarded prints); reserved and
+       ignored up to release 1.2
+   * - ``[31:11]``, ``[127:96]``
      - reserved, ignored
+
+Discarded prints
+~~~~~~~~~~~~~~~~
+
+From release 1.3, bit 10 of a trade print is ``off_book``: 1 for an auction,
+block or negotiated trade, which hits no displayed level. A print is discarded
+when ``off_book`` is 1 or its quantity ``[95:64]`` is 0, whatever its other
+fields hold. Every other print is kept.
+
+* A discarded print is accepted at ``trd_`` by the usual handshake. Whether a
+  print is discarded never changes ``trd_ready`` in its own cycle, and
+  ``trd_ready`` still never depends on the same cycle's valid or data.
+* After the transfer the top discards it. It takes no record in any partition,
+  is never attributed, takes no partition credit, and counts in no register:
+  ``IMAGES`` and ``DROPS`` of every partition are unchanged by it.
+* For the order of prints and images, a discarded print does not exist. An
+  image of its key accepted in the same cycle or later neither sees it nor
+  waits for it, and the kept prints before and after it keep their order with
+  every image.
+* It holds no record, so it never fills a side. A side that release 1.2 would
+  have filled with such prints (for example 64 prints of one key with quantity
+  0 and no image of the key between them) stays empty, and a kept print that
+  follows is stored and attributed, where release 1.2 would have dropped it
+  and counted it in ``DROPS``.
+* A discarded print never enters the top's print pipeline, so it never holds
+  ``trd_ready`` low. While ``trd_ready`` is low a print waits at the port,
+  kept or not, as any print does, and the print accepted in the first cycle
+  that ``trd_ready`` is high again is kept or discarded by the same rule.
+* Resets: a print accepted before a core reset takes effect is lost like any
+  transfer in flight, kept or not. After the reset, ``trd_ready`` rises as
+  before, and the first print accepted is kept or discarded by the same rule.
+  A ring reset does not touch prints.
+* Throughput, latency and the order of kept prints and of images are those of
+  release 1.2. Exactly, a run in which some accepted prints are discarded
+  behaves at every port and register, cycle for cycle, as the same run with
+  each of those transfers replaced by a cycle with ``trd_valid`` low. In
+  particular ``trd_ready`` is high in the cycle after a discarded transfer
+  whenever it would be after an idle cycle, so discarded prints alone are
+  taken at one per cycle.
+* Bits ``[31:11]`` and ``[127:96]`` stay reserved and ignored. The ``ID``
+  register keeps its value, so release 1.2 and release 1.3 cannot be told
+  apart over the ring.
+
+What differs from release 1.2, where bit 10 is reserved and every print is
+kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Print or case
+     - Release 1.2
+     - Release 1.3
+   * - ``off_book`` 1, quantity above 0
+     - stored as a record of its key, attributed as an execution at its price
+       like any print
+     - discarded
+   * - quantity 0, either value of ``off_book``
+     - stored as a record that attributes nothing, holding an entry of its
+       side until the next image of its key frees it, and counted in
+       ``DROPS`` when its side is full
+     - discarded
+   * - a kept print after 64 discarded ones of its key with no image between
+     - dropped, counted in ``DROPS``
+     - stored and attributed
+   * - an image of the key in the same cycle as a discarded print
+     - sees the print as a record
+     - neither sees nor waits for it
+   * - ``trd_ready`` after a discarded print
+     - may fall for a cycle while the print waits for its partition's credit
+     - unaffected by it
 
 Event
 ~~~~~
@@ -265,8 +338,8 @@ back, so they lower the estimate only where it would exceed the level.
 Trade attribution
 ~~~~~~~~~~~~~~~~~
 
-Each print is stored as a record of its key, price and quantity, one record per
-print. An image uses the records of its key that are visible to it (see Order of
+Each kept print is stored as a record of its key, price and quantity, one
+record per print (up to release 1.2 every print is kept; see Discarded prints). An image uses the records of its key that are visible to it (see Order of
 prints and images). For each decrease at a prior level with price ``x``, ``e``
 is the smaller of the decrease and the total quantity of the visible records at
 price ``x``, and that total is lowered by ``e``. After the image, a record with
@@ -291,7 +364,8 @@ an entry of its side.
 Order of prints and images
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Order is defined at the top's ports. A print accepted at ``trd_`` before an
+Order is defined at the top's ports, among kept prints and images. A print
+accepted at ``trd_`` before an
 image is accepted at ``img_``, or in the same cycle, is visible to that image if
 they have the same key. A print accepted after it is not. A print and an image
 of different partitions have no order.
@@ -394,7 +468,8 @@ Registers are 32 bits wide and live in the core clock domain.
      - ``DROPS``
      - read, write clears
      - 0
-     - prints dropped by partition ``p``, wrapping
+     - kept prints dropped by partition ``p`` for want of a free record,
+       wrapping
 
 Reads of other addresses return 0 and writes to them do nothing. When a ring
 write clears a counter in the same cycle as the core counts, the clear wins and

@@ -283,7 +283,8 @@ Top
      - registered valid/ready with a skid buffer, target partition from
        instrument ``[8:6]``, three image credits per partition, print-count stamp
    * - ``trade_steer``
-     - a port register that takes every accepted print before any decode, then
+     - a port register that takes every accepted print before any decode (from
+       release 1.3 every kept print, see Discarded prints), then
        the same skid entry and launch register as for images, four credits per
        partition, image-count stamp, ``trd_ready`` from registers alone
    * - ``event_merge``
@@ -297,6 +298,42 @@ Top
 
 Both steer units hold ready low and their credits at zero until each partition
 has returned its first credits after reset.
+
+Discarded prints (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 discards a print whose ``off_book`` bit (``trd_data[10]``) is 1 or
+whose quantity (``trd_data[95:64]``) is 0, as the interface's section
+Discarded prints states. The change lies wholly in ``trade_steer``; the
+partition, its layout and its views stay those of release 1.2.
+
+``trade_steer`` decodes the two fields at the port, in the cycle of the
+transfer: a print is kept when bit 10 is 0 and any quantity bit is 1. Only a
+kept print sets the port register's valid bit, and only a kept print counts in
+``print_accept``, the same-cycle print that ``image_steer`` adds to an image's
+print-count stamp. A discarded print therefore never reaches the port
+register, the skid entry, the launch register, the credit counters or the
+print counts, and the stamps of later images do not count it. ``trd_ready``
+keeps its registers-only form, and no clock gate's enable is reached from
+``trd_``: the decode reaches the data of the port register's valid bit and of
+the image stamp registers, as the trade inputs already did.
+
+The decode sits before the port register, not after it, for two reasons. An
+image accepted in the same cycle as a print takes that print into its stamp in
+that cycle, so the image side must know then whether the print is kept; decoded
+after the port register, the stamp would count a discarded print and the
+partition would wait for a print that never comes. And the ``trd_`` input
+paths keep setup slack for it: on release 1.2's routed top the worst path from
+``trd_`` had +64.2 ps at SS (``trd_data[8]`` to ``u_image_steer.skid_stamp[1]``),
+within the 445 ps budget, where the decode adds a zero test of 32 bits beside
+the target compare that is already there.
+
+The change is made as an ECO on release 1.2's routed top, as *ECO of release
+1.3* in the run records describes: the registers whose next state changes are
+found by comparing the patched synthesis with the routed netlist, and only the
+logic that differs is added, placed with every other cell locked and routed
+incrementally. No register is added, so the scan chains, their count and
+balance, and the clock tree stay those of release 1.2.
 
 Clocks and resets
 -----------------
