@@ -22,7 +22,8 @@ endef
 
 # Four-state reset check
 XCHECK_BUILD := $(CHECKS_BUILD)/xcheck
-xcheck_run = poppy sim -f rtl/partition_models.f -f rtl/partition.f -f rtl/top.f -v $(KIT_SEQUENTIAL) \
+XCHECK_LISTS ?= rtl/partition_models.f rtl/partition.f rtl/top.f
+xcheck_run = poppy sim $(addprefix -f ,$(XCHECK_LISTS)) -v $(KIT_SEQUENTIAL) \
 	tests/xcheck/xcheck_tb.sv -nospecify --top xcheck_tb --threads $(THREADS) --build-threads $(THREADS) \
 	--cache $(XCHECK_BUILD)/cache $(1)
 
