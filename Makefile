@@ -30,9 +30,10 @@ ci:
 # Layout targets that sign-off does not measure
 TARGET_PARTITION_DEF ?= build/book_partition/final/book_partition.def
 TARGET_TOP_DEF ?= build/top/final/event_reconstructor.def
+TARGET_TOP_NAME ?= event_reconstructor
 TARGET_ARGS = --partition-def $(TARGET_PARTITION_DEF) --top-def $(TARGET_TOP_DEF) \
-	--census partition build/checks/census/partition.txt --census top build/checks/census/top.txt --record runs/signoff.csv \
-	--pending signoff/pending
+	--census partition $(CENSUS_BUILD)/partition.txt --census top $(CENSUS_BUILD)/top.txt --record runs/signoff.csv \
+	--top-record-name $(TARGET_TOP_NAME) --pending signoff/pending
 
 .PHONY: targets targets-broken
 targets: hold-census

@@ -116,6 +116,8 @@ def main():
     parser.add_argument("--census", nargs=2, action="append", default=[], metavar=("LEVEL", "FILE"),
                         help="a level's hold census")
     parser.add_argument("--record", help="the sign-off record with each level's power")
+    parser.add_argument("--top-record-name", default=DESIGN_NAMES["top"],
+                        help="the top's name in the sign-off record, which an ECO'd top has of its own")
     parser.add_argument("--pending", help="the pending list, whose rows keep a missed target open")
     arguments = parser.parse_args()
     macros = set(arguments.macros.split(",")) | {arguments.partition}
@@ -183,7 +185,7 @@ def main():
             missed(f"hold_buffers_{level}",
                    f"{level} holds {scan} hold buffers on scan links, over a fifth of {baseline['scan_links']}")
         if arguments.record:
-            design = DESIGN_NAMES[level]
+            design = arguments.top_record_name if level == "top" else DESIGN_NAMES[level]
             power = recorded_power(arguments.record, design)
             print(f"targets: {level} power {power:.2f} mW at the workload, against {baseline['power_mw']} mW at release 1.0")
             if power >= baseline["power_mw"]:
