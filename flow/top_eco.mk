@@ -67,7 +67,7 @@ $(E)/patch.tcl: $(E)/patch.stamp
 	python3 flow/eco/cone_patch.py --routed $(ECO_START_NETLIST) --patched $(E)/1_synth.v \
 		$(addprefix --liberty ,$(ECO_LIBERTY) $(TOP_PARTITION_LIB)) --hold scan_en=0 --hold test_mode=0 \
 		--inserted scan_out $(addprefix --expect ,$(ECO_ENDPOINTS)) --expect-count $(ECO_ENDPOINT_COUNT) \
-		--gate-any 'trd_data[95:64]' --gate-clear 'trd_data[10]' \
+		--gate-any 'trd_data[95:64]' --gate-clear 'trd_data[10]' --clear-pad HB2xp67_ASAP7_75t_R \
 		--output $@ --report $(E)/patch.txt
 
 # Layout stages on release 1.2's routed top, each from the database of the one before

@@ -11,8 +11,11 @@ gds = "build/eco/final/event_reconstructor.gds"
 [frozen]
 start = "build/top/final/event_reconstructor.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["hold23405", "hold23410", "hold23504", "hold24067", "hold24073", "hold24074"]
-reason = "release 1.3 is an ECO on release 1.2's routed top, so no port, pin, outline, start cell place or clock tree branch may change; the excepted cells are the lone hold buffers before six changed stamp registers, for which the added select stands in with the same delay"
+except = [
+  "hold21823", "hold22201", "hold23405", "hold23410", "hold23504", "hold23817", "hold24062",
+  "hold24067", "hold24073", "hold24074", "hold31103", "hold31105", "hold51214", "hold51216",
+]
+reason = "release 1.3 is an ECO on release 1.2's routed top, so no port, pin, outline, start cell place or clock tree branch may change; the excepted cells are the first hold buffers before 14 changed stamp registers, for which the added select stands in with about the same delay"
 
 # Port budgets beyond the locked limits, as the constraints write them
 [[timing.port]]
@@ -184,7 +187,7 @@ max = 90
 
 [[goal]]
 figure = "cells_removed"
-max = 6
+max = 14
 
 [[goal]]
 figure = "cells_moved"

@@ -72,6 +72,7 @@ global_connect
 set eco_fill_reach 1.0
 set added [eco_added_cells $start_cells]
 place_beside_start_cells $added $start_cells
+place_at_anchors $eco_anchors
 # Widen the cleared stretch, twice over, for a cell that finds no room
 clear_fill_under $added $eco_fill_reach
 while {[catch {legalize_added_cells $added $start_cells} message]} {

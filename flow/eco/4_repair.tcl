@@ -62,12 +62,12 @@ puts "eco: [llength $held_cells] start cells and [llength $held_nets] start nets
 
 # Repair the added logic on the extracted routes and route what changed
 proc repair_round {round} {
-  global setup_margin eco_hold_margin start_cells eco_fill_reach held_cells held_nets
+  global eco_setup_margin eco_hold_margin start_cells eco_fill_reach held_cells held_nets
   global_route -start_incremental
   set_dont_touch [get_cells $held_cells]
   set_dont_touch [get_nets $held_nets]
   repair_design
-  repair_setup -setup_margin $setup_margin {*}[routed_setup_options]
+  repair_setup -setup_margin $eco_setup_margin {*}[routed_setup_options]
   repair_hold -hold_margin $eco_hold_margin
   unset_dont_touch [get_cells $held_cells]
   unset_dont_touch [get_nets $held_nets]
@@ -96,6 +96,11 @@ set eco_fill_reach 1.0
 # On the short path from trd_data[10] through the kept test the stage read hold 7.5 ps better than sign-off at FF,
 # which then missed by 0.5 ps. Every start cell and net is held, so only added nets take hold buffers.
 set eco_hold_margin 10
+
+# Repair setup on the added paths to 20 ps
+# Flat timing counts the port budgets from the mean clock of every register, the partitions' included, which came
+# 6 ps later than these constraints' reference, and a run repaired to 10 ps missed flat setup by 3.0 ps.
+set eco_setup_margin 20
 set met [time_as_signed_off 0]
 report_added_paths 0
 for {set round 1} {$round <= 2 && !$met} {incr round} {

@@ -461,6 +461,9 @@ def main():
     parser.add_argument("--gate-clear", help="input port that must be 0 for the change to keep what it gates")
     parser.add_argument("--gate-at", choices=["cut", "endpoints"], default="endpoints",
                         help="gate the nets where the change enters, or select at each changed endpoint")
+    parser.add_argument("--hold-pad", default="HB1xp67_ASAP7_75t_R",
+                        help="hold buffer after a select that stands in for a larger hold buffer")
+    parser.add_argument("--clear-pad", help="hold buffer between the clear port and the kept test")
     parser.add_argument("--flavor", default="_ASAP7_75t_L", help="threshold voltage of the added gates")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--seed", type=int, default=1)
@@ -577,6 +580,7 @@ def main():
     # complement ORed in, and kept if every endpoint that it reaches then equals the patched netlist.
     rewired = []
     removed = set()
+    anchors = {}
     gate_plan = []
     if args.gate_any:
         bus, high, low = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", args.gate_any).groups()
@@ -647,6 +651,14 @@ def main():
         gate_polarity = {}
         if args.gate_clear:
             clear = port_net(args.gate_clear)
+            # Pad the clear bit's short way into the kept test for hold
+            # It passes one gate where the bus passes four, and hold repair would otherwise pad the shared output.
+            if args.clear_pad:
+                name = f"{args.prefix}_cell_{len(added)}"
+                net_name = f"{args.prefix}_net_{len(new_nets)}"
+                new_nets["clear_pad"] = ("new", net_name)
+                added["clear_pad"] = {"name": name, "master": args.clear_pad, "pins": {"A": clear, "Y": ("new", net_name)}}
+                clear = ("new", net_name)
             gate_polarity[True] = add_cell("NOR2x1", [none_set, clear], "kept")
             gate_polarity[False] = add_cell("OR2x2", [none_set, clear], "discarded")
         else:
@@ -728,11 +740,16 @@ def main():
                         break
                     inst, pin = driver[0], buffer_input(driver[0])
                     chain.append((inst, pin))
-                # Let the select stand in for a lone plain buffer before the endpoint, which padded its hold by as
-                # much as the select's own delay, so that the routed paths gain no cell.
-                if len(chain) == 2 and not routed.instances[inst][0].startswith("HB"):
+                # Let the select stand in for the first buffer of the padding, so that the routed paths gain no cell
+                # The select delays about as much as a plain buffer or the smallest hold buffer. A larger hold buffer
+                # gives way to the select and the smallest hold buffer, and the repair stage pads further only where
+                # hold still needs it.
+                pad = None
+                if len(chain) >= 2:
+                    if routed.instances[inst][0].startswith(("HB2", "HB3", "HB4")):
+                        pad = args.hold_pad
                     removed.add(inst)
-                    inst, pin = chain[0]
+                    inst, pin = chain[-2]
                 closed_value = closed[key]
                 if not (closed_value ^ ZERO).any():
                     output = add_cell("AND2x2", [("routed", old_net), gate_polarity[True]], f"select:{key}")
@@ -743,7 +760,14 @@ def main():
                     if closed_net[0] == "const":
                         sys.exit(f"eco: FAIL, {key} reads constant with the gate at 0 but its signature is not")
                     output = add_cell("AO22x1", [("routed", old_net), gate_polarity[True], closed_net,
-                                                 gate_polarity[False]], f"select:{key}", ["A1", "A2", "B1", "B2"])
+                                                 gate_polarity[False]], f"select:{key}", ["B1", "B2", "A1", "A2"])
+                # Place the select at the routed cell that drives its routed input, where that path is shortest
+                if old_net in routed.driver:
+                    anchors[added[f"select:{key}"]["name"]] = routed.driver[old_net][0]
+                if pad:
+                    output = add_cell(pad[:-len(args.flavor)] if pad.endswith(args.flavor) else pad, [output],
+                                      f"pad:{key}")
+                    added[f"pad:{key}"]["master"] = pad
                 rewired.append((inst, pin, output))
                 new_value = patched.signature(patched.endpoints[key])
                 kept_value = gate_value
@@ -825,6 +849,9 @@ def main():
         out.write("}\nset eco_removed {\n")
         for inst in sorted(removed):
             out.write(f"  {{{inst}}}\n")
+        out.write("}\nset eco_anchors {\n")
+        for cell, anchor in sorted(anchors.items()):
+            out.write(f"  {{{cell} {{{anchor}}}}}\n")
         out.write("}\nset eco_touched_nets {\n")
         for net in touched:
             out.write(f"  {{{net}}}\n")

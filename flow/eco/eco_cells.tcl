@@ -190,3 +190,18 @@ proc join_load_groups {added} {
     }
   }
 }
+
+# Move each anchored added cell onto its anchor, a start cell on its most critical path
+proc place_at_anchors {anchors} {
+  set block [ord::get_db_block]
+  foreach entry $anchors {
+    lassign $entry name anchor_name
+    set inst [$block findInst $name]
+    set anchor [$block findInst $anchor_name]
+    if {$inst eq "NULL" || $anchor eq "NULL"} {
+      error "eco: anchor $anchor_name of $name is missing"
+    }
+    $inst setLocation {*}[$anchor getLocation]
+  }
+  puts "eco: [llength $anchors] added cells placed at their anchors"
+}
