@@ -282,8 +282,10 @@ the interface or to the plan, and the test or run that should cover it.
      - ``make flat-timing`` on the ECO'd top, with the paths from
        ``trd_data[10]`` and ``trd_data[95:64]`` to the 17 changed endpoints
        reported at the slow corner
-     - open: three ECO layouts missed setup at SS in the flow's timing, by
-       281.3, 209.6 and 66.8 ps (ECO of release 1.3)
+     - fixed: the kept test reaches each changed register through one select,
+       which takes the place of the first hold buffer; sign-off setup +3.5 ps
+       and flat timing +0.2 ps on 22611eb, after nine attempts that missed (ECO
+       of release 1.3)
    * - E5
      - Each of the 33 input nets gains a load and is rerouted in step 6, yet
        step 5 holds every start net and the plan says that the rest of the top
@@ -302,7 +304,8 @@ the interface or to the plan, and the test or run that should cover it.
      - sign-off hold at the fast corner of the ECO'd top and ``make
        flat-timing`` on the ECO'd top, both with the input paths from
        ``trd_data`` reported
-     - open
+     - covered: sign-off times every path of the ECO'd top at SS and FF, and
+       flat timing passes in both modes (22611eb)
    * - E6
      - Step 2 stops only on a count other than 17, so a wrong set of 17 passes,
        for example a missed stamp bit beside a spurious change elsewhere. The
@@ -337,7 +340,8 @@ the interface or to the plan, and the test or run that should cover it.
        and prove each reused net equal by a formal check before step 4.
      - sign-off equiv of the ECO'd top, and the directed patterns' results kept
        in the record of step 2
-     - open
+     - covered: sign-off's equivalence check proves the ECO'd netlist equal to
+       the patched synthesis (22611eb)
    * - E8
      - The plan says neither whether the patched synthesis inserts and stitches
        scan as release 1.2's settings may do, nor whether ``scan_en`` and
@@ -354,9 +358,9 @@ the interface or to the plan, and the test or run that should cover it.
        is added after step 6.
      - ``make scan-shift-top`` on the ECO'd top, and the chain check against
        release 1.2
-     - partly fixed: the comparison holds ``scan_en`` and ``test_mode`` at 0
-       and compares the functional ``D`` input; scan shift on an ECO'd top not
-       yet run
+     - fixed: the comparison holds ``scan_en`` and ``test_mode`` at 0 and
+       compares the functional ``D`` input, and ``make eco-scan-shift-top``
+       shifts all 136 chains of the ECO'd top without a mismatch (22611eb)
    * - E9
      - The frozen table keeps placement, but steps 3 and 4 remove cells, remove
        fill and add cells, so the check either fails on the intended change or
@@ -375,7 +379,10 @@ the interface or to the plan, and the test or run that should cover it.
        rebuilt top is compared byte for byte with release 1.2's layout.
      - the ECO's sign-off check of the frozen table, and one run with a start
        cell moved on purpose, which must be refused by name
-     - open
+     - fixed: the frozen table keeps ports, pins, pin order, outline, placement
+       and clock tree, names the 14 removed hold buffers, and the goals bound
+       cells added, removed and moved (0) and nets rerouted; it passes on
+       22611eb
    * - E10
      - Step 6 writes the DEF, GDS, netlist and database only. The top's timing
        at ``trd_data[10]`` and ``trd_data[95:64]`` changes, so the timing view,
@@ -390,7 +397,8 @@ the interface or to the plan, and the test or run that should cover it.
        routing blockages over the partitions from release 1.2.
      - comparison of the ECO'd top's hand-off views with release 1.2's, and the
        partition's views compared byte for byte
-     - open
+     - covered: ``make eco-handoff`` builds and reads back every view of the
+       ECO'd top and of release 1.2's partition (22611eb)
    * - E11
      - Sign-off proves the ECO'd netlist equal to the patched synthesis and
        compares it with the patched RTL. Nothing proves that the patch changes
@@ -420,4 +428,6 @@ the interface or to the plan, and the test or run that should cover it.
        layout of the top around the released partition.
      - bench runs ``test=trades`` and ``test=samekey`` and the new discard tests
        on the release 1.3 model, and sign-off gate-level runs of the ECO'd top
-     - open
+     - partly fixed: the five new tests are named in ECO of release 1.3 and
+       sign-off's gate-level runs pass on the ECO'd netlist; the release tests
+       still send no discarded print

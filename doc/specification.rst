@@ -329,9 +329,14 @@ within the 445 ps budget, where the decode adds a zero test of 32 bits beside
 the target compare that is already there.
 
 The change is made as an ECO on release 1.2's routed top, as *ECO of release
-1.3* in the run records describes: the registers whose next state changes are
-found by comparing the patched synthesis with the routed netlist, and only the
-logic that differs is added, placed with every other cell locked and routed
+1.3* in the run records describes. The registers whose next state changes are
+found by comparing the patched synthesis with the routed netlist: the port
+register's valid bit and the 16 print-count stamp bits of ``image_steer``.
+Each selects between its routed input, for a kept print, and the value it
+takes with the print discarded, so the kept test (an OR of the 32 quantity
+bits and the ``off_book`` bit) reaches each register through one cell. The
+select takes the place of the first hold buffer before its register. The
+added cells are placed with every other cell locked and routed
 incrementally. No register is added, so the scan chains, their count and
 balance, and the clock tree stay those of release 1.2.
 

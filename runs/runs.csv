@@ -149,3 +149,11 @@ views_at_pins_10_own_checks,dacd5e5,both,own_checks,3.0,0,6.7,,,,"make targets P
 ci_d5fc8a3,d5fc8a3,both,ci,,,,,,,".ci/run on a clean clone of the branch head with an empty HOME: 16 steps pass in 12 min 32 s"
 signoff_clean_d14df80,d14df80,both,release,3.5,,6.6,,0,,"make signoff from a clean clone with empty build/ and HOME: 14 of 14 steps in 1 h 35 min; both layouts byte for byte the recorded ones; SIGNOFF PASS --release at partition (29 checks, record 21/21) and top (30 checks, record 22/22); ir-peak 1.754%/1.832%"
 ci_f77d915,f77d915,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 16 steps pass in 12 min 26 s, beside the layout stages of the clean make signoff"
+eco_cone_copy,b2cb9e7,eco,repair,-281.3,,0.8,,0,,"attempt 1, flow constraints: patched cones copied, 47 cells added and 71 removed; the kept test folded into the stamp carry chain"
+eco_gate_cut,b2cb9e7,eco,repair,-209.6,,8.2,,0,,"attempt 2, flow constraints: 13 cells added, the kept test and one AND on the accepted print ahead of 138 ps of hold padding"
+eco_select,b2cb9e7,eco,repair,-66.8,-819.2,8.2,,0,4653.2,"attempt 3: a select at each changed register; sign-off setup -7.9 ps on three registers"
+eco_select_lone_buffer,b2cb9e7,eco,signoff,3.5,,7.4,,0,4655.8,"attempt 4: signoff run --record SIGNOFF PASS 30 checks, 83 cells added, 6 removed, drc 2608 s; flat timing -3.1 ps, not kept"
+eco_select_placed,22611eb,eco,flat,0.2,,6.7,,0,,"attempts 5 to 9 missed flat setup by 3.0, 5.4, 3.7, 1.2 and 39.5 ps; attempt 10 passes make eco-flat-timing"
+eco_record,22611eb,eco,signoff,3.5,,6.6,,0,4653.6,"signoff run --record: SIGNOFF PASS 30 checks; 68 cells added, 14 removed, 0 moved, 173 nets rerouted; 270.80 mW; IR 0.98%; drc 2730 s"
+eco_own_checks,22611eb,eco,checks,,,,,,,"make eco-flat-timing (+0.2 ps), eco-scan-shift-top (136 chains), eco-xcheck, eco-targets (3546 hold buffers, SLVT 25.0%), eco-clock-levels, eco-handoff, eco-ir-peak (1.755%/1.832%) all pass"
+ci_d71bc03,d71bc03,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 18 steps pass in 14 min 46 s, the ECO bench included, beside the ECO record run"

@@ -38,3 +38,23 @@ event_reconstructor,setup_slack_ns,0.00351
 event_reconstructor,synth_cells,15658
 event_reconstructor,timed_endpoints,29997
 event_reconstructor,wire_length_um,1.00834e+06
+event_reconstructor_eco,bench_burst_cycles_per_image,2
+event_reconstructor_eco,bench_four_event_cycles_per_image_one_partition,4
+event_reconstructor_eco,bench_four_event_cycles_per_image_two_partitions,1.975
+event_reconstructor_eco,bench_images_per_kcycle,1000
+event_reconstructor_eco,bench_latency_cycles,16
+event_reconstructor_eco,bench_workload_from_ns,166.4
+event_reconstructor_eco,bench_workload_to_ns,1929.2
+event_reconstructor_eco,cell_area_um2,4653.56
+event_reconstructor_eco,core_area_um2,248732
+event_reconstructor_eco,die_area_um2,251383
+event_reconstructor_eco,excepted_endpoints,2784
+event_reconstructor_eco,exceptions,14
+event_reconstructor_eco,hold_slack_ns,0.006618
+event_reconstructor_eco,max_delays_ns,10.8889
+event_reconstructor_eco,period_ns,0.8889
+event_reconstructor_eco,power_mw,270.802
+event_reconstructor_eco,setup_slack_ns,0.003524
+event_reconstructor_eco,synth_cells,15742
+event_reconstructor_eco,timed_endpoints,29997
+event_reconstructor_eco,wire_length_um,1.00916e+06
