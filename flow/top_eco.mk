@@ -144,3 +144,10 @@ eco-clock-levels:
 eco-ir-peak:
 	$(MAKE) --no-print-directory ir-peak POWER_TOP_DEF=$(E)/final/event_reconstructor.def \
 		IR_PEAK_TOP_SIGNOFF=build/signoff/event_reconstructor_eco IR_PEAK_BUILD=$(ECO_CHECKS)/ir_peak
+
+# Picture of the changed window, the added cells red and the removed ones outlined blue
+doc/images/eco_patch.png: $(E)/final/event_reconstructor.def $(T)/final/event_reconstructor.def flow/eco/image.py \
+	flow/top/image.py
+	@echo "eco: picture"
+	python3 flow/eco/image.py --def $< --start $(T)/final/event_reconstructor.def \
+		$(addprefix --lef ,$(TOP_CELL_LEFS) $(TOP_PARTITION_LEF)) --output $@

@@ -238,6 +238,14 @@ Sign-off of the ECO'd top
    figures: ... power_mw=270.8 period_ns=0.8889 setup_slack_ns=0.003524 hold_slack_ns=0.006618 ...
    SIGNOFF PASS event_reconstructor_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+.. image:: ../doc/images/eco_patch.png
+
+The window of the ECO'd top around the changed registers, drawn by
+``make doc/images/eco_patch.png``: the added cells in red, the places of the
+removed hold buffers outlined in blue. The one added cell at the right edge
+is the hold buffer on ``trd_data[10]``, at the mean of its port (49 um further
+east) and the kept test.
+
 The mutants check kept release 1.2's one survivor (rank 1's clock gate in the
 partition with ``scan_en`` stuck at 1, 29 of 30 caught), which the README
 lists.

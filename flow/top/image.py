@@ -55,7 +55,7 @@ def outline(image, scale, height, box, color):
     fill(image, scale, height, (x2 - 1 / scale, y1, x2, y2), color)
 
 
-def write_png(path, image):
+def write_png(path, image, comment="Drawn by flow/top/image.py from the final DEF"):
     height, width, _ = image.shape
     rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
 
@@ -67,7 +67,7 @@ def write_png(path, image):
     with open(path, "wb") as handle:
         handle.write(b"\x89PNG\r\n\x1a\n")
         handle.write(chunk(b"IHDR", header))
-        handle.write(chunk(b"tEXt", b"Comment\x00Drawn by flow/top/image.py from the final DEF"))
+        handle.write(chunk(b"tEXt", b"Comment\x00" + comment.encode()))
         handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
         handle.write(chunk(b"IEND", b""))
 
