@@ -151,3 +151,21 @@ doc/images/eco_patch.png: $(E)/final/event_reconstructor.def $(T)/final/event_re
 	@echo "eco: picture"
 	python3 flow/eco/image.py --def $< --start $(T)/final/event_reconstructor.def \
 		$(addprefix --lef ,$(TOP_CELL_LEFS) $(TOP_PARTITION_LEF)) --output $@
+
+# Refusal of a change that reaches a register it must not
+# The port register's valid bit is left off the list of endpoints that may change, so the patch stage must stop.
+.PHONY: eco-patch-broken
+eco-patch-broken: $(E)/1_synth.v
+	@mkdir -p $(E)/broken
+	@echo "eco: the patch stage must refuse a change that reaches u_trade_steer.port_valid unlisted"
+	@if python3 flow/eco/cone_patch.py --routed $(ECO_START_NETLIST) --patched $(E)/1_synth.v \
+		$(addprefix --liberty ,$(ECO_LIBERTY) $(TOP_PARTITION_LIB)) --hold scan_en=0 --hold test_mode=0 \
+		--inserted scan_out $(addprefix --expect ,$(filter-out 'reg:u_trade_steer%,$(ECO_ENDPOINTS))) \
+		--expect-count $(ECO_ENDPOINT_COUNT) --output $(E)/broken/patch.tcl --report $(E)/broken/patch.txt \
+		> $(E)/broken/patch.log 2>&1; then \
+		echo "eco: FAIL, the patch stage accepted an unlisted changed register"; exit 1; \
+	elif grep -q "endpoint reg:u_trade_steer.port_valid.* changed, which the change must not reach" $(E)/broken/patch.log; then \
+		grep "must not reach\|FAIL" $(E)/broken/patch.log; echo "eco: the unlisted register was refused, as it must be"; \
+	else \
+		tail -3 $(E)/broken/patch.log; echo "eco: FAIL, the patch stage failed for another reason"; exit 1; \
+	fi

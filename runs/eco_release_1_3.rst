@@ -79,7 +79,14 @@ netlist (35,958 cells) by 4,096 simulated patterns found 17 changed endpoints of
 ``u_image_steer.skid_stamp[7:0]`` and ``launch_trade_count[7:0]``. The 136
 scan outputs, which layout rewires, are left out of the comparison. The patch
 stage now names these endpoints and stops on any other (finding E6 of the
-review).
+review). ``make eco-patch-broken`` leaves the port register off that list and
+was seen to be refused:
+
+.. code-block:: text
+
+   eco: endpoint reg:u_trade_steer.port_valid$_DFF_P_ changed, which the change must not reach
+   eco: FAIL, 17 endpoints changed where 17 were expected, 1 of them unexpected
+   eco: the unlisted register was refused, as it must be
 
 Attempts
 --------
