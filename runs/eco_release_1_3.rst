@@ -257,6 +257,11 @@ The mutants check kept release 1.2's one survivor (rank 1's clock gate in the
 partition with ``scan_en`` stuck at 1, 29 of 30 caught), which the README
 lists.
 
+The release run, ``signoff run signoff/event_reconstructor_eco.toml --release`` in
+one clean ``make signoff`` of 4c6bad4, rebuilt the same layout byte for byte
+and passed with 31 checks and the record matched in 22 of 22 figures
+(*Release sign-off runs*).
+
 The top's own checks ran on the same layout with release 1.2's partition:
 
 .. list-table::

@@ -1,8 +1,62 @@
 Release sign-off runs
 =====================
 
-This record gives the runs of each release, release 1.0 against release 1.1,
-and each release run with its report lines, the newest first.
+This record gives the release runs with their report lines, the runs of each
+release, and release 1.0 against release 1.1.
+
+Release 1.3: its release run, one clean ``make signoff`` of 4c6bad4
+-------------------------------------------------------------------
+
+``SIGNOFF_JOBS=10 make signoff`` ran once, end to end, in a new clone of
+commit 4c6bad4 with an empty ``build/`` and an empty ``HOME``, on the machine
+with 15 cores and 47 GB. All 23 steps passed in 2 h 22 min (05:04 to 07:26
+UTC on 2026-12-25); a CI run shared the machine during the partition's
+layout. The final DEF and netlist of the partition, of release 1.2's top and
+of the ECO'd top are byte for byte those of the builds that the records came
+from (partition 4e16e59, top 4c7ce83, ECO'd top 22611eb), and each of the three
+release runs matched ``runs/signoff.csv`` in every figure.
+
+.. code-block:: text
+
+   signoff: partition-layout passed in 1248 s
+   signoff: top-layout passed in 450 s
+   signoff: eco-layout passed in 277 s
+   signoff: partition-signoff passed in 1312 s
+   signoff: partition-signoff: SIGNOFF PASS book_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: flat-timing passed in 125 s
+   signoff: eco-flat-timing passed in 138 s
+   signoff: eco-scan-shift-top passed in 17 s
+   signoff: eco-targets passed in 12 s
+   signoff: eco-handoff passed in 92 s
+   signoff: top-signoff passed in 2629 s
+   signoff: top-signoff: SIGNOFF PASS event_reconstructor: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: eco-signoff passed in 2584 s
+   signoff: eco-signoff: SIGNOFF PASS event_reconstructor_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: ir-peak passed in 16 s
+   signoff: eco-ir-peak passed in 16 s
+   signoff: failed steps: none
+   23 passed, 0 failed
+
+The other own checks (scan shift of the partition and the top, the four-state
+check, targets, grid-only IR, clock levels and hand-off views of release
+1.2's top, and the four-state check and clock levels of the ECO'd top) passed
+too. Lines of the three release runs' reports:
+
+.. code-block:: text
+
+   book_partition           PASS  slack    36 of 36   setup +23.279 ps, hold +9.642 ps
+   book_partition           PASS  record   21 of 21
+   event_reconstructor      PASS  slack    36 of 36   setup +3.510 ps, hold +6.614 ps
+   event_reconstructor      PASS  record   22 of 22
+   event_reconstructor_eco  PASS  slack    36 of 36   setup +3.524 ps, hold +6.618 ps
+   event_reconstructor_eco  PASS  frozen    7 of 7    68 cells added, 14 removed, 0 moved, 173 nets rerouted
+   event_reconstructor_eco  PASS  goals     7 of 7
+   event_reconstructor_eco  PASS  ir        2 of 2    VDD 0.97914 %, VSS 0.924 % (at most 1.9)
+   event_reconstructor_eco  PASS  drc       3 of 3    2578 s
+   event_reconstructor_eco  PASS  record   22 of 22
+
+``make ir-peak`` gave 1.754% and 1.832% against 3% with release 1.2's top, and
+``make eco-ir-peak`` 1.755% and 1.832% with the ECO'd top.
 
 Runs of each release
 --------------------

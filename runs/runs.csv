@@ -157,3 +157,5 @@ eco_select_placed,22611eb,eco,flat,0.2,,6.7,,0,,"attempts 5 to 9 missed flat set
 eco_record,22611eb,eco,signoff,3.5,,6.6,,0,4653.6,"signoff run --record: SIGNOFF PASS 30 checks; 68 cells added, 14 removed, 0 moved, 173 nets rerouted; 270.80 mW; IR 0.98%; drc 2730 s"
 eco_own_checks,22611eb,eco,checks,,,,,,,"make eco-flat-timing (+0.2 ps), eco-scan-shift-top (136 chains), eco-xcheck, eco-targets (3546 hold buffers, SLVT 25.0%), eco-clock-levels, eco-handoff, eco-ir-peak (1.755%/1.832%) all pass"
 ci_d71bc03,d71bc03,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 18 steps pass in 14 min 46 s, the ECO bench included, beside the ECO record run"
+ci_bcb9615,bcb9615,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 18 steps pass in 13 min 13 s, beside the clean make signoff"
+signoff_clean_4c6bad4,4c6bad4,both,release,3.5,,6.6,,0,,"make signoff from a clean clone with empty build/ and HOME: 23 of 23 steps in 2 h 22 min; partition, top and ECO'd top byte for byte the recorded ones; SIGNOFF PASS --release at partition (29 checks, record 21/21), top (30, 22/22) and ECO'd top (31, 22/22); ir-peak 1.754%/1.832% and 1.755%/1.832%"
