@@ -68,8 +68,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets",
-      "+test=ring_reset_sweep",
-      "+test=core_reset_sweep"
+      "+test=ring_reset_sweep+core_reset_sweep",
+      "+test=discard_mix+discard_full_side+discard_registers+discard_core_reset+discard_workload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,6 +3,7 @@
 package bench_pkg;
 
   import reconstructor_model_pkg::*;
+  import hand_cases_pkg::*;
 
   int failure_count = 0;
   int failures_shown = 0;
@@ -49,6 +50,94 @@ package bench_pkg;
       return next() % limit + 32'd1;
     endfunction
   endclass
+
+  // Prints that release 1.3 discards
+  function automatic bit [127:0] as_off_book(bit [127:0] data);
+    data[OFF_BOOK_BIT] = 1'b1;
+    return data;
+  endfunction
+
+  function automatic bit [127:0] as_zero_quantity(bit [127:0] data);
+    data[95:64] = 32'd0;
+    return data;
+  endfunction
+
+  // Fill the reserved bits, which the top ignores
+  function automatic bit [127:0] with_reserved(bit [127:0] data, random_source random);
+    bit [31:0] high;
+    bit [31:0] low;
+    high = random.next();
+    low = random.next();
+    data[31:11] = low[20:0];
+    data[127:96] = high;
+    return data;
+  endfunction
+
+  // Worked discard cases on a fresh model
+  function automatic int discard_case_attribution();
+    hand_case worked;
+    worked = new("discarded prints at a decreased level", 9'd70, 1'b0);
+    worked.want(EVENT_NEW_LEVEL, 0, 50);
+    worked.image('{100, 50});
+    worked.print(100, 10);
+    void'(worked.model.accept_print(as_off_book(pack_print(9'd70, 1'b0, 100, 15))));
+    void'(worked.model.accept_print(as_zero_quantity(pack_print(9'd70, 1'b0, 100, 40))));
+    void'(worked.model.accept_print(as_off_book(as_zero_quantity(pack_print(9'd70, 1'b0, 100, 1)))));
+    worked.check_value("held records", worked.model.held_records(1, 1'b0), 1);
+    worked.want(EVENT_EXECUTION, 0, 10);
+    worked.want(EVENT_CANCEL, 0, 20);
+    worked.want(EVENT_QUEUE, 0, 20);
+    worked.image('{100, 20});
+    worked.check_value("drops", worked.model.read_register(REG_DROPS + 1), 0);
+    worked.check_value("images", worked.model.read_register(REG_IMAGES + 1), 2);
+    worked.check_value("discarded", longint'(worked.model.prints_discarded), 3);
+    return worked.failures;
+  endfunction
+
+  // 64 discarded prints leave the side empty for a kept one
+  function automatic int discard_case_empty_side();
+    hand_case worked;
+    worked = new("side kept empty by discarded prints", 9'd300, 1'b1);
+    worked.want(EVENT_NEW_LEVEL, 0, 20);
+    worked.image('{1000, 20});
+    for (int i = 0; i < RECORDS_PER_SIDE; i++) begin
+      if (i % 2 == 0) void'(worked.model.accept_print(as_zero_quantity(pack_print(9'd300, 1'b1, 1000, 1))));
+      else void'(worked.model.accept_print(as_off_book(pack_print(9'd300, 1'b1, 1000, 5))));
+    end
+    worked.check_value("held records", worked.model.held_records(4, 1'b1), 0);
+    worked.print(1000, 3);
+    worked.check_value("held records", worked.model.held_records(4, 1'b1), 1);
+    worked.want(EVENT_EXECUTION, 0, 3);
+    worked.want(EVENT_CANCEL, 0, 7);
+    worked.want(EVENT_QUEUE, 0, 10);
+    worked.image('{1000, 10});
+    worked.check_value("drops", worked.model.read_register(REG_DROPS + 4), 0);
+    return worked.failures;
+  endfunction
+
+  // A full side counts a kept print in DROPS and no discarded one
+  function automatic int discard_case_full_side();
+    hand_case worked;
+    worked = new("discarded prints at a full side", 9'd448, 1'b0);
+    for (int i = 0; i < RECORDS_PER_SIDE; i++) worked.print(32'(2000 + i), 1);
+    worked.check_value("held records", worked.model.held_records(7, 1'b0), 64);
+    void'(worked.model.accept_print(as_off_book(pack_print(9'd448, 1'b0, 2000, 1))));
+    void'(worked.model.accept_print(as_zero_quantity(pack_print(9'd448, 1'b0, 2001, 1))));
+    worked.check_value("drops", worked.model.read_register(REG_DROPS + 7), 0);
+    worked.print(2002, 1);
+    worked.check_value("drops", worked.model.read_register(REG_DROPS + 7), 1);
+    return worked.failures;
+  endfunction
+
+  function automatic int run_discard_cases();
+    int failures;
+    failures = 0;
+    failures += discard_case_attribution();
+    failures += discard_case_empty_side();
+    failures += discard_case_full_side();
+    $display("model: 3 hand-worked discard cases, %0d mismatches", failures);
+    return failures;
+  endfunction
 
   // Beat checks and the in-order compare per partition
   class event_scoreboard;
