@@ -40,7 +40,8 @@ uncertainty_ns = [0.008, 0.025]
 figure = "bench_burst_cycles_per_image"
 max = 2.0
 
-# Outline at RTL freeze: 111.456 x 220.86 um, 2:1 at 53% starting utilization
+# Outline at RTL freeze: 111.456 x 220.86 um (24,616 um2), 2:1 at 53% starting utilization, held by the bounds
 [[goal]]
 figure = "die_area_um2"
-max = 24700
+min = 24610
+max = 24625

@@ -1,13 +1,13 @@
 # Partition layout settings
 
 # Outline
-# The core is sized from the synthesized netlist until the RTL is frozen, and then frozen_core holds its width
-# and height. The RTL as first synthesized (37,360 cells, 5,830 um2 of cells and 6,750 um2 of SRAM) gave a core
-# of 109.3 x 218.7 um.
+# frozen_core holds the core's width and height, those of the released outline (die 111.456 x 220.86 um with the
+# margin below), so that every synthesis result gets the same outline, pins and views. Empty, the core is sized from
+# the synthesized netlist at the starting utilization and aspect below.
 set design_name book_partition
 set core_utilization 0.53
 set core_aspect 2.0
-set frozen_core {}
+set frozen_core {109.296 218.7}
 set die_margin 1.08
 set site_name asap7sc7p5t
 
