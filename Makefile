@@ -9,7 +9,9 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/flat.mk
 include tools/handoff.mk
--include flow/*.mk
+# flow/top_eco.mk, release 1.3's ECO on release 1.2's routed top, runs at the commit that the README names and is
+# left out of the build
+-include $(filter-out flow/top_eco.mk,$(wildcard flow/*.mk))
 
 # Rewrite a stamp of its prerequisites' contents only when the contents change
 # A stage then runs again when its inputs change, not when they are merely touched.

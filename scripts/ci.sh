@@ -39,7 +39,7 @@ step lock signoff lock
 # Make the SRAM views without power groups that the partition's configuration names
 step sram-views make top-sram-views
 
-# Sources, bench, coverage and mutants at each level, the release 1.3 change's bench on the patched copy, the clock
+# Sources, bench, coverage and mutants at each level, the clock
 # gate check and the proof of a mutant, beside the flow steps below
 # They share no file with those steps, so they run in the background and are counted at the end.
 function_runs() {
@@ -48,8 +48,6 @@ function_runs() {
     failures=()
     signoff_step partition-function signoff/book_partition.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-partition
     signoff_step top-function signoff/event_reconstructor.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-top
-    step eco-sources make eco-sources
-    signoff_step eco-function signoff/event_reconstructor_eco.toml --only design,bench -j 6 --out build/ci/signoff-eco
     step clock-gates make clock-gates
     step clock-gates-broken make clock-gates-broken
     step equiv-mutant-print-lag make equiv-mutant-print-lag

@@ -29,9 +29,6 @@ step() {
 step partition-layout make partition-layout
 step top-layout make top-final
 
-# Make release 1.3's change as an ECO on the routed top just built
-step eco-layout make eco-final
-
 # Run the project's own checks of the layouts beside the partition's sign-off run
 # They read only the layouts, so they are counted when the group ends.
 own_checks() {
@@ -46,12 +43,6 @@ own_checks() {
     step grid-ir make top-grid-ir
     step clock-levels make clock-levels
     step handoff make handoff
-    step eco-flat-timing make eco-flat-timing
-    step eco-scan-shift-top make eco-scan-shift-top
-    step eco-xcheck make eco-xcheck
-    step eco-targets make eco-targets
-    step eco-clock-levels make eco-clock-levels
-    step eco-handoff make eco-handoff
     echo "$passed $failed ${failures[*]:-}" > build/release/own_checks.counts
 }
 step sram-views make top-sram-views
@@ -59,7 +50,7 @@ rm -f build/release/own_checks.counts
 own_checks > build/release/own_checks.out 2>&1 &
 own_pid=$!
 
-# Judge the partition, the top and the ECO'd top, one whole run at a time, under the release bars
+# Judge the partition and the top, one whole run at a time, under the release bars
 # A release run holds its figures to runs/signoff.csv, which a run of its own with --record writes.
 jobs=${SIGNOFF_JOBS:-10}
 step partition-signoff signoff run signoff/book_partition.toml -j "$jobs" --release
@@ -80,11 +71,8 @@ fi
 
 step top-signoff signoff run signoff/event_reconstructor.toml -j "$jobs" --release
 
-step eco-signoff signoff run signoff/event_reconstructor_eco.toml -j "$jobs" --release
-
-# Static IR at 1.25 times the power that each top's run measured
+# Static IR at 1.25 times the power that the top's run measured
 step ir-peak make ir-peak
-step eco-ir-peak make eco-ir-peak
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
