@@ -150,7 +150,7 @@ module event_merge (
     for (int k = 0; k < 4; k++) begin
       lane_event[k] = '0;
       for (int p = 0; p < 8; p++) begin
-        lane_select[k][p] = grant[p] & (rank[p][1:0] == 2'(k));
+        lane_select[k][p] = grant[p] & (rank[p][1:0] == 2'(unsigned'(k)));
         if (lane_select[k][p]) begin
           lane_event[k] |= lane_fields(entry[p][0], 3'(p));
         end
@@ -169,7 +169,7 @@ module event_merge (
   // Stamp the valid lanes
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      lane_stamp[k] = (3'(k) < granted) ? sequence_stamp + 16'(k) : 16'd0;
+      lane_stamp[k] = (3'(unsigned'(k)) < granted) ? sequence_stamp + 16'(unsigned'(k)) : 16'd0;
       beat[64*k +: 64] = {lane_event[k], lane_stamp[k]};
     end
   end
@@ -183,7 +183,7 @@ module event_merge (
       for (int q = 0; q < 8; q++) begin
         precedes_next[p][q] = 1'b0;
         for (int s = 0; s < 8; s++) begin
-          precedes_next[p][q] |= next_start[s] & (3'(q - s) < 3'(p - s));
+          precedes_next[p][q] |= next_start[s] & (3'(unsigned'(q - s)) < 3'(unsigned'(p - s)));
         end
       end
     end

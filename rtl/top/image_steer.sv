@@ -146,14 +146,14 @@ module image_steer (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
-      launch_valid[p] <= ~reset & launch & (launch_target == 3'(p));
+      launch_valid[p] <= ~reset & launch & (launch_target == 3'(unsigned'(p)));
     end
   end
 
   // Credit counters
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      consume[p] = launch & (launch_target == 3'(p));
+      consume[p] = launch & (launch_target == 3'(unsigned'(p)));
     end
   end
 
@@ -194,7 +194,7 @@ module image_steer (
         image_count[p] <= 8'd0;
         partition_started[p] <= 1'b0;
       end else begin
-        if (port_accept && port_target == 3'(p)) begin
+        if (port_accept && port_target == 3'(unsigned'(p))) begin
           image_count[p] <= image_count[p] + 8'd1;
         end
         if (credit_pulse[p]) begin

@@ -63,10 +63,11 @@ module register_file (
   // Perform the access, then answer
   assign write_strobe = perform & command_write;
 
+  // Hold the acknowledge and the read value through a core reset while the request is high
+  // The ring takes read_data some ring cycles after it sees the acknowledge, so both stay until the request falls and
+  // an access is never performed twice. An access cut off by the reset is not acknowledged, and is performed after it.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      acknowledge <= 1'b0;
-    end else if (perform) begin
+    if (perform && !reset) begin
       acknowledge <= 1'b1;
     end else if (!request) begin
       acknowledge <= 1'b0;
@@ -74,7 +75,7 @@ module register_file (
   end
 
   always_ff @(posedge clk) begin
-    if (perform && !command_write) begin
+    if (perform && !reset && !command_write) begin
       read_data <= read_value;
     end
   end
@@ -122,8 +123,8 @@ module register_file (
     logic images_clk;
     logic drops_clk;
 
-    assign clear_images[p] = write_strobe & (command_address == {BLOCK_IMAGES, 3'(p)});
-    assign clear_drops[p] = write_strobe & (command_address == {BLOCK_DROPS, 3'(p)});
+    assign clear_images[p] = write_strobe & (command_address == {BLOCK_IMAGES, 3'(unsigned'(p))});
+    assign clear_drops[p] = write_strobe & (command_address == {BLOCK_DROPS, 3'(unsigned'(p))});
 
     clock_gate u_images_gate (
       .clk       (clk),
@@ -163,5 +164,27 @@ module register_file (
     assign images[p] = images_count;
     assign drops[p] = drops_count;
   end
+
+  // Arm the checks
+  // They wait for the reset to be high at two edges in a row. Before that the state is unknown, or random in a
+  // two-state run, where a synchronizer that starts random can pulse the reset for a single edge.
+  logic reset_before;
+  logic checks_armed;
+
+  initial begin
+    reset_before = 1'b0;
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_before <= reset;
+    if (reset && reset_before) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // The acknowledge falls only after the request
+  acknowledge_held : assert property (@(posedge clk) disable iff (!checks_armed)
+    acknowledge && request |=> acknowledge);
 
 endmodule

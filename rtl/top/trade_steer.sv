@@ -177,14 +177,14 @@ module trade_steer (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
-      launch_valid[p] <= ~reset & launch & (launch_target == 3'(p));
+      launch_valid[p] <= ~reset & launch & (launch_target == 3'(unsigned'(p)));
     end
   end
 
   // Credit counters
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      consume[p] = launch & (launch_target == 3'(p));
+      consume[p] = launch & (launch_target == 3'(unsigned'(p)));
     end
   end
 
@@ -225,7 +225,7 @@ module trade_steer (
   // The image side reads this count as the prints accepted before its cycle.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      print_count[p] = print_count_held[p] + {7'd0, port_valid & (port_target == 3'(p))};
+      print_count[p] = print_count_held[p] + {7'd0, port_valid & (port_target == 3'(unsigned'(p)))};
     end
   end
 
