@@ -161,7 +161,7 @@ module event_packer (
   end
 
   // Pick the lowest pending event
-  assign select = pending & ~(pending - SLOTS'(1));
+  assign select = pending & ~(pending - SLOTS'(1'b1));
 
   always_comb begin
     event_type = '0;
@@ -292,8 +292,8 @@ module event_packer (
   assign claimed_count = (load && enable_q) ? slot_count : 6'd0;
   assign claimed_next = claimed + 8'(claimed_count) - 8'(send);
   assign stage10_next = hold ? stage10_valid : stage9_valid;
-  assign pending_after_one = pending & (pending - SLOTS'(1));
-  assign pending_after_two = pending_after_one & (pending_after_one - SLOTS'(1));
+  assign pending_after_one = pending & (pending - SLOTS'(1'b1));
+  assign pending_after_two = pending_after_one & (pending_after_one - SLOTS'(1'b1));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -302,7 +302,7 @@ module event_packer (
     end else begin
       claimed <= claimed_next;
       hold_request <= (stage10_next && (pending_after_two != '0))
-                      || (claimed_next > 8'(FIFO_DEPTH - FIFO_RESERVE));
+                      || (claimed_next > 8'(unsigned'(FIFO_DEPTH - FIFO_RESERVE)));
     end
   end
 
@@ -325,7 +325,7 @@ module event_packer (
   end
 
   // Check the event bookkeeping
-  assert property (@(posedge clk) disable iff (rst || !checks_armed) claimed <= 8'(FIFO_DEPTH))
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) claimed <= 8'(unsigned'(FIFO_DEPTH)))
     else $error("event_packer: more events claimed than the FIFO holds");
   assert property (@(posedge clk) disable iff (rst || !checks_armed) load |-> (pending & ~select) == '0)
     else $error("event_packer: image replaced before its events were sent");

@@ -57,7 +57,7 @@ module image_stage (
     logic [6:0]   key_q;
     logic [7:0]   count_q;
 
-    assign load = img_valid && (write_slot == 2'(i));
+    assign load = img_valid && (write_slot == 2'(unsigned'(i)));
 
     clock_gate u_gate (
       .clk       (clk),
@@ -85,10 +85,10 @@ module image_stage (
       read_slot <= '0;
     end else begin
       if (img_valid) begin
-        write_slot <= (write_slot == 2'(SLOTS - 1)) ? '0 : write_slot + 2'd1;
+        write_slot <= (write_slot == 2'(unsigned'(SLOTS - 1))) ? '0 : write_slot + 2'd1;
       end
       if (leave) begin
-        read_slot <= (read_slot == 2'(SLOTS - 1)) ? '0 : read_slot + 2'd1;
+        read_slot <= (read_slot == 2'(unsigned'(SLOTS - 1))) ? '0 : read_slot + 2'd1;
       end
     end
   end
@@ -97,9 +97,9 @@ module image_stage (
     always_ff @(posedge clk) begin
       if (rst) begin
         slot_valid[i] <= 1'b0;
-      end else if (img_valid && (write_slot == 2'(i))) begin
+      end else if (img_valid && (write_slot == 2'(unsigned'(i)))) begin
         slot_valid[i] <= 1'b1;
-      end else if (leave && (read_slot == 2'(i))) begin
+      end else if (leave && (read_slot == 2'(unsigned'(i)))) begin
         slot_valid[i] <= 1'b0;
       end
     end

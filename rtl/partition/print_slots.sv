@@ -71,7 +71,7 @@ module print_slots (
 
   // Slot writes
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    assign slot_load[s] = arrival_valid & (write_pointer == 2'(s));
+    assign slot_load[s] = arrival_valid & (write_pointer == 2'(unsigned'(s)));
 
     clock_gate u_slot_gate (
       .clk       (clk),
@@ -160,6 +160,6 @@ module print_slots (
 
   // The sender holds at most four prints, so a fifth is a credit fault upstream
   slot_overflow : assert property (@(posedge clk) disable iff (rst || !checks_armed)
-    !(arrival_valid && !pop && occupancy == 3'(SLOTS)));
+    !(arrival_valid && !pop && occupancy == 3'(unsigned'(SLOTS))));
 
 endmodule

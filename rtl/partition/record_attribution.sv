@@ -3,6 +3,7 @@
 module record_attribution (
   input  logic [31:0]      price,
   input  logic [31:0]      quantity,
+  input  logic             aged,
   input  logic [7:0][31:0] prior_prices,
   input  logic [7:0]       prior_nonempty,
   input  logic [7:0][31:0] new_prices,
@@ -65,8 +66,8 @@ module record_attribution (
   assign remaining_after = short ? remaining_selected - quantity : 32'd0;
   assign executed_after = short ? executed_selected + quantity : decrease_selected;
 
-  // Keep what is left at a price that the new image still shows
-  assign keep = (|new_match) & (rest != 32'd0);
+  // Keep what is left at a price that the new image still shows, for one more image at most
+  assign keep = ~aged & (|new_match) & (rest != 32'd0);
   assign write_quantity = keep ? rest : 32'd0;
 
 endmodule

@@ -6,6 +6,7 @@ module record_queue (
   input  logic            scan_en,
   input  logic            load,
   input  logic            load_tag,
+  input  logic            load_aged,
   input  logic            load_side,
   input  logic [5:0]      load_address,
   input  logic [31:0]     load_price,
@@ -20,6 +21,7 @@ module record_queue (
   output logic [2:0]      entry_side,
   output logic [2:0][5:0] entry_address,
   output logic            head_tag,
+  output logic            head_aged,
   output logic [31:0]     head_price,
   output logic [31:0]     head_quantity,
   output logic            second_tag
@@ -28,11 +30,13 @@ module record_queue (
   localparam int DEPTH = 3;
 
   logic [DEPTH-1:0]       entry_tag;
+  logic [DEPTH-1:0]       entry_aged;
   logic [DEPTH-1:0][31:0] entry_price;
   logic [DEPTH-1:0][31:0] entry_quantity;
 
   logic [DEPTH-1:0]       next_valid;
   logic [DEPTH-1:0]       next_tag;
+  logic [DEPTH-1:0]       next_aged;
   logic [DEPTH-1:0]       next_side;
   logic [DEPTH-1:0][5:0]  next_address;
   logic [DEPTH-1:0][31:0] next_price;
@@ -48,9 +52,10 @@ module record_queue (
   // Shift down on a pop, append after the kept entries
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (load && kept == 2'(i)) begin
+      if (load && kept == 2'(unsigned'(i))) begin
         next_valid[i] = 1'b1;
         next_tag[i] = load_tag;
+        next_aged[i] = load_aged;
         next_side[i] = load_side;
         next_address[i] = load_address;
         next_price[i] = load_price;
@@ -58,6 +63,7 @@ module record_queue (
       end else if (pop && i < DEPTH - 1) begin
         next_valid[i] = entry_valid[i+1];
         next_tag[i] = entry_tag[i+1];
+        next_aged[i] = entry_aged[i+1];
         next_side[i] = entry_side[i+1];
         next_address[i] = entry_address[i+1];
         next_price[i] = entry_price[i+1];
@@ -65,6 +71,7 @@ module record_queue (
       end else begin
         next_valid[i] = entry_valid[i] & ~pop;
         next_tag[i] = entry_tag[i];
+        next_aged[i] = entry_aged[i];
         next_side[i] = entry_side[i];
         next_address[i] = entry_address[i];
         next_price[i] = entry_price[i];
@@ -103,6 +110,7 @@ module record_queue (
   always_ff @(posedge queue_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       entry_tag[i] <= next_tag[i];
+      entry_aged[i] <= next_aged[i];
       entry_side[i] <= next_side[i];
       entry_address[i] <= next_address[i];
       entry_price[i] <= next_price[i];
@@ -112,6 +120,7 @@ module record_queue (
 
   // Head and the record behind it
   assign head_tag = entry_tag[0];
+  assign head_aged = entry_aged[0];
   assign second_tag = entry_tag[1];
   assign head_price = entry_price[0];
   assign head_quantity = entry_quantity[0];
@@ -136,6 +145,6 @@ module record_queue (
 
   // Reads are issued only with room for their data
   queue_overflow : assert property (@(posedge clk) disable iff (rst || !checks_armed)
-    !(load && kept == 2'(DEPTH)));
+    !(load && kept == 2'(unsigned'(DEPTH))));
 
 endmodule

@@ -53,10 +53,12 @@ module trade_attribution #(
   logic [7:0]             images_searched;
 
   logic [1:0][ENTRIES-1:0]      directory_valid;
+  logic [1:0][ENTRIES-1:0]      directory_aged;
   logic [1:0][ENTRIES-1:0][5:0] directory_instrument;
   logic [1:0]                   directory_clk;
 
   logic [ENTRIES-1:0]     busy;
+  logic                   busy_any;
   logic [ENTRIES-1:0]     free;
   logic                   free_found;
   logic [5:0]             free_index;
@@ -64,6 +66,7 @@ module trade_attribution #(
   logic                   s5_side;
   logic [5:0]             s5_instrument;
   logic [ENTRIES-1:0]     search_match;
+  logic                   search_waits;
   logic                   stage5_started;
   logic                   search_start;
 
@@ -73,7 +76,11 @@ module trade_attribution #(
   logic                   read_tag;
   logic [ENTRIES-1:0]     read_candidates;
   logic [ENTRIES-1:0]     read_mask_next;
+  logic [ENTRIES-1:0]     read_first_candidates;
   logic                   read_found;
+  logic                   read_first_found;
+  logic [5:0]             read_any_index;
+  logic [5:0]             read_first_index;
   logic [5:0]             read_index;
   logic                   read_room;
   logic                   read_issue;
@@ -83,6 +90,7 @@ module trade_attribution #(
   logic                   flight_valid;
   logic                   flight_side;
   logic                   flight_tag;
+  logic                   flight_aged;
   logic [5:0]             flight_address;
   logic [63:0]            flight_data;
   logic [31:0]            flight_quantity;
@@ -102,6 +110,9 @@ module trade_attribution #(
   logic [31:0]            head_quantity;
 
   logic                   tag6;
+  logic [6:0]             key6;
+  logic [6:0]             key7;
+  logic [6:0]             key8;
   logic                   tag7;
   logic                   tag8;
   logic                   attribution_tag;
@@ -120,6 +131,7 @@ module trade_attribution #(
   logic [RANKS-1:0]       select;
   logic [31:0]            remaining_after;
   logic [31:0]            executed_after;
+  logic                   head_aged;
   logic                   keep;
   logic [31:0]            write_quantity;
 
@@ -168,9 +180,6 @@ module trade_attribution #(
   assign print_lag = images_searched - print_image_count;
   assign print_due = print_valid & (print_lag < 8'd128);
 
-  // The write port of the print's side goes to the engine first
-  assign print_apply = print_due & ~(attribute & (queue_side[0] == print_side));
-
   // Entries held by the engine on the print's side
   always_comb begin
     busy = (read_side == print_side) ? read_mask : '0;
@@ -184,6 +193,10 @@ module trade_attribution #(
     end
   end
 
+  assign busy_any = (read_busy & (read_side == print_side))
+                    | (flight_valid & (flight_side == print_side))
+                    | (|(queue_valid & ~(queue_side ^ {3{print_side}})));
+
   assign free = ~directory_valid[print_side] & ~busy;
 
   entry_priority_encoder u_free_encoder (
@@ -191,6 +204,11 @@ module trade_attribution #(
     .found    (free_found),
     .index    (free_index)
   );
+
+  // Apply the print once the write port of its side is free of the engine
+  // A print that finds no free entry waits while the engine holds entries of its side for earlier images, since those
+  // may be freed when written back. Later images wait for this print, so the wait cannot block the engine.
+  assign print_apply = print_due & ~(attribute & (queue_side[0] == print_side)) & (free_found | ~busy_any);
 
   assign print_store = print_apply & free_found;
   assign print_drop = print_apply & ~free_found;
@@ -214,11 +232,27 @@ module trade_attribution #(
       directory_valid <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (print_store && print_side == 1'(s)) begin
+        if (print_store && print_side == 1'(unsigned'(s))) begin
           directory_valid[s][free_index] <= 1'b1;
         end
-        if (attribute && queue_side[0] == 1'(s) && !keep) begin
+        if (attribute && queue_side[0] == 1'(unsigned'(s)) && !keep) begin
           directory_valid[s][queue_address[0]] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Record ages, set when an image keeps a record and cleared for a new print
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      directory_aged <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (print_store && print_side == 1'(unsigned'(s))) begin
+          directory_aged[s][free_index] <= 1'b0;
+        end
+        if (attribute && queue_side[0] == 1'(unsigned'(s))) begin
+          directory_aged[s][queue_address[0]] <= keep;
         end
       end
     end
@@ -228,7 +262,7 @@ module trade_attribution #(
   for (genvar s = 0; s < 2; s++) begin : g_directory
     clock_gate u_directory_gate (
       .clk       (clk),
-      .enable    (print_store & (print_side == 1'(s))),
+      .enable    (print_store & (print_side == 1'(unsigned'(s)))),
       .reset     (rst),
       .scan_en   (scan_en),
       .gated_clk (directory_clk[s])
@@ -254,7 +288,10 @@ module trade_attribution #(
   end
 
   // Start the image in stage 5 once the previous image has issued its last read
-  assign search_start = s5_valid & ~stage5_started & ~read_busy;
+  // Wait also while an image of the same key ahead of it still has records to write back
+  // Their age bits are then settled before this image orders its reads by them.
+  assign search_waits = ((s7_valid & (key7 == s5_key)) | (s8_valid & (key8 == s5_key))) & (flight_valid | queue_valid[0]);
+  assign search_start = s5_valid & ~stage5_started & ~read_busy & ~search_waits;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -272,11 +309,22 @@ module trade_attribution #(
   assign read_side_now = search_start ? s5_side : read_side;
   assign read_tag_now = search_start ? images_searched[0] : read_tag;
 
+  // Read the records that this image frees first
+  assign read_first_candidates = read_candidates & directory_aged[read_side_now];
+
   entry_priority_encoder u_read_encoder (
     .requests (read_candidates),
     .found    (read_found),
-    .index    (read_index)
+    .index    (read_any_index)
   );
+
+  entry_priority_encoder u_read_first_encoder (
+    .requests (read_first_candidates),
+    .found    (read_first_found),
+    .index    (read_first_index)
+  );
+
+  assign read_index = read_first_found ? read_first_index : read_any_index;
 
   assign read_issue = read_found & read_room;
 
@@ -314,6 +362,7 @@ module trade_attribution #(
     if (read_issue) begin
       flight_side <= read_side_now;
       flight_tag <= read_tag_now;
+      flight_aged <= read_first_found;
       flight_address <= read_index;
     end
   end
@@ -351,6 +400,7 @@ module trade_attribution #(
     .scan_en        (scan_en),
     .load           (flight_valid),
     .load_tag       (flight_tag),
+    .load_aged      (flight_aged),
     .load_side      (flight_side),
     .load_address   (flight_address),
     .load_price     (flight_data[63:32]),
@@ -365,6 +415,7 @@ module trade_attribution #(
     .entry_side     (queue_side),
     .entry_address  (queue_address),
     .head_tag       (head_tag),
+    .head_aged      (head_aged),
     .head_price     (head_price),
     .head_quantity  (head_quantity),
     .second_tag     (second_tag)
@@ -383,6 +434,15 @@ module trade_attribution #(
     end
   end
 
+  // Image keys down to stage 8
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      key6 <= s5_key;
+      key7 <= key6;
+      key8 <= key7;
+    end
+  end
+
   // Attribute the head record while its image is in stage 7 or 8
   assign attribution_tag = s7_valid ? tag7 : tag8;
   assign attribute = queue_valid[0] & (s7_valid | s8_valid) & (head_tag == attribution_tag);
@@ -398,6 +458,7 @@ module trade_attribution #(
   record_attribution u_record_attribution (
     .price           (head_price),
     .quantity        (head_quantity),
+    .aged            (head_aged),
     .prior_prices    (s7_prior_prices),
     .prior_nonempty  (s7_prior_nonempty),
     .new_prices      (s7_new_prices),
@@ -463,10 +524,10 @@ module trade_attribution #(
 
   // Trade buffers, one per side
   for (genvar s = 0; s < 2; s++) begin : g_buffer
-    assign buffer_read_enable[s] = read_issue & (read_side_now == 1'(s));
-    assign buffer_write_enable[s] = (attribute & (queue_side[0] == 1'(s))) | (print_store & (print_side == 1'(s)));
-    assign buffer_write_address[s] = (attribute & (queue_side[0] == 1'(s))) ? queue_address[0] : free_index;
-    assign buffer_write_data[s] = (attribute & (queue_side[0] == 1'(s))) ? {head_price, write_quantity} : {print_price, print_quantity};
+    assign buffer_read_enable[s] = read_issue & (read_side_now == 1'(unsigned'(s)));
+    assign buffer_write_enable[s] = (attribute & (queue_side[0] == 1'(unsigned'(s)))) | (print_store & (print_side == 1'(unsigned'(s))));
+    assign buffer_write_address[s] = (attribute & (queue_side[0] == 1'(unsigned'(s)))) ? queue_address[0] : free_index;
+    assign buffer_write_data[s] = (attribute & (queue_side[0] == 1'(unsigned'(s)))) ? {head_price, write_quantity} : {print_price, print_quantity};
 
     trade_buffer u_trade_buffer (
       .clk           (clk),
@@ -480,7 +541,7 @@ module trade_attribution #(
   end
 
   // Hold while the image in stage 5 waits for the read port, or the image in stage 8 has records left after this cycle
-  assign hold_for_read = s5_valid & ~stage5_started & read_busy;
+  assign hold_for_read = s5_valid & ~stage5_started & (read_busy | search_waits);
   assign hold_for_records = s8_valid & ((read_busy & (read_tag == tag8))
                                         | (flight_valid & (flight_tag == tag8))
                                         | (queue_valid[1] & (second_tag == tag8)));
