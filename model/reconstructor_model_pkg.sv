@@ -173,6 +173,68 @@ package reconstructor_model_pkg;
     endfunction
   endclass
 
+  // Trade records of one key at one price and of one age
+  class record_group;
+    bit [31:0] quantities [$];
+    longint unsigned total;
+    longint unsigned taken;
+    int unsigned fewest;
+    int unsigned most;
+
+    function new();
+      total = 0;
+      taken = 0;
+      fewest = 0;
+      most = 0;
+    endfunction
+
+    function void add(bit [31:0] quantity);
+      quantities.push_back(quantity);
+      total += longint'(quantity);
+      fewest++;
+      most++;
+    endfunction
+
+    // Take up to an amount from the quantity not yet taken, and return what was taken
+    function longint unsigned take(longint unsigned amount);
+      longint unsigned part;
+      part = total - taken;
+      if (amount < part) part = amount;
+      taken += part;
+      return part;
+    endfunction
+
+    // Count the records left once the taken quantity is gone
+    // The records emptied are a prefix of the group in some order, since which records give up the quantity is
+    // free: at most as many as the smallest quantities cover and at least as many as the largest ones cover.
+    function void settle();
+      bit [31:0] ordered [$];
+      longint unsigned sum;
+      int unsigned emptied_most;
+      int unsigned emptied_fewest;
+      ordered = quantities;
+      ordered.sort();
+      sum = 0;
+      emptied_most = 0;
+      foreach (ordered[i]) begin
+        sum += longint'(ordered[i]);
+        if (sum <= taken) emptied_most++;
+      end
+      ordered.rsort();
+      sum = 0;
+      emptied_fewest = 0;
+      foreach (ordered[i]) begin
+        sum += longint'(ordered[i]);
+        if (sum <= taken) emptied_fewest++;
+      end
+      fewest = int'(quantities.size()) - emptied_most;
+      most = int'(quantities.size()) - emptied_fewest;
+      total -= taken;
+      taken = 0;
+      quantities.delete();
+    endfunction
+  endclass
+
   // State of one key: prior image, estimates and trade records
   class key_book;
     bit shown;
@@ -180,9 +242,9 @@ package reconstructor_model_pkg;
     bit [31:0] quantity [RANK_COUNT];
     bit [31:0] estimate [RANK_COUNT];
 
-    // Records grouped by price: total quantity and a bound on the record count
-    longint unsigned record_total [bit [31:0]];
-    int unsigned record_count [bit [31:0]];
+    // Records by price: those stored since the last image, and those that one image has attributed
+    record_group fresh [bit [31:0]];
+    record_group older [bit [31:0]];
 
     function new();
       clear();
@@ -195,24 +257,49 @@ package reconstructor_model_pkg;
         quantity[r] = 0;
         estimate[r] = 0;
       end
-      record_total.delete();
-      record_count.delete();
+      fresh.delete();
+      older.delete();
     endfunction
 
+    // Most and fewest records that the key may hold
     function int unsigned held_records();
       int unsigned count;
       count = 0;
-      foreach (record_count[value]) count += record_count[value];
+      foreach (fresh[value]) count += fresh[value].most;
+      foreach (older[value]) count += older[value].most;
+      return count;
+    endfunction
+
+    function int unsigned fewest_records();
+      int unsigned count;
+      count = 0;
+      foreach (fresh[value]) count += fresh[value].fewest;
+      foreach (older[value]) count += older[value].fewest;
       return count;
     endfunction
 
     function void store_record(bit [31:0] record_price, bit [31:0] record_quantity);
-      if (!record_total.exists(record_price)) begin
-        record_total[record_price] = 0;
-        record_count[record_price] = 0;
+      if (!fresh.exists(record_price)) fresh[record_price] = new();
+      fresh[record_price].add(record_quantity);
+    endfunction
+
+    // Take an executed quantity at a price, from the older records first
+    function longint take_records(bit [31:0] record_price, longint amount);
+      longint unsigned executed;
+      executed = 0;
+      if (older.exists(record_price)) executed += older[record_price].take(longint'(amount));
+      if (fresh.exists(record_price)) executed += fresh[record_price].take(longint'(amount) - executed);
+      return longint'(executed);
+    endfunction
+
+    // Free the older records, and keep the rest of the others at the image's shown prices
+    function void age_records(depth_image image);
+      older.delete();
+      foreach (fresh[value]) begin
+        fresh[value].settle();
+        if (fresh[value].total > 0 && image.shows_price(value)) older[value] = fresh[value];
       end
-      record_total[record_price] += longint'(record_quantity);
-      record_count[record_price] += 1;
+      fresh.delete();
     endfunction
   endclass
 
@@ -243,12 +330,21 @@ package reconstructor_model_pkg;
       return books[{instrument[5:0], side}];
     endfunction
 
-    // Upper bound on the records held by one side
+    // Most and fewest records that one side may hold
     function int unsigned held_records(bit side);
       int unsigned count;
       count = 0;
       for (int k = 0; k < KEYS_PER_PARTITION; k++) begin
         if (k[0] == side) count += books[k].held_records();
+      end
+      return count;
+    endfunction
+
+    function int unsigned fewest_records(bit side);
+      int unsigned count;
+      count = 0;
+      for (int k = 0; k < KEYS_PER_PARTITION; k++) begin
+        if (k[0] == side) count += books[k].fewest_records();
       end
       return count;
     endfunction
@@ -283,6 +379,10 @@ package reconstructor_model_pkg;
       return partitions[partition].held_records(side);
     endfunction
 
+    function int unsigned fewest_records(int partition, bit side);
+      return partitions[partition].fewest_records(side);
+    endfunction
+
     function int unsigned outstanding();
       int unsigned count;
       count = 0;
@@ -302,7 +402,10 @@ package reconstructor_model_pkg;
         prints_discarded++;
         return 0;
       end
-      if (part.held_records(data[9]) >= RECORDS_PER_SIDE) begin
+      // Drop only where the side is surely full
+      // Below 56 held records the design must store, and from there on it may drop; the model stores while any
+      // record count that the design may hold leaves an entry free.
+      if (part.fewest_records(data[9]) >= RECORDS_PER_SIDE) begin
         part.drops++;
         prints_dropped++;
         return 0;
@@ -342,7 +445,6 @@ package reconstructor_model_pkg;
       longint new_quantity;
       longint low;
       longint queue_estimate;
-      bit [31:0] record_price;
 
       // Take the prior image, empty before the first one
       for (int j = 0; j < RANK_COUNT; j++) begin
@@ -380,13 +482,7 @@ package reconstructor_model_pkg;
 
       // Attribute the visible records by price
       for (int j = 0; j < RANK_COUNT; j++) begin
-        if (decrease[j] > 0 && book.record_total.exists(prior_price[j])) begin
-          executed[j] = decrease[j];
-          if (longint'(book.record_total[prior_price[j]]) < executed[j]) begin
-            executed[j] = longint'(book.record_total[prior_price[j]]);
-          end
-          book.record_total[prior_price[j]] -= longint'(executed[j]);
-        end
+        if (decrease[j] > 0) executed[j] = book.take_records(prior_price[j], decrease[j]);
       end
 
       // Form the events of the new ranks
@@ -434,19 +530,7 @@ package reconstructor_model_pkg;
         end
       end
 
-      // Keep records with quantity left at a shown price
-      foreach (book.record_total[value]) begin
-        record_price = value;
-        if (book.record_total[record_price] > 0 && image.shows_price(record_price)) begin
-          if (longint'(book.record_count[record_price]) > longint'(book.record_total[record_price])) begin
-            book.record_count[record_price] = int'(book.record_total[record_price]);
-          end
-        end else begin
-          book.record_count[record_price] = 0;
-          book.record_total[record_price] = 0;
-        end
-      end
-      prune_records(book);
+      book.age_records(image);
 
       // Keep the image as the next prior
       book.shown = 1;
@@ -454,18 +538,6 @@ package reconstructor_model_pkg;
         book.price[r] = image.price[r];
         book.quantity[r] = image.quantity[r];
         book.estimate[r] = new_estimate[r];
-      end
-    endfunction
-
-    // Free the groups left without records
-    function void prune_records(key_book book);
-      bit [31:0] emptied [$];
-      foreach (book.record_count[value]) begin
-        if (book.record_count[value] == 0) emptied.push_back(value);
-      end
-      foreach (emptied[i]) begin
-        book.record_total.delete(emptied[i]);
-        book.record_count.delete(emptied[i]);
       end
     endfunction
 

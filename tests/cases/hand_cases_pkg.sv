@@ -138,10 +138,74 @@ package hand_cases_pkg;
     worked.want(EVENT_EXECUTION, 0, 15);
     worked.want(EVENT_QUEUE, 0, 25);
     worked.image('{100, 25});
+
+    // A2 is the second image after the print, so it frees the 5 left and the removal attributes nothing
+    worked.check_value("held records", worked.model.held_records(2, 1'b0), 0);
     worked.want(EVENT_NEW_LEVEL, 0, 7);
-    worked.want(EVENT_REMOVED_EXECUTION, 0, 5);
-    worked.want(EVENT_REMOVED_CANCEL, 0, 20);
+    worked.want(EVENT_REMOVED_CANCEL, 0, 25);
     worked.image('{90, 7});
+    return worked.failures;
+  endfunction
+
+  // A print that the next image does not show yet counts once, at the image after it
+  function automatic int two_image_life_case();
+    hand_case worked;
+    worked = new("two-image life", 9'd77, 1'b1);
+    worked.want(EVENT_NEW_LEVEL, 0, 100);
+    worked.image('{400, 100});
+    worked.print(400, 10);
+    worked.image('{400, 100});
+    worked.check_value("held records", worked.model.held_records(1, 1'b1), 1);
+    worked.want(EVENT_EXECUTION, 0, 5);
+    worked.want(EVENT_QUEUE, 0, 95);
+    worked.image('{400, 95});
+    worked.check_value("held records", worked.model.held_records(1, 1'b1), 0);
+    worked.want(EVENT_CANCEL, 0, 5);
+    worked.want(EVENT_QUEUE, 0, 90);
+    worked.image('{400, 90});
+    return worked.failures;
+  endfunction
+
+  // At one price the record older by one image gives up its quantity first
+  function automatic int oldest_first_case();
+    hand_case worked;
+    worked = new("oldest first", 9'd78, 1'b0);
+    worked.want(EVENT_NEW_LEVEL, 0, 100);
+    worked.image('{600, 100});
+    worked.print(600, 10);
+    worked.image('{600, 100});
+    worked.print(600, 10);
+    worked.want(EVENT_EXECUTION, 0, 5);
+    worked.want(EVENT_QUEUE, 0, 95);
+    worked.image('{600, 95});
+    worked.check_value("held records", worked.model.held_records(1, 1'b0), 1);
+    worked.want(EVENT_EXECUTION, 0, 10);
+    worked.want(EVENT_CANCEL, 0, 5);
+    worked.want(EVENT_QUEUE, 0, 80);
+    worked.image('{600, 80});
+    worked.check_value("held records", worked.model.held_records(1, 1'b0), 0);
+    return worked.failures;
+  endfunction
+
+  // Records of one group that an image empties in some order, and the count left between the bounds
+  function automatic int group_bounds_case();
+    hand_case worked;
+    worked = new("records emptied in any order", 9'd79, 1'b1);
+    worked.want(EVENT_NEW_LEVEL, 0, 100);
+    worked.image('{800, 100});
+    worked.print(800, 1);
+    worked.print(800, 2);
+    worked.print(800, 7);
+    worked.want(EVENT_EXECUTION, 0, 3);
+    worked.want(EVENT_QUEUE, 0, 97);
+    worked.image('{800, 97});
+    worked.check_value("most records", worked.model.held_records(1, 1'b1), 3);
+    worked.check_value("fewest records", worked.model.fewest_records(1, 1'b1), 1);
+    worked.want(EVENT_EXECUTION, 0, 7);
+    worked.want(EVENT_CANCEL, 0, 1);
+    worked.want(EVENT_QUEUE, 0, 89);
+    worked.image('{800, 89});
+    worked.check_value("most records", worked.model.held_records(1, 1'b1), 0);
     return worked.failures;
   endfunction
 
@@ -296,7 +360,10 @@ package hand_cases_pkg;
     failures += narrow_window_case();
     failures += maximum_events_case();
     failures += full_side_case();
-    $display("model: 10 hand-worked cases, %0d mismatches", failures);
+    failures += two_image_life_case();
+    failures += oldest_first_case();
+    failures += group_bounds_case();
+    $display("model: 13 hand-worked cases, %0d mismatches", failures);
     return failures;
   endfunction
 
