@@ -59,7 +59,7 @@
     "instance": "dut.u_partition_6",
     "plusargs": [
       "+test=workload",
-      "+test=burst",
+      "+test=burst+merge_rotation",
       "+test=latency",
       "+test=same_key",
       "+test=trades",

@@ -70,7 +70,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=burst",
+      "+test=burst+merge_rotation",
       "+test=latency",
       "+test=same_key",
       "+test=trades",

@@ -12,6 +12,7 @@ module event_reconstructor_tb;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int RING_GAP = 16;
   localparam int RECORD_GUARD = 54;
+  localparam int MERGE_WAIT_CYCLES = 24;
 
   // Ports
   logic clk;
@@ -131,8 +132,25 @@ module event_reconstructor_tb;
   longint discarded_after_reset = 0;
   longint prints_discarded = 0;
 
+  // Merge rotation: images of each partition with events still to leave, and beats that a waiting partition missed
+  typedef struct {
+    longint accepted;
+    int events;
+  } pending_image_t;
+
+  bit merge_watch_on = 0;
+  pending_image_t merge_pending [PARTITION_COUNT][$];
+  int merge_missed [PARTITION_COUNT];
+  int merge_most_missed = 0;
+  longint merge_crowded_beats = 0;
+  bit [PARTITION_COUNT-1:0] last_beat_partitions = '0;
+  int rotation_images_left = 0;
+  int rotation_last_pick = 0;
+
   // Sample the ports and check them on every core edge
-  always @(posedge clk) begin
+  always @(posedge clk) begin : monitor
+    int image_partition;
+    int events_before;
     cycle++;
     img_taken = (img_valid === 1'b1) && (img_ready === 1'b1);
     trd_taken = (trd_valid === 1'b1) && (trd_ready === 1'b1);
@@ -166,7 +184,10 @@ module event_reconstructor_tb;
       images_accepted++;
       image_accept_cycle.push_back(cycle);
       image_accept_time.push_back($realtime);
+      image_partition = partition_of(img_data[520:512]);
+      events_before = model.partitions[image_partition].expected.size();
       model.accept_image(img_data);
+      note_image(image_partition, model.partitions[image_partition].expected.size() - events_before);
     end
 
     // Check the ports while the core reset acts
@@ -180,6 +201,7 @@ module event_reconstructor_tb;
         scoreboard.restart();
         core_flushed = 1;
         core_checks_on = 1;
+        for (int p = 0; p < PARTITION_COUNT; p++) merge_pending[p].delete();
       end
       stall_pending = 0;
     end
@@ -213,6 +235,7 @@ module event_reconstructor_tb;
       end
       if (evt_valid === 1'b1 && evt_ready === 1'b1) begin
         scoreboard.check_beat(evt_data, cycle);
+        note_beat(evt_data);
       end
       stall_pending = (evt_valid === 1'b1) && (evt_ready !== 1'b1);
       stall_data = evt_data;
@@ -225,6 +248,62 @@ module event_reconstructor_tb;
       $finish;
     end
   end
+
+  // Keep each image's event count for the merge check
+  function automatic void note_image(int part, int events);
+    pending_image_t item;
+    if (!merge_watch_on || events == 0) return;
+    item.accepted = cycle;
+    item.events = events;
+    merge_pending[part].push_back(item);
+  endfunction
+
+  // Judge the lanes of a beat while more than four partitions wait, then retire its events
+  // A partition waits when events of an image accepted MERGE_WAIT_CYCLES or more ago have not all left, which is
+  // longer than the first event of an uncontended image takes to reach evt_.
+  function automatic void note_beat(bit [255:0] data);
+    bit [63:0] lane;
+    bit [PARTITION_COUNT-1:0] carried;
+    bit [PARTITION_COUNT-1:0] waiting;
+    int part;
+    carried = '0;
+    waiting = '0;
+    for (int p = 0; p < PARTITION_COUNT; p++) begin
+      if (merge_pending[p].size() > 0 && cycle - merge_pending[p][0].accepted >= MERGE_WAIT_CYCLES) waiting[p] = 1;
+    end
+    for (int i = 0; i < 4; i++) begin
+      lane = data[64*i +: 64];
+      if (lane[63:61] != EVENT_EMPTY) begin
+        part = int'(lane[60:58]);
+        carried[part] = 1;
+        if (merge_watch_on && merge_pending[part].size() > 0) begin
+          merge_pending[part][0].events--;
+          if (merge_pending[part][0].events == 0) void'(merge_pending[part].pop_front());
+        end
+      end
+    end
+    last_beat_partitions = carried;
+    if (!merge_watch_on) return;
+
+    // Each waiting partition may miss one beat, never two in a row
+    if ($countones(waiting) > 4) begin
+      merge_crowded_beats++;
+      for (int p = 0; p < PARTITION_COUNT; p++) begin
+        if (waiting[p] && !carried[p]) begin
+          merge_missed[p]++;
+          if (merge_missed[p] > merge_most_missed) merge_most_missed = merge_missed[p];
+          if (merge_missed[p] == 2) begin
+            fail($sformatf("cycle %0d: partition %0d got no lane in %0d beats in a row while %0d partitions waited",
+                           cycle, p, merge_missed[p], $countones(waiting)));
+          end
+        end else begin
+          merge_missed[p] = 0;
+        end
+      end
+    end else begin
+      for (int p = 0; p < PARTITION_COUNT; p++) merge_missed[p] = 0;
+    end
+  endfunction
 
   // The reset acts from three cycles after rst_n falls until three cycles after it rises
   function automatic bit core_reset_in_effect();
@@ -278,6 +357,11 @@ module event_reconstructor_tb;
             trd_valid = 1'b1;
           end
         end
+      end
+
+      // Feed the merge rotation one image at a time
+      if (rotation_images_left > 0 && !img_valid && !pair_active && plan != null && plan.images.size() == 0) begin
+        plan_rotation_image();
       end
 
       // Present the next image, with its print when paired
@@ -2301,6 +2385,72 @@ module event_reconstructor_tb;
     expect_all_registers();
   endtask
 
+  // Next image of the merge rotation, four more at a partition that the last beat carried
+  function automatic void plan_rotation_image();
+    bit [8:0] instrument;
+    int part;
+    int first_rank;
+    depth_image image;
+    part = rotation_last_pick;
+    for (int step = 1; step <= PARTITION_COUNT; step++) begin
+      if (last_beat_partitions[(rotation_last_pick + step) % PARTITION_COUNT]) begin
+        part = (rotation_last_pick + step) % PARTITION_COUNT;
+        break;
+      end
+    end
+    rotation_last_pick = part;
+    instrument = 9'(64 * part + 11);
+    image = shaper.current(instrument, 1'b0).copy();
+    first_rank = (rotation_images_left % 2 == 0) ? 0 : 4;
+    for (int r = first_rank; r < first_rank + 4; r++) image.quantity[r] += 32'd1;
+    shaper.remember(image);
+    plan_image(image);
+    rotation_images_left--;
+  endfunction
+
+  // Merge rotation: the four lanes reach every partition with events waiting
+  task automatic run_merge_rotation();
+    bit [8:0] instrument;
+    depth_image image;
+    int steady;
+    steady = 6000;
+    ready_mode = 0;
+    $display("merge rotation: one book of eight levels in every partition");
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      instrument = 9'(64 * part + 11);
+      image = new(instrument, 1'b0);
+      for (int r = 0; r < RANK_COUNT; r++) image.set_level(r, 32'(9000 + 10 * part - r), 32'd1000);
+      shaper.remember(image);
+      plan_image(image);
+    end
+    drain("merge rotation books");
+
+    // Eight events an image, eight images a partition, interleaved
+    merge_watch_on = 1;
+    merge_most_missed = 0;
+    merge_crowded_beats = 0;
+    for (int p = 0; p < PARTITION_COUNT; p++) merge_missed[p] = 0;
+    for (int i = 0; i < 64; i++) begin
+      instrument = 9'(64 * (i % PARTITION_COUNT) + 11);
+      image = shaper.current(instrument, 1'b0).copy();
+      for (int r = 0; r < RANK_COUNT; r++) image.quantity[r] += 32'd1;
+      shaper.remember(image);
+      plan_image(image);
+    end
+
+    // Four events an image, each to a partition of the last beat
+    $display("merge rotation: 64 images of eight events, then %0d of four at the partitions of the last beat",
+             steady);
+    rotation_images_left = steady;
+    wait (rotation_images_left == 0);
+    drain("merge rotation", 20000);
+    merge_watch_on = 0;
+    $display("merge rotation: %0d beats with more than four partitions waiting, most beats missed in a row %0d",
+             merge_crowded_beats, merge_most_missed);
+    if (merge_crowded_beats < 64) fail($sformatf("bench: only %0d beats had more than four partitions waiting",
+                                                 merge_crowded_beats));
+  endtask
+
   // Power-on reset of both domains
   task automatic power_on_reset();
     rst_n = 1'b0;
@@ -2351,6 +2501,7 @@ module event_reconstructor_tb;
       "discard_registers": return 200000;
       "discard_core_reset": return 200000;
       "discard_workload": return 30000;
+      "merge_rotation": return 30000;
       default: return 0;
     endcase
   endfunction
@@ -2388,6 +2539,7 @@ module event_reconstructor_tb;
       "discard_registers": return 14;
       "discard_core_reset": return 15;
       "discard_workload": return 16;
+      "merge_rotation": return 17;
       default: return -1;
     endcase
   endfunction
@@ -2421,6 +2573,7 @@ module event_reconstructor_tb;
   always begin wait (test_started == 14); run_discard_registers(); finish_test(); end
   always begin wait (test_started == 15); run_discard_core_reset(); finish_test(); end
   always begin wait (test_started == 16); run_discard_workload(); finish_test(); end
+  always begin wait (test_started == 17); run_merge_rotation(); finish_test(); end
 
   // Split +test into the tests of the run, separated by '+'
   function automatic void split_tests(string names, ref string tests [$]);
