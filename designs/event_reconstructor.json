@@ -72,8 +72,8 @@
       "+test=workload",
       "+test=burst+merge_rotation",
       "+test=latency",
-      "+test=same_key",
-      "+test=trades",
+      "+test=same_key+record_life",
+      "+test=trades+print_behind_image",
       "+test=backpressure",
       "+test=registers",
       "+test=core_reset",

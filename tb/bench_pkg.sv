@@ -278,6 +278,18 @@ package bench_pkg;
       last_print_of_key[key] = prints_planned;
     endfunction
 
+    // Present a print once a planned image is accepted, whatever the keys
+    function void add_print_after(bit [127:0] data, longint image_number, int gap = 0);
+      print_item_t item;
+      item.data = data;
+      item.after_images = image_number;
+      item.gap = gap;
+      item.guarded = 0;
+      prints.push_back(item);
+      prints_planned++;
+      last_print_of_key[{data[8:0], data[9]}] = prints_planned;
+    endfunction
+
     function bit empty();
       return images.size() == 0 && prints.size() == 0;
     endfunction

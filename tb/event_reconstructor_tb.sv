@@ -132,6 +132,12 @@ module event_reconstructor_tb;
   longint discarded_after_reset = 0;
   longint prints_discarded = 0;
 
+  // Events of one key as they leave, for tests that check them apart from the model
+  bit watch_on = 0;
+  bit [8:0] watch_instrument = 0;
+  bit watch_side = 0;
+  book_event_t watched [$];
+
   // Merge rotation: images of each partition with events still to leave, and beats that a waiting partition missed
   typedef struct {
     longint accepted;
@@ -276,6 +282,9 @@ module event_reconstructor_tb;
       if (lane[63:61] != EVENT_EMPTY) begin
         part = int'(lane[60:58]);
         carried[part] = 1;
+        if (watch_on && lane[60:52] == watch_instrument && lane[51] == watch_side) begin
+          watched.push_back(book_event_t'(lane[63:16]));
+        end
         if (merge_watch_on && merge_pending[part].size() > 0) begin
           merge_pending[part][0].events--;
           if (merge_pending[part][0].events == 0) void'(merge_pending[part].pop_front());
@@ -2451,6 +2460,216 @@ module event_reconstructor_tb;
                                                  merge_crowded_beats));
   endtask
 
+  // Start again from a core reset, with every key empty
+  task automatic restart_core();
+    pulse_core_reset(4);
+    while (awaiting_ready) @(negedge clk);
+    shaper.forget();
+    wait_cycles(8);
+  endtask
+
+  // Watch the events of one key from now on
+  function automatic void watch_key(bit [8:0] instrument, bit side);
+    watch_on = 1;
+    watch_instrument = instrument;
+    watch_side = side;
+    watched.delete();
+  endfunction
+
+  // Compare the events of the watched key with the events worked out for them
+  function automatic void expect_watched(string what, book_event_t wanted [$]);
+    int count;
+    count = watched.size() > wanted.size() ? watched.size() : wanted.size();
+    for (int i = 0; i < count; i++) begin
+      if (i >= watched.size()) fail($sformatf("%s: missing %s", what, describe_event(wanted[i])));
+      else if (i >= wanted.size()) fail($sformatf("%s: extra %s", what, describe_event(watched[i])));
+      else if (watched[i] != wanted[i]) fail($sformatf("%s: event %0d is %s, expected %s", what, i,
+                                                       describe_event(watched[i]), describe_event(wanted[i])));
+    end
+    watch_on = 0;
+  endfunction
+
+  // One print behind an image that frees records of a full side
+  // Keys that get no image hold the rest of the side, so that the image leaves it holding 64 - freed records.
+  task automatic print_behind_image_case(int part, bit side, int freed, int delay, bit other, int image_gap);
+    bit [8:0] key;
+    bit [8:0] other_key;
+    bit [8:0] printed_key;
+    bit [31:0] printed_price;
+    int held;
+    longint image_number;
+    longint image_cycle;
+    book_event_t wanted [$];
+    int failures_before;
+    key = 9'(64 * part);
+    other_key = 9'(64 * part + 1);
+    held = RECORDS_PER_SIDE - freed;
+    printed_key = other ? other_key : key;
+    printed_price = other ? 32'd7000 : 32'd6000;
+    $display("print behind image: partition %0d side %0d, %0d records freed, print of %s %0d cycles after the image",
+             part, side, freed, other ? "another instrument" : "the same instrument", delay);
+    failures_before = failure_count;
+    restart_core();
+
+    // Fill the side to 64 records
+    for (int i = 0; i < held; i++) plan_print(9'(64 * part + 40 + i % 20), side, 32'(3000 + i), 32'd1, 0);
+    if (other) plan_levels(other_key, side, '{7000, 500});
+    drain("records of keys without images", 2000);
+    plan_levels(key, side, '{5000, 1000});
+    drain("image of the freeing key", 2000);
+    for (int i = 0; i < freed; i++) plan_print(key, side, 32'd5000, 32'd1, 0);
+    drain("records of the freeing key", 2000);
+    if (model.fewest_records(part, side) != RECORDS_PER_SIDE || model.read_register(REG_DROPS + 8'(part)) != 0) begin
+      fail($sformatf("bench: the model holds %0d records and counts %0d drops before the freeing image",
+                     model.fewest_records(part, side), model.read_register(REG_DROPS + 8'(part))));
+    end
+
+    // Freeing image at T, the print at T + delay, the next image of the printed key one or two cycles later
+    watch_key(printed_key, side);
+    plan_levels(key, side, '{6000, 500});
+    image_number = plan.images_planned;
+    plan.add_print_after(pack_print(printed_key, side, printed_price, 32'd50), image_number, delay - 1);
+    plan_levels(printed_key, side, '{printed_price, 450}, image_gap);
+    drain("print behind the freeing image", 2000);
+
+    // Check the cycles, the events and the drop count
+    image_cycle = image_accept_cycle[image_number - 1];
+    if (print_accept_cycle[prints_accepted - 1] != image_cycle + delay ||
+        image_accept_cycle[images_accepted - 1] != image_cycle + delay + 1 + image_gap) begin
+      fail($sformatf("bench: image at %0d, print at %0d and image at %0d, not the planned cycles", image_cycle,
+                     print_accept_cycle[prints_accepted - 1], image_accept_cycle[images_accepted - 1]));
+    end
+    if (!other) begin
+      wanted.push_back(make_event(EVENT_NEW_LEVEL, key, side, 0, 500));
+      wanted.push_back(make_event(EVENT_REMOVED_EXECUTION, key, side, 0, freed));
+      wanted.push_back(make_event(EVENT_REMOVED_CANCEL, key, side, 0, 1000 - freed));
+    end
+    wanted.push_back(make_event(EVENT_EXECUTION, printed_key, side, 0, 50));
+    wanted.push_back(make_event(EVENT_QUEUE, printed_key, side, 0, 450));
+    expect_watched($sformatf("print behind an image freeing %0d records", freed), wanted);
+    expect_register($sformatf("DROPS[%0d] after a print behind an image freeing %0d records", part, freed),
+                    REG_DROPS + 8'(part), 32'd0);
+    $display("print behind image: %0d held, %s", held,
+             failure_count == failures_before ? "stored and attributed" : "FAILED");
+  endtask
+
+  // Prints behind images that free records, from 55 down to 41 records held
+  task automatic run_print_behind_image();
+    int part;
+    bit side;
+    int cases;
+    ready_mode = 0;
+    cases = 0;
+    for (int delay = 1; delay <= 3; delay++) begin
+      for (int other = 0; other < 2; other++) begin
+        part = (cases % 2 == 0) ? 2 : 5;
+        print_behind_image_case(part, 1'(cases % 2), 10, delay, 1'(other), cases % 2);
+        cases++;
+      end
+    end
+    for (int freed = 9; freed <= 23; freed++) begin
+      if (freed == 10) continue;
+      part = (freed % 2 == 0) ? 2 : 5;
+      print_behind_image_case(part, 1'(freed / 2), freed, 1 + freed % 3, 1'(freed % 2), (freed / 3) % 2);
+    end
+  endtask
+
+  // Plan one image of a key and the events worked out for it
+  task automatic record_life_image(bit [8:0] instrument, bit side, bit [31:0] levels [$], book_event_t wanted [$],
+                                   string what);
+    watch_key(instrument, side);
+    plan_levels(instrument, side, levels);
+    drain(what, 2000);
+    expect_watched(what, wanted);
+  endtask
+
+  // Record life: records freed by the second image of their key, the older ones giving up quantity first
+  task automatic run_record_life();
+    int part;
+    bit side;
+    bit [31:0] levels [$];
+    bit [8:0] key;
+    bit [8:0] filler_key;
+    book_event_t no_events [$];
+    ready_mode = 0;
+    part = 6;
+    side = 1'b0;
+
+    // 64 records at shown levels, which no image lowers
+    $display("record life: 64 records at levels that five more images show unchanged");
+    for (int round = 0; round < 6; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        levels.delete();
+        for (int r = 0; r < RANK_COUNT; r++) begin
+          levels.push_back(32'(5000 + 100 * k + r));
+          levels.push_back(32'd1000);
+        end
+        plan_levels(9'(64 * part + k), side, levels);
+      end
+      drain($sformatf("record life, images of round %0d", round), 4000);
+      if (round == 0) begin
+        for (int k = 0; k < 8; k++) begin
+          for (int r = 0; r < RANK_COUNT; r++) plan_print(9'(64 * part + k), side, 32'(5000 + 100 * k + r), 32'd1, 0);
+        end
+        drain("record life, 64 prints", 2000);
+        if (model.fewest_records(part, side) != RECORDS_PER_SIDE ||
+            model.read_register(REG_DROPS + 8'(part)) != 0) begin
+          fail($sformatf("bench: the model holds %0d records with %0d drops after 64 prints",
+                         model.fewest_records(part, side), model.read_register(REG_DROPS + 8'(part))));
+        end
+      end
+    end
+    if (model.held_records(part, side) != 0) fail($sformatf("bench: the model still holds %0d records",
+                                                            model.held_records(part, side)));
+
+    // A print of a new key is stored and attributed
+    key = 9'(64 * part + 40);
+    record_life_image(key, side, '{7777, 500}, '{make_event(EVENT_NEW_LEVEL, key, side, 0, 500)}, "new key");
+    plan_print(key, side, 32'd7777, 32'd50, 0);
+    drain("print of the new key", 2000);
+    record_life_image(key, side, '{7777, 450}, '{make_event(EVENT_EXECUTION, key, side, 0, 50),
+                                                 make_event(EVENT_QUEUE, key, side, 0, 450)}, "new key attributed");
+    expect_register("DROPS after the records' second images", REG_DROPS + 8'(part), 32'd0);
+
+    // A print that the next image does not show yet counts once, at the image after it
+    $display("record life: a print counted by the second image after it and freed there");
+    restart_core();
+    part = 1;
+    side = 1'b1;
+    key = 9'(64 * part + 9);
+    record_life_image(key, side, '{400, 100}, '{make_event(EVENT_NEW_LEVEL, key, side, 0, 100)}, "life, first image");
+    plan_print(key, side, 32'd400, 32'd10, 0);
+    record_life_image(key, side, '{400, 100}, no_events, "life, image that does not show the print yet");
+    record_life_image(key, side, '{400, 95}, '{make_event(EVENT_EXECUTION, key, side, 0, 5),
+                                               make_event(EVENT_QUEUE, key, side, 0, 95)}, "life, second image");
+    record_life_image(key, side, '{400, 90}, '{make_event(EVENT_CANCEL, key, side, 0, 5),
+                                               make_event(EVENT_QUEUE, key, side, 0, 90)}, "life, third image");
+
+    // The older record gives up its quantity first, though the newer one stands in a lower entry
+    // A filler print of another key takes entry 0 before the older record, and its image frees it before the newer
+    // record is stored.
+    $display("record life: the older of two records at one price gives up its quantity first");
+    restart_core();
+    key = 9'(64 * part + 12);
+    filler_key = 9'(64 * part + 13);
+    record_life_image(filler_key, side, '{900, 10}, '{make_event(EVENT_NEW_LEVEL, filler_key, side, 0, 10)},
+                      "filler key");
+    record_life_image(key, side, '{600, 100}, '{make_event(EVENT_NEW_LEVEL, key, side, 0, 100)}, "oldest, first image");
+    plan_print(filler_key, side, 32'd999, 32'd1, 0);
+    plan_print(key, side, 32'd600, 32'd10, 0);
+    drain("filler and older prints", 2000);
+    record_life_image(key, side, '{600, 100}, no_events, "oldest, image that shows the older print unchanged");
+    record_life_image(filler_key, side, '{900, 10}, no_events, "filler freed");
+    plan_print(key, side, 32'd600, 32'd10, 0);
+    drain("newer print", 2000);
+    record_life_image(key, side, '{600, 95}, '{make_event(EVENT_EXECUTION, key, side, 0, 5),
+                                               make_event(EVENT_QUEUE, key, side, 0, 95)}, "oldest, older record used");
+    record_life_image(key, side, '{600, 80}, '{make_event(EVENT_EXECUTION, key, side, 0, 10),
+                                               make_event(EVENT_CANCEL, key, side, 0, 5),
+                                               make_event(EVENT_QUEUE, key, side, 0, 80)}, "oldest, newer record used");
+    expect_all_registers();
+  endtask
+
   // Power-on reset of both domains
   task automatic power_on_reset();
     rst_n = 1'b0;
@@ -2502,6 +2721,8 @@ module event_reconstructor_tb;
       "discard_core_reset": return 200000;
       "discard_workload": return 30000;
       "merge_rotation": return 30000;
+      "print_behind_image": return 60000;
+      "record_life": return 20000;
       default: return 0;
     endcase
   endfunction
@@ -2540,6 +2761,8 @@ module event_reconstructor_tb;
       "discard_core_reset": return 15;
       "discard_workload": return 16;
       "merge_rotation": return 17;
+      "print_behind_image": return 18;
+      "record_life": return 19;
       default: return -1;
     endcase
   endfunction
@@ -2574,6 +2797,8 @@ module event_reconstructor_tb;
   always begin wait (test_started == 15); run_discard_core_reset(); finish_test(); end
   always begin wait (test_started == 16); run_discard_workload(); finish_test(); end
   always begin wait (test_started == 17); run_merge_rotation(); finish_test(); end
+  always begin wait (test_started == 18); run_print_behind_image(); finish_test(); end
+  always begin wait (test_started == 19); run_record_life(); finish_test(); end
 
   // Split +test into the tests of the run, separated by '+'
   function automatic void split_tests(string names, ref string tests [$]);
