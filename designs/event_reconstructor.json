@@ -76,7 +76,7 @@
       "+test=trades+print_behind_image",
       "+test=backpressure",
       "+test=registers",
-      "+test=core_reset",
+      "+test=core_reset+ring_read_core_reset",
       "+test=ring_reset",
       "+test=both_resets",
       "+test=ring_reset_sweep+core_reset_sweep",

@@ -2670,6 +2670,57 @@ module event_reconstructor_tb;
     expect_all_registers();
   endtask
 
+  // Core reset swept over the handshake of a ring read of IMAGES[0]
+  task automatic run_ring_read_core_reset();
+    bit [7:0] bytes [$];
+    longint start;
+    ring_result_t result;
+    bit [31:0] held;
+    bit [31:0] value;
+    bit [1:0] op;
+    bit data_same;
+    ready_mode = 0;
+    for (int offset = 0; offset < 40; offset++) begin
+      for (int i = 0; i < 2 + offset % 5; i++) plan_image(shaper.full_book(9'(2 + i), 1'(i)));
+      drain("images of partition 0", 2000);
+      held = model.read_register(REG_IMAGES);
+
+      // Read, with rst_n low for 20 cycles from a point of the handshake
+      bytes.delete();
+      for (int i = 0; i < 6; i++) bytes.push_back(frame_bytes_at(2'd1, NODE_ID, REG_IMAGES, 32'hA55A_C33C, i));
+      while (ring_cycle < ring_next_free) @(negedge ring_clk);
+      fork
+        ring_send(bytes, start);
+        begin
+          wait_ring_cycles(4);
+          wait_cycles(3 * offset);
+          pulse_core_reset(20);
+        end
+      join
+      ring_next_free = start + 6 + RING_GAP;
+      while (ring_cycle < start + 14) @(negedge ring_clk);
+      while (awaiting_ready) @(negedge clk);
+      shaper.forget();
+
+      // One value the register held, or refused
+      if (!find_result(start, result)) begin
+        fail($sformatf("read with a core reset %0d cycles in: frame not seen on ring_out", 3 * offset));
+      end else begin
+        op = result.left[0][7:6];
+        value = {result.left[5], result.left[4], result.left[3], result.left[2]};
+        data_same = value == 32'hA55A_C33C;
+        $display("ring read with a core reset %0d cycles in: operation %0d, value %h, %0d before the reset",
+                 3 * offset, op, value, held);
+        if (!((op == 2'd2 && (value == held || value == 32'd0)) || (op == 2'd3 && data_same))) begin
+          fail($sformatf("read with a core reset %0d cycles in: operation %0d with %h, the register held %h and then 0",
+                         3 * offset, op, value, held));
+        end
+      end
+      expect_register("IMAGES[0] after a core reset in a read", REG_IMAGES, 32'd0);
+    end
+    expect_all_registers();
+  endtask
+
   // Power-on reset of both domains
   task automatic power_on_reset();
     rst_n = 1'b0;
@@ -2723,6 +2774,7 @@ module event_reconstructor_tb;
       "merge_rotation": return 30000;
       "print_behind_image": return 60000;
       "record_life": return 20000;
+      "ring_read_core_reset": return 120000;
       default: return 0;
     endcase
   endfunction
@@ -2763,6 +2815,7 @@ module event_reconstructor_tb;
       "merge_rotation": return 17;
       "print_behind_image": return 18;
       "record_life": return 19;
+      "ring_read_core_reset": return 20;
       default: return -1;
     endcase
   endfunction
@@ -2799,6 +2852,7 @@ module event_reconstructor_tb;
   always begin wait (test_started == 17); run_merge_rotation(); finish_test(); end
   always begin wait (test_started == 18); run_print_behind_image(); finish_test(); end
   always begin wait (test_started == 19); run_record_life(); finish_test(); end
+  always begin wait (test_started == 20); run_ring_read_core_reset(); finish_test(); end
 
   // Split +test into the tests of the run, separated by '+'
   function automatic void split_tests(string names, ref string tests [$]);
@@ -2894,6 +2948,32 @@ module event_reconstructor_tb;
       $display("BENCH FAIL: %0d failures", failure_count);
     end
     $finish;
+  end
+
+endmodule
+
+// Core side of the register ring's handshake
+// Sign-off's bench may not reach inside the design, so this check is bound only in runs on the RTL outside it, to
+// register_file (u_register_ring.u_registers), whose ports request and acknowledge it watches: an acknowledge high
+// with the request high at one clk edge must still be high at the next, whatever the core reset does.
+module ring_acknowledge_check (
+  input logic clk,
+  input logic request,
+  input logic acknowledge
+);
+
+  import bench_pkg::*;
+
+  bit held = 0;
+  longint edges = 0;
+
+  // Sample between the edges, where both are settled
+  always @(negedge clk) begin
+    edges++;
+    if (held && acknowledge !== 1'b1) begin
+      fail($sformatf("core acknowledge fell with the request high at %0t", $realtime));
+    end
+    held = acknowledge === 1'b1 && request === 1'b1;
   end
 
 endmodule
