@@ -909,12 +909,30 @@ module event_reconstructor_tb;
     expect_register("SEQUENCE after the wrap", REG_SEQUENCE, model.read_register(REG_SEQUENCE));
   endtask
 
-  // Uncontended latency, each partition and both phases
+  // Cycles from the acceptance of the image last planned to its first event on evt_
+  task automatic measure_latency(string what, output longint latency);
+    longint accepted;
+    latency_armed = 1;
+    while (images_done < plan.images_planned) @(negedge clk);
+    accepted = image_accept_cycle[images_done - 1];
+    while (latency_armed && cycle < accepted + 200) @(negedge clk);
+    latency = latency_event_cycle - accepted;
+    if (latency_armed) begin
+      fail($sformatf("latency: %s gave no event 200 cycles after its image at %0d", what, accepted));
+      latency = 200;
+    end
+    latency_armed = 0;
+  endtask
+
+  // Uncontended latency, each partition and both phases, then images with records
   task automatic run_latency();
     depth_image image;
-    longint accepted;
     longint latency;
     longint worst;
+    int bound;
+    int counts [9];
+    int rank;
+    bit [8:0] key;
     worst = 0;
     for (int part = 0; part < PARTITION_COUNT; part++) begin
       for (int phase = 0; phase < 2; phase++) begin
@@ -922,9 +940,7 @@ module event_reconstructor_tb;
         wait_cycles(phase);
         image = shaper.full_book(9'(64 * part + 17 + phase), 1'(phase));
         plan_image(image);
-        latency_armed = 1;
         while (images_done < plan.images_planned) @(negedge clk);
-        accepted = image_accept_cycle[images_done - 1];
         for (int p = 0; p < PARTITION_COUNT; p++) begin
           foreach (model.partitions[p].expected[i]) begin
             if (model.partitions[p].expected[i].kind != EVENT_NEW_LEVEL) begin
@@ -932,22 +948,53 @@ module event_reconstructor_tb;
             end
           end
         end
-        while (latency_armed && cycle < accepted + 200) @(negedge clk);
-        latency = latency_event_cycle - accepted;
-        if (latency_armed) fail($sformatf("latency: no event 200 cycles after image at %0d", accepted));
-        else if (latency > 16) fail($sformatf("latency: partition %0d took %0d cycles", part, latency));
-        latency_armed = 0;
+        measure_latency($sformatf("partition %0d phase %0d", part, phase), latency);
+        if (latency > 16) fail($sformatf("latency: partition %0d took %0d cycles", part, latency));
         if (latency > worst) worst = latency;
         $display("latency: partition %0d phase %0d took %0d cycles", part, phase, latency);
       end
     end
-    $display("FIGURE latency_cycles %0d", worst);
 
     // Same keys again: matched levels
     for (int part = 0; part < PARTITION_COUNT; part++) begin
       plan_image(shaper.shift_in(9'(64 * part + 17), 1'b0));
     end
     drain("latency second images");
+
+    // Images that lower one level after k prints at it, each record walked in its own cycle
+    // With no print, the image lowers the level by 5 so that it still gives events.
+    counts = '{0, 1, 2, 3, 4, 8, 16, 32, 64};
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int pick = 0; pick < 2; pick++) begin
+        rank = pick * (RANK_COUNT - 1);
+        key = 9'(64 * 4 + 30 + 2 * phase + pick);
+        image = new(key, 1'b0);
+        for (int r = 0; r < RANK_COUNT; r++) image.set_level(r, 32'(70000 - 10 * r), 32'd1000);
+        shaper.remember(image);
+        plan_image(image);
+        drain($sformatf("latency book for rank %0d phase %0d", rank, phase), 2000);
+        foreach (counts[i]) begin
+          for (int k = 0; k < counts[i]; k++) plan_print(key, 1'b0, image.price[rank], 32'd5, 0);
+          drain($sformatf("%0d prints at rank %0d", counts[i], rank), 2000);
+          image = image.copy();
+          image.quantity[rank] -= (counts[i] == 0) ? 32'd5 : 32'(5 * counts[i]);
+          shaper.remember(image);
+          wait_cycles(phase);
+          plan_image(image);
+          measure_latency($sformatf("%0d records at rank %0d", counts[i], rank), latency);
+          bound = (counts[i] <= 2) ? 16 : 14 + counts[i];
+          $display("latency: %0d records at rank %0d phase %0d took %0d cycles, bound %0d", counts[i], rank, phase,
+                   latency, bound);
+          if (latency > bound) begin
+            fail($sformatf("latency: %0d records at rank %0d phase %0d took %0d cycles, above %0d", counts[i], rank,
+                           phase, latency, bound));
+          end
+          if (latency > worst) worst = latency;
+        end
+      end
+    end
+    drain("latency with records");
+    $display("FIGURE latency_cycles %0d", worst);
   endtask
 
   // Same-key images in consecutive slots, visibility of prints, window edges
