@@ -2548,13 +2548,16 @@ module event_reconstructor_tb;
     longint image_cycle;
     book_event_t wanted [$];
     int failures_before;
+    string printed;
     key = 9'(64 * part);
     other_key = 9'(64 * part + 1);
     held = RECORDS_PER_SIDE - freed;
     printed_key = other ? other_key : key;
     printed_price = other ? 32'd7000 : 32'd6000;
-    $display("print behind image: partition %0d side %0d, %0d records freed, print of %s %0d cycles after the image",
-             part, side, freed, other ? "another instrument" : "the same instrument", delay);
+    if (other) printed = "another instrument";
+    else printed = "the same instrument";
+    $display("print behind image: partition %0d side %0d, %0d records freed, print of %s at T+%0d", part, side,
+             freed, printed, delay);
     failures_before = failure_count;
     restart_core();
 
@@ -2596,8 +2599,8 @@ module event_reconstructor_tb;
     expect_watched($sformatf("print behind an image freeing %0d records", freed), wanted);
     expect_register($sformatf("DROPS[%0d] after a print behind an image freeing %0d records", part, freed),
                     REG_DROPS + 8'(part), 32'd0);
-    $display("print behind image: %0d held, %s", held,
-             failure_count == failures_before ? "stored and attributed" : "FAILED");
+    if (failure_count == failures_before) $display("print behind image: %0d held, stored and attributed", held);
+    else $display("print behind image: %0d held, FAILED", held);
   endtask
 
   // Prints behind images that free records, from 55 down to 41 records held
@@ -2921,6 +2924,7 @@ module event_reconstructor_tb;
     wait_cycles(8);
     random = new(32'(seed) * 32'h9E37_79B9 + 32'(name.len()));
     shaper = new(random);
+    failures_shown = 0;
     $display("run %s: test %s from a core reset at cycle %0d", test_name, name, cycle);
   endtask
 
@@ -2929,6 +2933,7 @@ module event_reconstructor_tb;
     int hand_failures;
     string tests [$];
     longint budget;
+    int failures_before;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     void'($value$plusargs("test=%s", test_name));
@@ -2971,11 +2976,12 @@ module event_reconstructor_tb;
     wait (power_on_done);
     $display("reset done at cycle %0d", cycle);
     foreach (tests[i]) begin
-      if (i > 0) begin
-        drain($sformatf("end of %s", tests[i-1]));
-        start_next_test(tests[i]);
-      end
+      if (i > 0) start_next_test(tests[i]);
+      failures_before = failure_count;
       run_test(tests[i]);
+      drain($sformatf("end of %s", tests[i]));
+      $display("run %s: test %s ended at cycle %0d with %0d failures", test_name, tests[i], cycle,
+               failure_count - failures_before);
     end
 
     // Final drain and counters
