@@ -342,24 +342,32 @@ Each kept print is stored as a record of its key, price and quantity, one
 record per print (up to release 1.2 every print is kept; see Discarded prints). An image uses the records of its key that are visible to it (see Order of
 prints and images). For each decrease at a prior level with price ``x``, ``e``
 is the smaller of the decrease and the total quantity of the visible records at
-price ``x``, and that total is lowered by ``e``. After the image, a record with
-quantity left whose price is the price of one of the image's non-empty levels
-stays for the next image of the key. Every other record of the key is freed. A
-print at a price that no level shows therefore never counts, and one that the
-image does not yet show is attributed by a later image.
+price ``x``, and that total is lowered by ``e``. The quantity is taken first from
+the records that an earlier image has kept, then from the others. Which records
+of one price and age give it up is free. It changes only how many records stay
+held, never an event.
 
-Each side of a partition has 64 records. A print that arrives when its side has
-no free record is dropped. It then counts in the ``DROPS`` register of its
-partition and is never attributed. A print is always stored while fewer than 56
-records of its side are held. Between 56 and 64 held records, whether the
-records of an image still in the pipeline are free yet depends on timing, so the
-outcome there is free.
+After the image, a record with quantity left whose price is the price of one of
+the image's non-empty levels stays for the next image of the key, unless an
+earlier image has kept it already. Every other record of the key is freed. A
+record is therefore attributed by at most two images, and the second image of
+its key after its print frees it at the latest. A print at a price that no
+level shows never counts, and one that the next image does not show yet is
+attributed by the image after it.
+
+Each side of a partition has 64 records. For a print, the held records of its
+side are those stored and not freed by an image accepted before the print. A
+print is always stored while fewer than 56 records of its side are held, and
+whether it is stored with 56 to 63 held is not specified. A print that is not
+stored is dropped. It then counts in the ``DROPS`` register of its partition and
+is never attributed.
 
 An image takes one extra cycle for each record beyond two that its search finds,
-and holds its partition for that time. A same-key image in the next slot also
-finds the entries that the image before it is still freeing, which attribute
-nothing but take their cycle. A print waits while the record engine writes back
-an entry of its side.
+and holds its partition for that time. A same-key image in the next slot waits
+to search until the image before it has written back its records. A print waits
+while the record engine writes back an entry of its side, and a print that
+finds no free record also waits while the engine holds records of its side for
+earlier images.
 
 Order of prints and images
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -371,8 +379,10 @@ they have the same key. A print accepted after it is not. A print and an image
 of different partitions have no order.
 
 Images of one partition are processed in the order they were accepted, and the
-events of one partition leave in that order. Events of different partitions
-interleave freely. A same-key image may follow in the next accepted slot, and it
+events of one partition leave in that order. The top takes the heads of the
+partitions with events waiting round-robin, up to four a beat, so while more
+than four partitions have events waiting each gets a lane at least every second
+beat. A same-key image may follow in the next accepted slot, and it
 sees the result of the image before it, with the same events as with any gap.
 
 Register ring
@@ -383,8 +393,9 @@ Frames
 
 The ring carries frames of six bytes, one byte per ``ring_clk`` cycle with
 ``ring_in_valid`` high. The first valid byte after a cycle with ``ring_in_valid``
-low starts a frame. A run of valid bytes shorter than six is forwarded and changes
-no register, and the bytes of a run after its sixth are forwarded and not acted on.
+low starts a frame. A run of valid bytes shorter than six is forwarded unchanged
+and changes no register, and the bytes of a run after its sixth are forwarded and
+not acted on.
 
 .. list-table::
    :header-rows: 1
@@ -421,12 +432,21 @@ with operation 3 and its other bytes unchanged, and nothing is accessed.
 
 A read starts when the frame's fifth byte arrives, early enough for the value to
 reach the ring side before byte 0 leaves. A write starts when the sixth byte
-arrives. A run of exactly five valid bytes therefore starts a read whose value is
-never sent, and since no register changes when it is read, only the handshake
-sees it.
+arrives. A five-byte read run for this node therefore starts a read whose value
+is never sent.
+
+At the rated clocks an access leaves its handshake five ``ring_clk`` cycles after
+the edge that starts it. The next run can bring its fifth byte no sooner than the
+sixth edge, so it never finds the handshake busy. A frame for this node is
+therefore refused only from a core reset taking effect until at most seven
+``ring_clk`` cycles after ``rst_n`` rises.
 
 A started write leaves with operation 0 and is always performed, if need be
-after a core reset ends. A started read leaves with operation 2 and the value in
+after a core reset ends. Outside a core reset it acts on the registers within
+one ``ring_clk`` cycle of the edge that takes its sixth byte. If a core reset
+takes effect while the write is in its handshake, the register ends with the
+written value when the core had not yet performed the write, and with its reset
+value when it had. A started read leaves with operation 2 and the value in
 bytes 2 to 5 when the value has reached the ring side by the time byte 0
 leaves, which it always does when the core is not reset. Otherwise it leaves
 with operation 3 and bytes 2 to 5 unchanged.
@@ -458,15 +478,15 @@ Registers are 32 bits wide and live in the core clock domain.
      - ``SEQUENCE``
      - read
      - 0
-     - next sequence stamp in ``[15:0]``
+     - next sequence stamp in ``[15:0]``, bits above 15 read 0
    * - 0x10 + ``p``
      - ``IMAGES``
-     - read, write clears
+     - read, a write of any value clears
      - 0
      - images processed by partition ``p``, wrapping
    * - 0x18 + ``p``
      - ``DROPS``
-     - read, write clears
+     - read, a write of any value clears
      - 0
      - kept prints dropped by partition ``p`` for want of a free record,
        wrapping
@@ -487,13 +507,18 @@ Throughput and latency
 A partition processes one image every two cycles while each image gives at most
 two events and has at most two visible records. The event path of a partition
 passes one event per cycle, so an image with more events holds the partition
-for one cycle for each event beyond two. The top accepts one image per cycle when
+for one cycle for each event beyond two. An image with more than two events and
+more than two visible records holds it for at most the sum of this cost and that
+of its records (see Trade attribution). The top accepts one image per cycle when
 consecutive images go to partitions that can take them. With images spread over
 four or more partitions, that holds at up to four events per image.
 
 From the cycle an image is accepted at ``img_`` to the cycle its first event is
 on ``evt_data`` with ``evt_valid`` high takes at most 16 cycles, when nothing else
-is in the partition or the event path and ``evt_ready`` is high.
+is in the partition or the event path and ``evt_ready`` is high. An image with
+``k`` visible records, ``k`` above two, takes at most ``14 + k`` cycles under the
+same conditions (78 cycles at 64 records), because its records are attributed
+one per cycle and every stage holds until the last.
 
 The top holds ``evt_data`` stable while ``evt_valid`` is high and ``evt_ready``
 low. Sequence stamps count events, not beats. Lane 0 of a beat carries the stamp
@@ -519,18 +544,21 @@ Resets
      - the ring node, including bytes in its delay line, which are lost
 
 Each reset is taken into its own domain through two flip-flops, at assertion as
-well as at release, so its effect starts two or three cycles after the port
-changes. While ``rst_n`` is low, and until every partition is ready again,
-``img_ready`` and ``trd_ready`` are low and ``evt_valid`` is low. The ports are
-ready again within 16 cycles after ``rst_n`` rises. A transfer in flight at a
-port when its reset takes effect is lost.
+well as at release. The core reset takes effect at the fourth ``clk`` edge after
+``rst_n`` falls (the fifth when the fall meets an edge), at most four cycles after
+the fall. From that edge until every partition is ready again, ``img_ready``,
+``trd_ready`` and ``evt_valid`` are low. A transfer accepted before that edge and
+not yet complete is lost. The ports are ready again within 16 cycles after
+``rst_n`` rises.
 
 A core reset alone leaves the ring node running. Frames for this node are then
 refused with operation 3, except an access already started, which completes when
 the core leaves reset. A ring reset alone leaves the core running with its
 registers unchanged. Whether an access that was in its handshake when
-``ring_rst_n`` fell is performed depends on timing. The next access after the
-ring reset ends is performed normally.
+``ring_rst_n`` fell is performed depends on timing. Of a run of valid bytes under
+way when the ring reset ends, the bytes after the reset are forwarded unchanged,
+and the run is not acted on. The next access after the ring reset ends is
+performed normally.
 
 Scan
 ----
