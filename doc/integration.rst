@@ -403,11 +403,13 @@ Resets
      - the next access after the release is performed
 
 Start both clocks, assert both resets, hold each for at least its minimum
-length, and release them in either order. Each reset takes effect two or three
-cycles of its own clock after the pin changes, at assertion and at release.
-While ``rst_n`` is low, and until every partition is ready again,
-``img_ready`` and ``trd_ready`` stay low and ``evt_valid`` stays low, so your
-sources only need to wait for ready. Each reset can also be asserted alone: a
+length, and release them in either order. Each reset passes two flip-flops of
+its own clock, at assertion and at release. The core reset takes effect at the
+fourth ``clk`` edge after ``rst_n`` falls (the fifth when the fall meets an
+edge), at most four cycles after the fall. From that edge until every partition
+is ready again, ``img_ready``, ``trd_ready`` and ``evt_valid`` are low, so your
+sources only need to wait for ready. A transfer accepted before that edge and
+not yet complete is lost. Each reset can also be asserted alone: a
 core reset leaves the ring node forwarding frames and refusing its own, and a
 ring reset leaves the core running with its registers unchanged. The
 interface gives the behaviour of an access caught by either reset.
