@@ -158,11 +158,12 @@ Hold
 Two units can hold the pipeline. ``event_packer`` holds when the image in stage
 11 has more events than it can write before the next image arrives, or when the
 FIFO has fewer than 24 free entries. ``trade_attribution`` holds when an image in
-stage 5 needs the record read port while the previous image still reads, or when
-the image in stage 8 still has records to attribute. The hold is formed from
-registered state only, because it reaches the clock gate of every pipeline
-register. In a held cycle no stage advances, no SRAM read or write of the
-pipeline is issued, and registered SRAM data stays. The record engine of
+stage 5 needs the record read port while the previous image still reads, when it
+waits for an image of its key ahead to write back its records (see Record
+engine), or when the image in stage 8 still has records to attribute. The hold
+is formed from registered state only, because it reaches the clock gate of every
+pipeline register. In a held cycle no stage advances, no SRAM read or write of
+the pipeline is issued, and registered SRAM data stays. The record engine of
 ``trade_attribution`` and the packer's output side keep working through a hold.
 
 Loops
@@ -183,17 +184,17 @@ reads before the write-back, so stage 9 compares its key with the image in stage
 write.
 
 Trade records. The records of an image are read, attributed and written back
-one per cycle. A record that the engine writes back after a later image read it
-is taken from the write, not the read (see Record engine).
+one per cycle. A same-key image in the next slot starts its search only after
+the image ahead has written back its records (see Record engine).
 
 Trade records
 -------------
 
 Each side has a 64-entry trade buffer, one record of price and quantity in each
-entry. A directory in flip-flops holds, for each entry, a valid bit and the
-instrument. A print is stored in the lowest free entry that no image in the
-engine is using. An image's records are the valid entries with its instrument,
-in the directory of its side.
+entry. A directory in flip-flops holds, for each entry, a valid bit, an age bit
+and the instrument. A print is stored in the lowest free entry that no image in
+the engine is using. An image's records are the valid entries with its
+instrument, in the directory of its side.
 
 Order
 ~~~~~
@@ -207,26 +208,35 @@ search. Counts compare modulo 256, which holds because fewer than 128 of either
 can be in flight. Neither wait can block the other, because a print waits only
 for earlier images and an image only for earlier prints.
 
+A print that finds no free entry waits while the engine holds entries of its
+side for earlier images, since writing them back may free some. It is dropped
+only if no entry is free once they are written back. This wait blocks nothing
+either, because every image in the engine is earlier than the print and the
+images after it wait for it.
+
 Record engine
 ~~~~~~~~~~~~~
 
 In stage 5 the engine takes the image's match set (the directory search) and
-issues the read of its lowest entry. It issues one read per cycle, lowest entry
-first, and clears each entry from the set as it reads it. Data registered one
-cycle after the read is attributed in the next cycle, starting in stage 7. For a
-record at price ``x`` the engine finds the first non-empty prior rank ``j`` with
-price ``x``. It attributes ``u = min(quantity, decrease_j - e_j)`` and adds ``u``
-to ``e_j``. The rest, ``quantity - u``, is written back to the entry in the same
-cycle. It stays valid when the rest is above zero and ``x`` is the price of a
-non-empty new level, and otherwise the entry is freed and written with quantity
-zero.
+issues one read per cycle, clearing each entry from the set as it reads it. It
+reads the entries with the age bit set first and the others after them, lowest
+entry first in each group. Data registered one cycle after the read is
+attributed in the next cycle, starting in stage 7. For a record at price ``x``
+the engine finds the first non-empty prior rank ``j`` with price ``x``. It
+attributes ``u = min(quantity, decrease_j - e_j)`` and adds ``u`` to ``e_j``.
+The rest, ``quantity - u``, is written back to the entry in the same cycle. It
+stays valid when the rest is above zero, ``x`` is the price of a non-empty new
+level and the age bit is clear, and its age bit is then set. Otherwise the
+entry is freed and written with quantity zero. A stored print clears the age
+bit, so a record is attributed by at most two images of its key, and an image
+takes quantity at a price from the records that it frees before the others.
 
-A later same-key image may have read an entry before the engine wrote it back.
-Each registered record is therefore compared with every engine write until it is
-attributed, and takes the written value on a match. Print stores are not
-compared, because a print never takes an entry that is in an image's match set.
-An entry that the earlier image freed reads as quantity zero and attributes
-nothing.
+The search in stage 5 waits while an image of the same key in stage 7 or 8
+still has records in flight or queued, so that the age bits of the key's entries
+are settled before the image orders its reads. Each registered record is also
+compared with every engine write until it is attributed, and takes the written
+value on a match. Print stores are not compared, because a print never takes an
+entry that is in an image's match set.
 
 The engine needs ``k`` cycles for ``k`` records and the slot has two, so an image
 with more than two records holds the pipeline for ``k - 2`` cycles.
