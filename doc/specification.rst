@@ -150,7 +150,11 @@ is not held), so at most every second stage holds an image.
 With one cycle of ingress at the top and two at the merge, the first event of an
 uncontended image reaches ``evt_`` 16 cycles after ``img_`` accepted it, when
 the image finds the phase right. It waits at most one cycle for the phase, and
-the bound is then met by the one spare cycle of the partition's thirteen.
+the bound is then met by the one spare cycle of the partition's thirteen. An
+image with ``k`` records, ``k`` above two, holds every stage while stage 8
+attributes them one per cycle, so its first event comes at most ``14 + k``
+cycles after acceptance (78 at 64 records). The budget of 16 cycles therefore
+holds for images with at most two records.
 
 Hold
 ~~~~
