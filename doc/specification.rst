@@ -313,6 +313,21 @@ Top
 Both steer units hold ready low and their credits at zero until each partition
 has returned its first credits after reset.
 
+While more than four heads wait, ``event_merge`` starts the order of the next
+beat at the first head left waiting, so each waiting partition gets a lane at
+least every second beat.
+
+The register file raises its acknowledge when it has performed the ring's
+request, and holds it high while the request is high, whatever the core reset
+does. ``read_data`` stays stable from the acknowledge until the request falls.
+An access acknowledged before a core reset is not performed again. An access
+that the core had not performed when the reset took effect is performed after
+the reset ends, so a read then returns the value after the reset. A write
+performed before the reset takes effect leaves the register at its reset value
+if the reset clears that register. The assertion ``acknowledge_held`` checks at
+every ``clk`` edge that an acknowledge high with the request high stays high at
+the next edge.
+
 Discarded prints (release 1.3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -744,7 +759,8 @@ Budgets
    * - top throughput
      - one image per cycle at up to four events per image
    * - latency
-     - at most 16 cycles from ``img_`` to ``evt_``
+     - at most 16 cycles from ``img_`` to ``evt_``, which an image with more
+       than two records may exceed (see Pipeline)
    * - static IR at workload power
      - partition 0.5%, top 1.9%
 
