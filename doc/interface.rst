@@ -436,10 +436,9 @@ arrives. A five-byte read run for this node therefore starts a read whose value
 is never sent.
 
 At the rated clocks an access leaves its handshake five ``ring_clk`` cycles after
-the edge that starts it. The next run can bring its fifth byte no sooner than the
-sixth edge, so it never finds the handshake busy. A frame for this node is
-therefore refused only from a core reset taking effect until at most seven
-``ring_clk`` cycles after ``rst_n`` rises.
+the edge that starts it, before the next run can bring its fifth byte. A frame
+for this node is therefore refused only from a core reset taking effect until at
+most seven ``ring_clk`` cycles after ``rst_n`` rises.
 
 A started write leaves with operation 0 and is always performed, if need be
 after a core reset ends. Outside a core reset it acts on the registers within
