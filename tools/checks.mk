@@ -302,7 +302,8 @@ clock-levels-broken:
 # The check binds into the kit's clock gate cell, which sign-off's bench may not do, so it runs here and on RTL alone.
 CLOCK_GATE_BUILD := $(CHECKS_BUILD)/clock_gates
 CLOCK_GATE_RUNS ?= workload burst latency same_key trades backpressure registers core_reset ring_reset both_resets \
-	ring_reset_sweep core_reset_sweep
+	ring_reset_sweep core_reset_sweep merge_rotation print_behind_image record_life ring_read_core_reset \
+	discard_mix discard_full_side discard_registers discard_core_reset discard_workload
 CLOCK_GATE_BENCH := model/reconstructor_model_pkg.sv tests/cases/hand_cases_pkg.sv tb/bench_pkg.sv \
 	tb/event_reconstructor_tb.sv tests/clock_gates/clock_gate_check.sv
 
@@ -349,6 +350,61 @@ clock-gates-broken:
 	else \
 		tail -n 20 $(CLOCK_GATE_MUTANT)/trades.log; \
 		echo "clock gates: FAIL, the run failed for another reason"; exit 1; \
+	fi
+
+# The core's acknowledge held while the ring's request is high, by a checker bound into the register file
+# Sign-off's bench may not reach inside the design, so the check runs here and on the RTL alone.
+RING_ACK_BUILD := $(CHECKS_BUILD)/ring_acknowledge
+RING_ACK_RUNS ?= core_reset+ring_read_core_reset both_resets core_reset_sweep
+RING_ACK_BENCH := model/reconstructor_model_pkg.sv tests/cases/hand_cases_pkg.sv tb/bench_pkg.sv \
+	tb/event_reconstructor_tb.sv
+
+# $(1) top file list, $(2) build folder, $(3) run
+ring_ack_run = poppy sim -f rtl/partition_models.f -f rtl/partition.f -f $(1) -v $(KIT_SEQUENTIAL) $(RING_ACK_BENCH) \
+	$(2)/bind.sv -nospecify --top event_reconstructor_tb --threads $(THREADS) --build-threads $(THREADS) \
+	--cache $(2)/cache +test=$(3)
+ring_ack_bind = echo 'bind register_file ring_acknowledge_check u_acknowledge_check (.clk(clk), .request(request), .acknowledge(acknowledge));' \
+	> $(1)/bind.sv
+
+.PHONY: ring-acknowledge ring-acknowledge-broken
+
+ring-acknowledge:
+	$(require_kit_cells)
+	@mkdir -p $(RING_ACK_BUILD)
+	@$(call ring_ack_bind,$(RING_ACK_BUILD))
+	@failed=0; for run in $(RING_ACK_RUNS); do \
+		$(call ring_ack_run,rtl/top.f,$(RING_ACK_BUILD),$$run) > $(RING_ACK_BUILD)/$$run.log 2>&1; \
+		if [ "$$(grep -c 'acknowledge fell' $(RING_ACK_BUILD)/$$run.log)" -eq 0 ] && \
+			[ "$$(grep -v '^\s*$$' $(RING_ACK_BUILD)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+			echo "ring acknowledge: $$run passed"; \
+		else \
+			grep -m 3 'BENCH FAIL\|acknowledge fell' $(RING_ACK_BUILD)/$$run.log; \
+			echo "ring acknowledge: $$run FAILED, see $(RING_ACK_BUILD)/$$run.log"; failed=1; \
+		fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "ring acknowledge: PASS"; else echo "ring acknowledge: FAIL"; exit 1; fi
+
+# Clear the acknowledge in a core reset whatever the request, as the register file did before, and expect a refusal
+RING_ACK_BROKEN := $(RING_ACK_BUILD)/reset_clears
+
+ring-acknowledge-broken:
+	$(require_kit_cells)
+	@mkdir -p $(RING_ACK_BROKEN)
+	@perl -0pe 's/if \(perform && !reset\) begin\n      acknowledge <= 1.b1;/if (reset) begin\n      acknowledge <= 1\x27b0;\n    end else if (perform) begin\n      acknowledge <= 1\x27b1;/ or die' \
+		rtl/top/register_file.sv > $(RING_ACK_BROKEN)/register_file.sv || \
+		{ echo "ring acknowledge: FAIL, no acknowledge to change in rtl/top/register_file.sv"; exit 1; }
+	@sed 's#^rtl/top/register_file.sv$$#$(RING_ACK_BROKEN)/register_file.sv#' rtl/top.f > $(RING_ACK_BROKEN)/top.f
+	@$(call ring_ack_bind,$(RING_ACK_BROKEN))
+	@echo "ring acknowledge: the acknowledge cleared by a core reset, which the check must refuse"
+	@if $(call ring_ack_run,$(RING_ACK_BROKEN)/top.f,$(RING_ACK_BROKEN),core_reset+ring_read_core_reset) \
+		> $(RING_ACK_BROKEN)/run.log 2>&1 && \
+		[ "$$(grep -v '^\s*$$' $(RING_ACK_BROKEN)/run.log | tail -n 1)" = "BENCH PASS" ]; then \
+		echo "ring acknowledge: FAIL, the run passed with the acknowledge cleared"; exit 1; \
+	elif grep -m 1 'acknowledge fell with the request high' $(RING_ACK_BROKEN)/run.log; then \
+		echo "ring acknowledge: the cleared acknowledge refused, as it must be"; \
+	else \
+		tail -n 20 $(RING_ACK_BROKEN)/run.log; \
+		echo "ring acknowledge: FAIL, the run failed for another reason"; exit 1; \
 	fi
 
 # Hold buffers by the pin they protect, and the scan links by their clocks, on each routed level
