@@ -70,7 +70,8 @@ Plan review
      - Latency is counted from ``img_`` to ``evt_``, with one cycle of ingress,
        twelve partition stages and two cycles of merge.
      - bench run ``test=latency`` (``latency_cycles`` at most 16)
-     - passes at 16 cycles (CI steps run by hand at 24d50ea)
+     - met at 16 cycles for images with at most two visible records; an image
+       with k more records takes 14 + k cycles (78 at 64), a listed miss
    * - 7
      - M9 straps only along bump columns give an estimated 4.7 to 9.4% of drop
        against the top's 1.9%.
