@@ -72,7 +72,7 @@
       "+test=workload",
       "+test=burst+merge_rotation",
       "+test=latency",
-      "+test=same_key+record_life",
+      "+test=same_key+record_life+record_order",
       "+test=trades+print_behind_image",
       "+test=backpressure",
       "+test=registers",

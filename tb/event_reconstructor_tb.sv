@@ -2720,6 +2720,167 @@ module event_reconstructor_tb;
     expect_all_registers();
   endtask
 
+  // Sum the watched executions of each rank and compare them with the hand-worked figures
+  function automatic void expect_executions(string what, int wanted [RANK_COUNT]);
+    int seen [RANK_COUNT];
+    foreach (seen[r]) seen[r] = 0;
+    foreach (watched[i]) begin
+      if (watched[i].kind == EVENT_EXECUTION) seen[watched[i].rank] += int'(watched[i].quantity);
+    end
+    for (int r = 0; r < RANK_COUNT; r++) begin
+      if (seen[r] != wanted[r]) fail($sformatf("%s: rank %0d executed %0d, expected %0d", what, r, seen[r], wanted[r]));
+    end
+    watch_on = 0;
+  endfunction
+
+  // Plan one image of a key, drain it and check its executions per rank
+  task automatic order_image(bit [8:0] instrument, bit side, bit [31:0] levels [$], int wanted [RANK_COUNT],
+                             string what);
+    watch_key(instrument, side);
+    plan_levels(instrument, side, levels);
+    drain(what, 3000);
+    expect_executions(what, wanted);
+  endtask
+
+  // Older and newer records of one key and price on both sides of an entry
+  // The side is laid out by prints of two other keys: the filler key's image frees its records, and the holder key
+  // gets no image, so its records stay. Each of the key's records carries 10.
+  task automatic record_order_case(int part, bit side, int fillers, int holders, bit holders_first, int older,
+                                   int newer, string what);
+    bit [8:0] key;
+    bit [8:0] filler_key;
+    bit [8:0] holder_key;
+    int none [RANK_COUNT];
+    int wanted [RANK_COUNT];
+    int older_taken;
+    int newer_taken;
+    key = 9'(64 * part + 21);
+    filler_key = 9'(64 * part + 22);
+    holder_key = 9'(64 * part + 23);
+    foreach (none[r]) none[r] = 0;
+    $display("record order: partition %0d side %0d, %s", part, side, what);
+    restart_core();
+
+    // Lay out fillers, holders and the older records
+    order_image(key, side, '{600, 1000}, none, "record order, first image");
+    order_image(filler_key, side, '{900, 10}, none, "record order, filler image");
+    for (int i = 0; i < fillers; i++) plan_print(filler_key, side, 32'd999, 32'd1, 0);
+    if (holders_first) for (int i = 0; i < holders; i++) plan_print(holder_key, side, 32'(700 + i), 32'd1, 0);
+    for (int i = 0; i < older; i++) plan_print(key, side, 32'd600, 32'd10, 0);
+    if (!holders_first) for (int i = 0; i < holders; i++) plan_print(holder_key, side, 32'(700 + i), 32'd1, 0);
+    drain("record order, older prints", 2000);
+
+    // Keep the older records and free the fillers, then store the newer ones
+    order_image(key, side, '{600, 1000}, none, "record order, image that keeps the older records");
+    order_image(filler_key, side, '{900, 10}, none, "record order, fillers freed");
+    for (int i = 0; i < newer; i++) plan_print(key, side, 32'd600, 32'd10, 0);
+    drain("record order, newer prints", 2000);
+
+    // The older records give up 15 first and are freed, the newer ones keep what is left of theirs
+    older_taken = 10 * older < 15 ? 10 * older : 15;
+    newer_taken = 15 - older_taken;
+    wanted = none;
+    wanted[0] = 15;
+    order_image(key, side, '{600, 985}, wanted, "record order, older records taken first");
+    wanted[0] = 10 * newer - newer_taken;
+    order_image(key, side, '{600, 975 - 10 * newer}, wanted, "record order, newer records taken next");
+    order_image(key, side, '{600, 900 - 10 * newer}, none, "record order, every record freed");
+  endtask
+
+  // Records at eight prices, queued behind the records of the image before
+  // The key ahead has six records, so the second image reads its own while the first still holds the stages.
+  task automatic record_prices_case(int part, bit side, bit other_side);
+    bit [8:0] ahead_key;
+    bit [8:0] key;
+    bit ahead_side;
+    bit [31:0] levels [$];
+    longint base;
+    int none [RANK_COUNT];
+    int wanted [RANK_COUNT];
+    ahead_key = 9'(64 * part + 29);
+    key = 9'(64 * part + 30);
+    ahead_side = side ^ other_side;
+    foreach (none[r]) none[r] = 0;
+    $display("record order: eight prices in partition %0d side %0d behind side %0d", part, side, ahead_side);
+    restart_core();
+    order_image(ahead_key, ahead_side, '{500, 1000}, none, "record prices, first image ahead");
+    for (int r = 0; r < RANK_COUNT; r++) begin
+      levels.push_back(32'(800 - r));
+      levels.push_back(32'd500);
+    end
+    order_image(key, side, levels, none, "record prices, first image");
+
+    // Store the prints in an order unlike the ranks, two at some prices
+    for (int i = 0; i < 6; i++) plan_print(ahead_key, ahead_side, 32'd500, 32'd5, 0);
+    for (int i = 0; i < 12; i++) plan_print(key, side, 32'(800 - (5 * i) % RANK_COUNT), 32'(3 + 2 * i), 0);
+    drain("record prices, prints", 2000);
+
+    // Both images in consecutive slots
+    foreach (wanted[r]) wanted[r] = 0;
+    for (int i = 0; i < 12; i++) wanted[(5 * i) % RANK_COUNT] += 3 + 2 * i;
+    levels.delete();
+    for (int r = 0; r < RANK_COUNT; r++) begin
+      levels.push_back(32'(800 - r));
+      levels.push_back(32'(500 - wanted[r] - r));
+    end
+    watch_key(key, side);
+    base = plan.images_planned;
+    plan_levels(ahead_key, ahead_side, '{500, 970});
+    plan_levels(key, side, levels);
+    drain("record prices, two images", 3000);
+    check_consecutive(base, 2);
+    expect_executions("record prices, every price executed", wanted);
+  endtask
+
+  // A same-key image in the next slot takes what the image before it left in the records
+  task automatic record_next_slot_case(int part, bit side, int records, int first_decrease, int second_decrease);
+    bit [8:0] key;
+    longint base;
+    int none [RANK_COUNT];
+    int total;
+    int first;
+    int second;
+    key = 9'(64 * part + 40 + records);
+    foreach (none[r]) none[r] = 0;
+    total = 10 * records;
+    first = first_decrease < total ? first_decrease : total;
+    second = total - first;
+    if (second > second_decrease) second = second_decrease;
+    $display("record order: next slot in partition %0d side %0d, %0d records, decreases %0d and %0d", part, side,
+             records, first_decrease, second_decrease);
+    restart_core();
+    order_image(key, side, '{600, 1000}, none, "next slot, first image");
+    for (int i = 0; i < records; i++) plan_print(key, side, 32'd600, 32'd10, 0);
+    drain("next slot, prints", 2000);
+
+    // Both images in consecutive slots, their executions together
+    watch_key(key, side);
+    base = plan.images_planned;
+    plan_levels(key, side, '{600, 32'(1000 - first_decrease)});
+    plan_levels(key, side, '{600, 32'(1000 - first_decrease - second_decrease)});
+    drain("next slot, two images", 3000);
+    check_consecutive(base, 2);
+    none[0] = first + second;
+    expect_executions("next slot, both images", none);
+  endtask
+
+  // Record order: older records first around entry 8 and at entry 45, records at eight prices, next-slot images
+  task automatic run_record_order();
+    ready_mode = 0;
+    for (int s = 0; s < 2; s++) begin
+      record_order_case(1, 1'(s), 8, 0, 0, 4, 4, "older records above entry 7, newer below");
+      record_order_case(1, 1'(s), 0, 8, 0, 4, 4, "older records below entry 8, newer above");
+      record_order_case(1, 1'(s), 6, 0, 0, 4, 8, "older records across entry 8, newer around them");
+      record_order_case(5, 1'(s), 0, 45, 1, 1, 2, "older record in entry 45, newer above");
+      record_order_case(5, 1'(s), 1, 44, 1, 1, 2, "older record in entry 45, newer in entry 0 and above");
+    end
+    for (int s = 0; s < 4; s++) record_prices_case(7, 1'(s % 2), 1'(s / 2));
+    for (int records = 1; records <= 3; records++) begin
+      record_next_slot_case(6, 1'(records % 2), records, 5, 20);
+      record_next_slot_case(6, 1'(records % 2), records, 15 * records, 10);
+    end
+  endtask
+
   // Core reset swept over the handshake of a ring read of IMAGES[0]
   task automatic run_ring_read_core_reset();
     bit [7:0] bytes [$];
@@ -2825,6 +2986,7 @@ module event_reconstructor_tb;
       "print_behind_image": return 60000;
       "record_life": return 20000;
       "ring_read_core_reset": return 120000;
+      "record_order": return 20000;
       default: return 0;
     endcase
   endfunction
@@ -2866,6 +3028,7 @@ module event_reconstructor_tb;
       "print_behind_image": return 18;
       "record_life": return 19;
       "ring_read_core_reset": return 20;
+      "record_order": return 21;
       default: return -1;
     endcase
   endfunction
@@ -2903,6 +3066,7 @@ module event_reconstructor_tb;
   always begin wait (test_started == 18); run_print_behind_image(); finish_test(); end
   always begin wait (test_started == 19); run_record_life(); finish_test(); end
   always begin wait (test_started == 20); run_ring_read_core_reset(); finish_test(); end
+  always begin wait (test_started == 21); run_record_order(); finish_test(); end
 
   // Split +test into the tests of the run, separated by '+'
   function automatic void split_tests(string names, ref string tests [$]);
