@@ -141,8 +141,9 @@ proc route_markers {label} {
 set eco_markers 0
 
 # Repair until the extracted layout meets timing and slew, for at most a few rounds
+# Three rounds left eight image-level inputs over their slew limit on detoured wires, which a fourth splits.
 routed_repair_trade
-set eco_rounds 3
+set eco_rounds 5
 set round 1
 while {![time_extracted $round] && $round <= $eco_rounds} {
   repair_round $round
