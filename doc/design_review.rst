@@ -71,7 +71,7 @@ Plan review
        twelve partition stages and two cycles of merge.
      - bench run ``test=latency`` (``latency_cycles`` at most 16)
      - met at 16 cycles for images with at most two visible records; an image
-       with k more records takes 14 + k cycles (78 at 64), a listed miss
+       with k records takes at most 14 + k cycles (78 at 64), a listed miss
    * - 7
      - M9 straps only along bump columns give an estimated 4.7 to 9.4% of drop
        against the top's 1.9%.
