@@ -8,11 +8,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # scan_en stays free here, so that gated registers are timed and the shift paths get hold repair.
 source constraints/book_partition/ports.sdc
 
-# evt_valid enables the top's event merge clock gates, 46 ps of setup behind the longest spine wire, where the spine
-# budget above left the top 12 ps short with the partition's output 185 ps past the mean arrival. The layout gives
-# the partition 200 ps less for it than sign-off does.
-set_output_delay {*}$outside -max 700 [get_ports evt_valid]
-
 # scan_en only changes with the chains shifting under the 10 ns shift clock, so its setup paths get eleven core
 # cycles (9.8 ns). Their hold check stays on the launching edge, so the shift paths still get hold repair.
 set_multicycle_path -setup 11 -from [get_ports scan_en]

@@ -99,11 +99,9 @@ proc repair_round {} {
   detailed_route -output_drc $::results/10_route_repair_drc.rpt -verbose 0
 }
 
-# Repair until timing is met, at most four times
-# Each round on the routes has closed most of what was left: from partition 0's evt_valid the spine wire to the
-# event merge's clock gates went from -101.8 to -25.0 and -11.8 ps in two rounds.
+# Repair until timing is met, at most twice
 set met [time_as_signed_off 0]
-for {set round 1} {$round <= 4 && !$met} {incr round} {
+for {set round 1} {$round <= 2 && !$met} {incr round} {
   repair_round
   set met [time_as_signed_off $round]
 }

@@ -65,13 +65,15 @@ module event_merge (
     assign below = {occupied[p], 1'b1};
 
     // Choose the free slot that the pin event fills
+    // The slot is loaded whether or not an event comes, and stays empty without one, so that evt_valid, which comes
+    // late over the spine, reaches only the occupancy and not the slots' clock gates.
     always_comb begin
       for (int i = 0; i < DEPTH; i++) begin
         if (pop[p]) begin
-          write_here[i] = partition_evt_valid[p] & above[i] & ~above[i+1];
+          write_here[i] = above[i] & ~above[i+1];
           load[i] = above[i];
         end else begin
-          write_here[i] = partition_evt_valid[p] & below[i] & ~above[i];
+          write_here[i] = below[i] & ~above[i];
           load[i] = write_here[i];
         end
       end
