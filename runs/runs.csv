@@ -159,3 +159,4 @@ eco_own_checks,22611eb,eco,checks,,,,,,,"make eco-flat-timing (+0.2 ps), eco-sca
 ci_d71bc03,d71bc03,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 18 steps pass in 14 min 46 s, the ECO bench included, beside the ECO record run"
 ci_bcb9615,bcb9615,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 18 steps pass in 13 min 13 s, beside the clean make signoff"
 signoff_clean_4c6bad4,4c6bad4,both,release,3.5,,6.6,,0,,"make signoff from a clean clone with empty build/ and HOME: 23 of 23 steps in 2 h 22 min; partition, top and ECO'd top byte for byte the recorded ones; SIGNOFF PASS --release at partition (29 checks, record 21/21), top (30, 22/22) and ECO'd top (31, 22/22); ir-peak 1.754%/1.832% and 1.755%/1.832%"
+partition_record_395ee03,395ee03,partition,signoff,15.1,,9.3,,0,7820.7,"signoff run --record: SIGNOFF PASS 28 checks in 18 min 54 s; 49,656 cells placed, 38,402 synthesized; 31.32 mW; IR VDD 0.346% VSS 0.337%; coverage 100% lines and branches; mutants 28 of 30 and 20 of 20"
