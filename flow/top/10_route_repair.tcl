@@ -29,7 +29,7 @@ proc flavorless {inst} {
 # Cells that the repair leaves alone are locked while new and resized cells are legalized, so that the routes of
 # untouched nets stay valid, and each net that meets a new, resized, moved or removed cell loses its wires.
 proc repair_round {} {
-  global setup_margin hold_margin
+  global routed_setup_margin hold_margin
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
@@ -38,7 +38,7 @@ proc repair_round {} {
   }
 
   global_route -start_incremental
-  repair_setup -setup_margin $setup_margin {*}[routed_setup_options]
+  repair_setup -setup_margin $routed_setup_margin {*}[routed_setup_options]
   repair_hold -hold_margin $hold_margin {*}[routed_hold_in_place_options]
 
   # Legalize the changed cells alone

@@ -102,7 +102,11 @@ set row_window 10.0
 set row_skew {0 0 30 90}
 set clock_wire_layer M5
 set clock_routing_layers M4-M7
-set setup_margin 10
+# Setup margin of the repairs before routing, and of those on the routes
+# Detailed routing took 30 to 45 ps from the longest spine paths against global routing, where repair cannot
+# win it back, so the repairs before it aim higher.
+set setup_margin 30
+set routed_setup_margin 10
 set hold_margin 5
 
 # Kit hold buffers, which hold repair alone may use
