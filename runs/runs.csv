@@ -160,3 +160,11 @@ ci_d71bc03,d71bc03,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 1
 ci_bcb9615,bcb9615,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 18 steps pass in 13 min 13 s, beside the clean make signoff"
 signoff_clean_4c6bad4,4c6bad4,both,release,3.5,,6.6,,0,,"make signoff from a clean clone with empty build/ and HOME: 23 of 23 steps in 2 h 22 min; partition, top and ECO'd top byte for byte the recorded ones; SIGNOFF PASS --release at partition (29 checks, record 21/21), top (30, 22/22) and ECO'd top (31, 22/22); ir-peak 1.754%/1.832% and 1.755%/1.832%"
 partition_record_395ee03,395ee03,partition,signoff,15.1,,9.3,,0,7820.7,"signoff run --record: SIGNOFF PASS 28 checks in 18 min 54 s; 49,656 cells placed, 38,402 synthesized; 31.32 mW; IR VDD 0.346% VSS 0.337%; coverage 100% lines and branches; mutants 28 of 30 and 20 of 20"
+partition_layout_1,859d255,partition,global_route,,,,22643,,,"first read-order design (64-bit masks, held-address decoders, 128-to-1 age read): global route failed with congestion around the trade buffers"
+partition_layout_2,859d255,partition,final,10.8,0,9.8,0,0,7820.7,"make partition-layout in 16.5 min: 49,656 cells, no marker"
+top_layout_1,859d255,top,final,-11.8,-92.8,5.7,,0,5020.4,"on partition 2: partition evt_valid over the spine to the event merge's slot clock gates"
+partition_layout_3,bf9e1bc,partition,final,10.3,0,7.3,,0,,"evt_valid budgeted 200 ps tighter in the flow SDC: detailed route 1704 s; one detoured wire kept 383 ps of slew after five repair rounds; taken back"
+partition_layout_4,395ee03,partition,final,10.8,0,9.8,0,0,7820.7,"byte for byte partition_layout_2"
+top_layout_2,395ee03,top,final,-45.2,-3626.3,7.8,,0,4902.4,"evt_valid off the merge's slot clock gates: partition 0 stat_print_dropped to drop_pulse[0] in the south band, image bus into partitions 6 and 7 -35.5 ps"
+top_layout_3,353e8a9,top,final,-26.2,-1866.8,9.9,,0,4819.7,"setup margin 30 ps before routing: drop_pulse[0] -26.2 ps, trade bus into partitions 6 and 7 -21.0 ps; best attempt"
+top_layout_4,353e8a9+,top,clock_tree,,,,,,,"southern row skew 110 ps (uncommitted): stopped at the tree stage's output buffer check, evt_data[0] of partition 3 at 5.0 um"
