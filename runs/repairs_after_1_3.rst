@@ -178,6 +178,14 @@ top layout ``make top-final`` on the partition then in ``build/``.
        committed
      - useful skew for the trade bus into the southern row
      - stopped at the tree stage's check: partition 3's ``evt_data[0]`` output buffer stood 5.0 um from its pin, at the check's limit; not repeated, and the row skew stays at 90 ps
+   * - top 5
+     - 353e8a9 with the southern row at 110 ps and the status pulse
+       registers left out of the bands, not committed
+     - the first register of each partition's image and drop pulse, with its
+       reset gate, free to stand along the spine
+     - SS setup -600.5 ps: the core reset now reached gates spread along the
+       spine, and its paths to the image steering registers failed; taken
+       back
 
 The partition's sign-off run on partition 4:
 
