@@ -169,3 +169,4 @@ top_layout_2,395ee03,top,final,-45.2,-3626.3,7.8,,0,4902.4,"evt_valid off the me
 top_layout_3,353e8a9,top,final,-26.2,-1866.8,9.9,,0,4819.7,"setup margin 30 ps before routing: drop_pulse[0] -26.2 ps, trade bus into partitions 6 and 7 -21.0 ps; best attempt"
 top_layout_4,353e8a9+,top,clock_tree,,,,,,,"southern row skew 110 ps (uncommitted): stopped at the tree stage's output buffer check, evt_data[0] of partition 3 at 5.0 um"
 top_layout_5,353e8a9+,top,final,-600.5,-181303.6,4.3,,,,"southern row skew 110 ps and the status pulse registers left out of the bands (uncommitted): the core reset reached gates along the spine, -600.5 ps to image_steer partition_started; taken back"
+ci_d52ad7e,d52ad7e,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 18 steps pass in 18 min 50 s, the ring acknowledge checks included, beside a top layout run"
