@@ -48,7 +48,8 @@ edges, on the layers that the pin table gives.
 
 Inside the outline the eight partition copies stand in two columns of four
 about a 30 um spine, with the north band (25 um) holding the image and trade
-ingress, the reset control and the clock trunk's north tap, and the south band
+ingress, the reset control, the first status registers of partitions 0 to 3
+and the clock trunk's north tap, and the south band
 (30 um) holding the event merge and the ring node.
 
 Pins

@@ -328,13 +328,20 @@ if the reset clears that register. The assertion ``acknowledge_held`` checks at
 every ``clk`` edge that an acknowledge high with the request high stays high at
 the next edge.
 
+Each partition's ``stat_image_done`` and ``stat_print_dropped`` reach their
+counters through two registers: a first without reset, then a second that the
+core reset clears. The partitions hold both outputs low in reset. A pulse
+therefore counts in ``IMAGES`` or ``DROPS`` at the third ``clk`` edge after it
+leaves the partition. The first registers of partitions 0 to 3 stand in the
+north band, which cuts the path from the two northern rows to the register file
+in the south band in two.
+
 Discarded prints (release 1.3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 discards a print whose ``off_book`` bit (``trd_data[10]``) is 1 or
 whose quantity (``trd_data[95:64]``) is 0, as the interface's section
-Discarded prints states. The change lies wholly in ``trade_steer``; the
-partition, its layout and its views stay those of release 1.2.
+Discarded prints states. The change lies wholly in ``trade_steer``.
 
 ``trade_steer`` decodes the two fields at the port, in the cycle of the
 transfer: a print is kept when bit 10 is 0 and any quantity bit is 1. Only a
@@ -694,7 +701,8 @@ row ``p/2`` from the north and column ``p%2`` from the west. Image and trade
 ports are on the north edge, event ports on the south edge, the ring ports on
 the east edge beside the south band, and the scan ports on the south edge in
 the spine. The core clock enters at the middle of the east edge. The steer
-units and the reset control are fenced into the north band, and the event merge and the ring node into the south band, so the spine
+units, the reset control and the first status registers of partitions 0 to 3
+are fenced into the north band, and the event merge and the ring node into the south band, so the spine
 holds only repeaters and the clock trunk. Each partition output drives one
 top buffer of its own within 5 um of the pin, since the partition's views hold
 the top's wire on an output as a load at the partition's driver. The top

@@ -31,6 +31,8 @@ module register_file (
   logic             write_strobe;
   logic [31:0]      read_value;
 
+  logic [7:0]       image_stage;
+  logic [7:0]       drop_stage;
   logic [7:0]       image_pulse;
   logic [7:0]       drop_pulse;
   logic [7:0]       clear_images;
@@ -107,14 +109,22 @@ module register_file (
     end
   end
 
-  // Status pins
+  // Status pins, over two stages
+  // The first stage has no reset, so that it can stand away from this file without the core reset: those of the
+  // northern partitions stand in the north band. The partitions hold their status outputs low in reset, and the
+  // reset clears the second stage.
+  always_ff @(posedge clk) begin
+    image_stage <= image_done;
+    drop_stage <= print_dropped;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       image_pulse <= '0;
       drop_pulse <= '0;
     end else begin
-      image_pulse <= image_done;
-      drop_pulse <= print_dropped;
+      image_pulse <= image_stage;
+      drop_pulse <= drop_stage;
     end
   end
 
