@@ -17,3 +17,11 @@ proc trunk_layers {nets} {
 proc long_net_layers {nets} {
   set_net_routing -layers M6-M7 [get_nets $nets]
 }
+
+# Give the long late nets room on the global routes
+# Setup repair on the global routes then keeps the tracks beside a long late net free, which takes its coupling off,
+# and widens it from M4 up where tracks are left. The buses from the north band to the southern rows ran at about
+# 950 ps a mm against 345 for the best wires.
+proc top_late_nets {} {
+  set_opt_config -wide_late_nets 1
+}
