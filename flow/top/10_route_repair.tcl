@@ -25,6 +25,64 @@ proc flavorless {inst} {
   regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}
 }
 
+# Take out hold pads that late paths no longer need
+# Hold repair pads a path for the clocks of its stage, and the tree and routes move the clocks afterwards. On the
+# image ports, pads of 360 ps at SS stood on paths that then missed setup by 10 ps with 80 ps of hold slack at FF.
+# On each path that misses setup, pads with a single load go, slowest at SS first, while the hold slack through
+# the pad less its own delay at FF keeps the hold margin and twice the margin again for the new wire, until the
+# path meets the routed setup margin.
+proc trim_hold_pads {} {
+  global hold_margin routed_setup_margin
+  set removed 0
+  set ends [lmap path [find_timing_paths -path_delay max -scene slow -slack_max $routed_setup_margin \
+    -group_path_count 2000 -endpoint_path_count 1] { get_full_name [get_property $path endpoint] }]
+  foreach end_name $ends {
+    set end [get_pins $end_name]
+    set path [lindex [find_timing_paths -path_delay max -scene slow -to $end] 0]
+    set pads {}
+    set arrivals {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      dict set arrivals [get_full_name $pin] [get_property $point arrival]
+      set inst [$pin instance]
+      if {$inst ne "NULL" && [regexp {^hold\d+$} [get_name $inst]] && [get_name $pin] eq "Y"} {
+        set name [get_name $inst]
+        set delay [expr {[get_property $point arrival] - [dict get $arrivals $name/A]}]
+        lappend pads [list $delay $name]
+      }
+    }
+    foreach pad [lsort -real -decreasing -index 0 $pads] {
+      lassign $pad delay name
+      set slack [get_property $end slack_max]
+      if {$slack >= $routed_setup_margin} {
+        break
+      }
+      set output [get_pins $name/Y]
+      if {[llength [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]] != 1} {
+        continue
+      }
+      set early [find_timing_paths -path_delay min -scene fast -through $output]
+      if {[llength $early] == 0} {
+        continue
+      }
+      set fast_arrivals {}
+      foreach point [get_property [lindex $early 0] points] {
+        dict set fast_arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+      }
+      set fast_delay [expr {[dict get $fast_arrivals $name/Y] - [dict get $fast_arrivals $name/A]}]
+      if {[get_property $output slack_min] - $fast_delay < 3 * $hold_margin} {
+        continue
+      }
+      if {[llength [get_cells -quiet $name]] != 1} {
+        error "repair: hold pad $name is not one cell"
+      }
+      remove_buffers $name
+      incr removed
+    }
+  }
+  puts "repair: $removed hold pads taken out of late paths"
+}
+
 # Repair one round on the extracted routes and route what changed
 # Cells that the repair leaves alone are locked while new and resized cells are legalized, so that the routes of
 # untouched nets stay valid, and each net that meets a new, resized, moved or removed cell loses its wires.
@@ -40,6 +98,7 @@ proc repair_round {} {
   global_route -start_incremental
   repair_setup -setup_margin $routed_setup_margin {*}[routed_setup_options]
   repair_hold -hold_margin $hold_margin {*}[routed_hold_in_place_options]
+  trim_hold_pads
 
   # Legalize the changed cells alone
   foreach inst [$block getInsts] {

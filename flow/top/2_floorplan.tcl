@@ -279,6 +279,7 @@ proc port_band {inst} {
   error "floorplan: port buffer [$inst getName] meets no port"
 }
 
+set named_cells {}
 set band_of {}
 set share {}
 set weight {}
@@ -314,6 +315,14 @@ foreach inst [$block getInsts] {
       }
     }
   }
+  foreach {name patterns} $band_cells {
+    foreach pattern $patterns {
+      if {[regexp $pattern [$inst getName]]} {
+        set band $name
+        dict incr named_cells $pattern
+      }
+    }
+  }
   if {$band eq ""} {
     lappend unlabeled $inst
   } else {
@@ -323,6 +332,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "floorplan: [dict size $band_of] cells named by unit, [llength $unlabeled] to label"
+foreach pattern [join [dict values $band_cells]] {
+  if {![dict exists $named_cells $pattern]} {
+    error "floorplan: no cell matches $pattern, which the settings fence by name"
+  }
+  puts "floorplan: [dict get $named_cells $pattern] cells fenced by name as $pattern"
+}
 spread_shares
 puts "floorplan: [llength $unlabeled] cells reach no register"
 spread_labels

@@ -41,6 +41,7 @@ report_groups routed
 
 # Repair on the routes, legalize, and route the changed nets again
 global_route -start_incremental
+top_late_nets
 repair_design
 repair_setup -setup_margin $setup_margin
 repair_hold -hold_margin $hold_margin

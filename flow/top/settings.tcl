@@ -59,6 +59,13 @@ set band_units {
   south {u_event_merge u_register_ring u_reset_control.u_ring_sync u_reset_control.u_ring_core_sync}
 }
 
+# Registers fenced by name, ahead of their units, as regular expressions
+# The first stage of the northern partitions' status pins stands in the north band, so that the path from a partition
+# of the two northern rows to the register file in the south band is cut in two.
+set band_cells {
+  north {{^u_register_ring\.u_registers\.(image|drop)_stage\\?\[[0-3]\\?\]}}
+}
+
 # Test ports that hold still in function
 set static_ports {test_mode scan_en}
 
