@@ -149,7 +149,7 @@ names = [
   "img_data[558]", "img_data[559]", "img_data[560]", "img_data[561]", "img_data[562]", "img_data[563]",
   "img_data[564]", "img_data[565]", "img_data[566]", "img_data[567]", "img_data[568]", "img_data[569]",
   "img_data[570]", "img_data[571]", "img_data[572]", "img_data[573]", "img_data[574]", "img_data[575]",
-  "trd_data[10]", "trd_data[11]", "trd_data[12]", "trd_data[13]", "trd_data[14]", "trd_data[15]",
+  "trd_data[11]", "trd_data[12]", "trd_data[13]", "trd_data[14]", "trd_data[15]",
   "trd_data[16]", "trd_data[17]", "trd_data[18]", "trd_data[19]", "trd_data[20]", "trd_data[21]",
   "trd_data[22]", "trd_data[23]", "trd_data[24]", "trd_data[25]", "trd_data[26]", "trd_data[27]",
   "trd_data[28]", "trd_data[29]", "trd_data[30]", "trd_data[31]", "trd_data[96]", "trd_data[97]",
