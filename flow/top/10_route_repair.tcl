@@ -168,7 +168,20 @@ for {set round 1} {$round <= 2 && !$met} {incr round} {
 # Give back SLVT cells with the most slack
 # The SLVT pass of setup repair resizes across the design, and left 29% of the cells SLVT, most of them on paths
 # that already met. Cells with at least 60 ps of setup slack go to LVT, most slack first, until a quarter of the
-# cells are SLVT. The flavors share outline and pins, so the wires stay.
+# cells are SLVT. The flavors share outline and pins, so the wires stay. Each cell's slack is read again just before
+# its swap: read once for all, the swaps added up along shared paths and took one layout from +7.4 to -15.7 ps.
+proc output_slack {inst} {
+  set slack 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin_slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$pin_slack ne "" && $pin_slack < $slack} {
+        set slack $pin_slack
+      }
+    }
+  }
+  return $slack
+}
 set logic_cells 0
 set fast {}
 foreach inst [$block getInsts] {
@@ -178,16 +191,7 @@ foreach inst [$block getInsts] {
   }
   incr logic_cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    set slack 1e9
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set pin_slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-        if {$pin_slack ne "" && $pin_slack < $slack} {
-          set slack $pin_slack
-        }
-      }
-    }
-    lappend fast [list $slack $inst]
+    lappend fast [list [output_slack $inst] $inst]
   }
 }
 set slvt_left [llength $fast]
@@ -196,6 +200,10 @@ foreach entry [lsort -real -decreasing -index 0 $fast] {
   lassign $entry slack inst
   if {$slvt_left <= 0.25 * $logic_cells || $slack < 60} {
     break
+  }
+  # Read the slack again, since the swaps before this one may have slowed its paths
+  if {[output_slack $inst] < 60} {
+    continue
   }
   replace_cell [$inst getName] [string map {_ASAP7_75t_SL _ASAP7_75t_L} [[$inst getMaster] getName]]
   incr swapped

@@ -98,9 +98,13 @@ set clock_max_skew 80
 set trunk_buffer BUFx12_ASAP7_75t_L
 set trunk_step 100.0
 set tap_offset 12.0
+# Pads of the port registers' leaves, and of each partition row, which drive two partitions' clock pins. Row pads
+# of BUFx4 left a 93 ps edge at those pins; BUFx12 gives 41 ps. Leaves within 30 ps of each other at the tree
+# ended with 156 port registers more than 5% of the period (44.4 ps) from their mean after routing, so the window
+# is 20 ps.
 set leaf_pad_buffer BUFx8_ASAP7_75t_L
-set row_pad_buffer BUFx4_ASAP7_75t_L
-set leaf_window 30.0
+set row_pad_buffer BUFx12_ASAP7_75t_L
+set leaf_window 20.0
 set row_window 10.0
 
 # Useful skew of each partition row, north first, in ps at SS
