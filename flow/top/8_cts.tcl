@@ -24,9 +24,12 @@ estimate_parasitics -placement
 set port_clock_pins [port_registers]
 report_groups built
 
-# Balance the port registers' leaves, then the partitions against the bands
+# Balance the port registers' leaves, then the partitions against the bands, then the bands against each other
+# and the rows once more against the port registers' new mean
 pad_leaves $leaf_window 8
 balance_partitions $row_window 20
+balance_bands $row_window 8
+balance_partitions $row_window 20 0
 legalize
 time_with_tree
 estimate_parasitics -placement

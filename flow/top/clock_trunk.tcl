@@ -274,13 +274,14 @@ proc pad_leaves {window rounds} {
 }
 
 # Delay both bands together until the latest partition row is early enough, then pad every row up to its target
+# With delay_bands 0 the rows are only padded up.
 # A partition's registers arrive at its clock pin plus the view's insertion, and should meet the port registers'
 # mean at the slow corner, later by the row's share of useful skew.
-proc balance_partitions {window rounds} {
+proc balance_partitions {window rounds {delay_bands 1}} {
   global band_split row_taps trunk_buffer row_pad_buffer row_skew
   set insertion [view_insertion slow]
   set split_name [$band_split getName]
-  for {set round 1} {$round <= $rounds} {incr round} {
+  for {set round 1} {$delay_bands && $round <= $rounds} {incr round} {
     set target [expr {[port_mean slow] - $insertion}]
     set latest [tcl::mathfunc::max {*}[lmap {row pins} $row_taps { row_arrival $pins slow }]]
     if {$latest <= $target + $window} {
@@ -319,5 +320,38 @@ proc find_row_taps {} {
   foreach {y pins} [lindex [partition_clock_rows] 1] {
     dict set row_taps $row $pins
     incr row
+  }
+}
+
+# Delay the earlier band below its tap until the port registers of both bands arrive together
+# Sign-off holds the port registers to the mean of all the top's registers, most of which stand in the south band,
+# and the north band's port registers came 44 ps after the south band's once the leaves were padded.
+proc balance_bands {window rounds} {
+  global band_taps trunk_buffer port_clock_pins
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set sums {north {0.0 0} south {0.0 0}}
+    foreach pin $port_clock_pins {
+      set group [[[ord::get_db_block] findInst [get_name [$pin instance]]] getGroup]
+      if {$group eq "NULL"} {
+        error "clock: port register [get_name [$pin instance]] is in no band"
+      }
+      lassign [dict get $sums [$group getName]] sum count
+      dict set sums [$group getName] [list [expr {$sum + [clock_arrival $pin slow]}] [incr count]]
+    }
+    set means {}
+    dict for {band entry} $sums {
+      lassign $entry sum count
+      dict set means $band [expr {$sum / $count}]
+    }
+    set gap [expr {[dict get $means north] - [dict get $means south]}]
+    puts [format "clock: band round %d, port registers north %.1f ps, south %.1f ps" $round \
+      [dict get $means north] [dict get $means south]]
+    if {abs($gap) <= $window} {
+      break
+    }
+    set early [expr {$gap > 0 ? "south" : "north"}]
+    insert_buffer -buffer_cell $trunk_buffer -net [get_nets [[dict get $band_taps $early] getName]] \
+      -buffer_name clock_${early}_band_delay -net_name clock_${early}_band_delay_net
+    estimate_parasitics -placement
   }
 }
