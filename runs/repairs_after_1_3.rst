@@ -186,6 +186,72 @@ top layout ``make top-final`` on the partition then in ``build/``.
      - SS setup -600.5 ps: the core reset now reached gates spread along the
        spine, and its paths to the image steering registers failed; taken
        back
+   * - top 6
+     - 4f12278 with a first status register of each partition, not
+       committed
+     - the first status registers, without reset, left out of the bands at
+       the middle of their paths
+     - SS setup -100.3 ps: their clock pins joined the band trees from the
+       spine, and the band registers then arrived from 454 to 801 ps; the
+       merge's entry gates missed from ``evt_ready``; taken back
+   * - top 7
+     - as top 6
+     - the spine registers hung on the nearest stage of the clock trunk
+     - -111.6 ps after the tree's repair; stopped at detailed route
+   * - top 8
+     - 5921422 with the band fence of d7c3fdd alone
+     - the first status registers of partitions 0 to 3 fenced by name into
+       the north band, those of 4 to 7 into the south band
+     - SS setup -37.5 ps: the status paths met; the image and trade ports
+       missed through hold pads of up to 390 ps at SS, put in for clocks that
+       the tree and the routes later moved
+   * - top 9
+     - as top 8, not committed
+     - every setup repair priced 1% of the period at 20% of area
+     - SS setup -150.3 ps; not kept
+   * - top 10
+     - as top 8 with f7380eb
+     - global route's repair keeps the tracks beside long late nets free
+     - SS setup -9.5 ps: the trade bus and the partition resets met; the
+       image and trade ports still missed through hold pads. A run that also
+       allowed wires twice as wide gave the same figures
+   * - top 11
+     - d7c3fdd
+     - the repair on the routed layout takes out hold pads that late paths
+       no longer need, while the hold slack through each, less its own delay
+       at FF, keeps three times the hold margin (279 pads, then 5)
+     - flow's SS setup +4.4 ps, FF hold +11.0 ps, 39,193 cells, 25.0% SLVT,
+       no marker; the same figures at 4 threads and at 7 and 8
+   * - top 12
+     - dbe30d7
+     - row pads of BUFx12 (41 ps at the partitions' clock pins, was 93) and
+       a leaf window of 20 ps, after top 11's record run (below); the Vt swap
+       reads each cell's slack again just before its swap
+     - flow's SS setup +7.4 ps, FF hold +6.5 ps; read once, the swaps had
+       added up along shared paths and taken the layout to -15.7 ps
+   * - top 13
+     - dbe30d7 with the pad recovery of 36b23e8
+     - hold pads that no path needs any more taken out on the routed layout
+     - +7.2 ps and +6.8 ps; 2,278 of 6,517 pads out, 4,239 hold buffers left
+   * - top 14
+     - as top 13, not committed
+     - leaf pads over 16 rounds rather than 8
+     - port registers still -28.7 to +37.5 ps about their mean at global
+       route; stopped
+   * - top 15
+     - as top 13, not committed
+     - a second pass of leaf pads and of row pads
+     - port registers within 18 ps, but every register about 70 ps later and
+       -90.0 ps after repair at global route; stopped
+   * - top 16
+     - 36b23e8
+     - the earlier band delayed at its tap until both bands' port registers
+       arrive together (three trunk buffers on the south tap), rows padded
+       again to the new mean; the nets of the router's last markers routed
+       again
+     - flow's SS setup +1.3 ps, FF hold +5.7 ps, 36,791 cells, 25.0% SLVT,
+       3,558 hold buffers, no marker; port registers 635 to 665 ps against
+       the top registers' mean of 632.7 ps
 
 The partition's sign-off run on partition 4:
 
@@ -205,7 +271,93 @@ bit 6, proved equal by ``make equiv-mutant-print-lag``, and bit 13 of the
 quantity that the record queue's write-back bypass takes, which the search
 wait has made unreachable.
 
-What was not run: no top sign-off run, own check of the top (flat timing,
-scan shift, clock levels, hand-off views, IR at peak) or clean ``make
-signoff`` of the new design, since the top has not closed setup; the
-partition's run was a ``--record`` run, not one under the release bars.
+The partition's run under the release bars on the same layout, after the
+register file's change (22:56 on 2026-12-25, at 36b23e8):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 235 s
+   PASS  drc          3 of 3 items passed, 826 s
+   PASS  mutants      2 of 2 items passed, 958 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS book_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Closing the top
+---------------
+
+Three changes closed setup at SS (tops 8, 10 and 11):
+
+* Each partition's status pulses pass a first register without reset before
+  the register file (5921422). Those of partitions 0 to 3 are fenced by name
+  into the north band, so the 974 um from the northern rows to the south
+  band are cut in two. A count shows one cycle later in ``IMAGES`` and
+  ``DROPS``; the bench passed 16 of 16 items and the top's mutants 29 of 30
+  and 19 of 20 on the change. Left out of the bands, the registers joined the
+  band trees from the spine and spread them (tops 6 and 7).
+* Repair on the global routes keeps the tracks beside long late nets free
+  (f7380eb). The buses from the north band to the southern rows had run at
+  about 950 ps a mm against 345 for the best wires.
+* The repair on the routed layout takes out hold pads on late paths that the
+  clocks no longer need. Pads of up to 390 ps at SS stood on the image and
+  trade ports with 80 ps of hold slack at FF.
+
+The record run of top 11 then found the port registers 48.0 ps from the mean
+of the top's registers, against 44.4 ps, and a stale allowance for
+``trd_data[10]``, which the discard now reads (c3e58b8). Row pads of BUFx12
+and a tighter leaf window (top 12) left the north band's port registers
+52.6 ps late: the south band's tree arrived 44 ps before the north band's
+once the leaves were padded, and most of the top's registers stand in the
+south band. Top 16 delays the earlier band at its tap until both bands'
+port registers arrive together, and pads the rows again to the new mean.
+Its spare hold pads go too, which brought the top from 6,517 hold buffers
+(over the target of half of release 1.0's 10,246) to 3,558.
+
+The top's record run on top 16 (36b23e8, 22:56 on 2026-12-25):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 106 s
+   PASS  clocks       16 of 16 items passed, 500 s
+   PASS  ir           2 of 2 items passed, 880 s
+   PASS  mutants      2 of 2 items passed, 928 s
+   PASS  drc          3 of 3 items passed, 2398 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN event_reconstructor (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +19.1 ps at SS (``u_partition_7/img_credit`` into the image steer's
+credit pulse), hold +3.1 ps at FF (``img_data[29]`` into
+``launch_levels[29]``), 275.03 mW at the workload, static IR 0.99% on VDD
+and 0.96% on VSS from the bumps, port registers at most 32.4 ps from the
+registers' mean, mutants 29 of 30 and 19 of 20 (the two survivors listed in
+the README). The open goal is the latency of images with more than two
+visible records, 78 cycles against 16.
+
+The project's own checks on the same layouts, at 36b23e8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make flat-timing``
+     - flat timing passes: setup +6.5 ps at SS, hold +2.6 ps at FF; the views
+       comparison fails at every partition pin, up to +3.18 ps at SS and
+       +1.70 ps at FF against 0.6 ps
+   * - ``make handoff``
+     - fails at its partition timing check: the partition's SS model reads
+       up to 3.44 ps more optimistically than the partition at 693 port
+       checks, against 0.5 ps; the abstract's checks before it pass, and the
+       top's views were not reached
+   * - ``make targets``
+     - PASS: top 3,558 hold buffers (160 on scan links), 275.03 mW
+   * - ``make ir-peak``
+     - PASS: 1.806% on VDD and 1.820% on VSS at 1.25 times the workload
+   * - ``make clock-levels``, ``make scan-shift-top``, ``make xcheck``,
+       ``make top-grid-ir``
+     - PASS
+
+What was not run: the top under the release bars, where its open latency
+goal fails, and a clean ``make signoff`` of the new design, which takes
+about 1 h 50 min and did not fit after the top's record run. The
+partition's scan shift was not run again on its unchanged layout.

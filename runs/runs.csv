@@ -170,3 +170,19 @@ top_layout_3,353e8a9,top,final,-26.2,-1866.8,9.9,,0,4819.7,"setup margin 30 ps b
 top_layout_4,353e8a9+,top,clock_tree,,,,,,,"southern row skew 110 ps (uncommitted): stopped at the tree stage's output buffer check, evt_data[0] of partition 3 at 5.0 um"
 top_layout_5,353e8a9+,top,final,-600.5,-181303.6,4.3,,,,"southern row skew 110 ps and the status pulse registers left out of the bands (uncommitted): the core reset reached gates along the spine, -600.5 ps to image_steer partition_started; taken back"
 ci_d52ad7e,d52ad7e,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 18 steps pass in 18 min 50 s, the ring acknowledge checks included, beside a top layout run"
+top_layout_6,4f12278+,top,final,-100.3,-21223.2,26.6,,0,5811.5,"a first status register without reset for each partition (uncommitted), left out of the bands at the middle of its path: its clock pin joined a band tree from the spine, the band registers then spread from 454 to 801 ps, -100.3 ps from evt_ready to the merge's entry gates; taken back"
+top_layout_7,4f12278+,top,clock_tree,-111.6,-13505.4,20.2,,,,"as 6 with the spine registers hung on the nearest trunk stage (uncommitted): -111.6 ps after the tree's repair; stopped at detailed route"
+top_layout_8,4f12278+,top,final,-37.5,-516.2,5.0,,0,5179.0,"the first status registers of partitions 0 to 3 fenced by name into the north band (5921422, d7c3fdd without the later steps): status paths met; image and trade ports -37.5 ps through hold pads of up to 390 ps at SS"
+top_layout_9,4f12278+,top,final,-150.3,-5901.0,10.1,,0,5052.5,"as 8 with every setup repair at 20% of area for 1% of the period (uncommitted): -150.3 ps; not kept"
+top_layout_10,4f12278+,top,final,-9.5,-23.5,11.0,,0,5107.8,"as 8 with tracks kept free beside long late nets at global route (f7380eb): trade bus and partition resets met; image and trade ports -9.5 ps through hold pads; the same figures with wires up to twice as wide"
+top_layout_11,d7c3fdd,top,final,4.4,0,11.0,,0,5047.8,"as 10 with hold pads that late paths no longer need taken out on the routed layout (279 then 5 pads): flow's SS setup +4.4 ps, FF hold +11.0 ps, 39,193 cells, SLVT 25.0%; the same figures at 4 and at 7 or 8 threads"
+top_signoff_d7c3fdd,d7c3fdd,top,signoff,,,,,,,"--record run, stopped during drc when the layout was rebuilt: slack 36 of 36, all else passed to mutants (29 of 30, 19 of 20) but structure (a stale unread-input allowance for trd_data[10], mended in c3e58b8) and clocks (port registers 48.0 ps from the top registers' mean, against 44.4)"
+top_layout_12,dbe30d7,top,final,7.4,0,6.5,,0,5047.8,"row pads of BUFx12 (41 ps at the partitions' clock pins, was 93) and a leaf window of 20 ps; the Vt swap reads each slack again; flow's SS +7.4 ps, FF hold +6.5 ps"
+top_signoff_dbe30d7,dbe30d7,top,signoff,23.9,,8.6,,0,5148.8,"--record run: SIGNOFF FAIL, 26 passed; clocks (north band port registers 52.6 ps after the mean of the top's registers, 893 of 3472 over 44.4), levels (the partition's run predates the register file's change); goals open (latency); drc passed"
+top_layout_13,dbe30d7+,top,final,7.2,0,6.8,,0,,"as 12 with hold pads that no path needs taken out on the routed layout (2,278 of 6,517; uncommitted step of 36b23e8): 4,239 hold buffers"
+top_layout_14,dbe30d7+,top,routed,,,,,,,"leaf pads over 16 rounds (uncommitted): port registers still -28.7/+37.5 ps about their mean at global route; stopped"
+top_layout_15,dbe30d7+,top,global_route,-90.0,-4916.3,8.3,,,,"a second pass of leaf pads and row pads after the first (uncommitted): port registers -17.6/+15.5 ps, but every register 70 ps later and -90.0 ps after repair at global route; stopped"
+top_layout_16,36b23e8,top,final,1.3,0,5.7,,0,4923.7,"the earlier band delayed at its tap until both bands' port registers meet (three trunk buffers on the south tap), rows padded again; spare hold pads out (2,553 of 6,111); one V6 marker routed again: flow's SS +1.3 ps, FF hold +5.7 ps, 36,791 cells, 3,558 hold buffers, port registers 635 to 665 ps against the registers' mean of 632.7"
+partition_release_36b23e8,36b23e8,partition,signoff,15.1,,9.3,,0,,"--release on layout 395ee03 after the register file's change: SIGNOFF PASS, 29 passed, record 21 of 21"
+top_signoff_36b23e8,36b23e8,top,signoff,19.1,,3.1,,0,4923.8,"--record run on top 16: SIGNOFF OPEN, 28 passed, open: goals (latency 78 cycles); port registers +32.4 ps, IR 0.99% and 0.96%, 275.03 mW, mutants 29 of 30 and 19 of 20"
+own_checks_36b23e8,36b23e8,top,own_checks,6.5,,2.6,,,,"flat timing passes (SS setup +6.5 ps, FF hold +2.6 ps) but its views comparison fails (up to +3.18 ps at SS); make handoff fails at the partition's SS model (+3.44 ps); targets, ir-peak (1.806%, 1.820%), clock-levels, scan-shift-top, xcheck and top-grid-ir pass"
