@@ -186,3 +186,4 @@ top_layout_16,36b23e8,top,final,1.3,0,5.7,,0,4923.7,"the earlier band delayed at
 partition_release_36b23e8,36b23e8,partition,signoff,15.1,,9.3,,0,,"--release on layout 395ee03 after the register file's change: SIGNOFF PASS, 29 passed, record 21 of 21"
 top_signoff_36b23e8,36b23e8,top,signoff,19.1,,3.1,,0,4923.8,"--record run on top 16: SIGNOFF OPEN, 28 passed, open: goals (latency 78 cycles); port registers +32.4 ps, IR 0.99% and 0.96%, 275.03 mW, mutants 29 of 30 and 19 of 20"
 own_checks_36b23e8,36b23e8,top,own_checks,6.5,,2.6,,,,"flat timing passes (SS setup +6.5 ps, FF hold +2.6 ps) but its views comparison fails (up to +3.18 ps at SS); make handoff fails at the partition's SS model (+3.44 ps); targets, ir-peak (1.806%, 1.820%), clock-levels, scan-shift-top, xcheck and top-grid-ir pass"
+ci_1d94fd9,1d94fd9,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 18 steps pass in 15 min 58 s"
