@@ -358,16 +358,19 @@ attributed by the image after it.
 Each side of a partition has 64 records. For a print, the held records of its
 side are those stored and not freed by an image accepted before the print. A
 print is always stored while fewer than 56 records of its side are held, and
-whether it is stored with 56 to 63 held is not specified. A print that is not
-stored is dropped. It then counts in the ``DROPS`` register of its partition and
-is never attributed.
+whether it is stored with 56 to 63 held is not specified.
+
+A print that finds all 64 records of its side held frees every record of the
+side that was stored before the side's latest image accepted before the print,
+of any instrument, and is then stored. A record freed in this way is never
+attributed. So a record whose key gets no further image is held at most until
+its side is full after a later image of the side. Only when every held record
+of the side was stored after that image (for example 65 prints of one side with
+no image of the side between them) is the print dropped. It then counts in the
+``DROPS`` register of its partition and is never attributed.
 
 An image takes one extra cycle for each record beyond two that its search finds,
-and holds its partition for that time. A same-key image in the next slot waits
-to search until the image before it has written back its records. A print waits
-while the record engine writes back an entry of its side, and a print that
-finds no free record also waits while the engine holds records of its side for
-earlier images.
+and holds its partition for that time.
 
 Order of prints and images
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,13 +507,18 @@ Throughput and latency
 ----------------------
 
 A partition processes one image every two cycles while each image gives at most
-two events and has at most two visible records. The event path of a partition
-passes one event per cycle, so an image with more events holds the partition
-for one cycle for each event beyond two. An image with more than two events and
-more than two visible records holds it for at most the sum of this cost and that
-of its records (see Trade attribution). The top accepts one image per cycle when
-consecutive images go to partitions that can take them. With images spread over
-four or more partitions, that holds at up to four events per image.
+two events and has at most two visible records. This holds for a same-key image
+in the next slot and for images with up to two prints between them, and each
+further print between the same two images can cost one cycle. A partition holds
+four prints from acceptance until the images before them have been searched,
+which at the full image rate limits it to about one print an image. The event
+path of a partition passes one event per cycle, so an image with more events
+holds the partition for one cycle for each event beyond two. An image with more
+than two events and more than two visible records holds it for at most the sum
+of this cost and that of its records (see Trade attribution). The top accepts
+one image per cycle when consecutive images go to partitions that can take them.
+With images spread over four or more partitions, that holds at up to four events
+per image.
 
 From the cycle an image is accepted at ``img_`` to the cycle its first event is
 on ``evt_data`` with ``evt_valid`` high takes at most 16 cycles, when nothing else

@@ -100,7 +100,9 @@ handshakes across the spine use credits. A credit is one pulse, worth one slot.
      - scan chains, stitched after synthesis
 
 After reset the partition returns three image credits and four print credits,
-one per cycle, and the top returns six event credits to it.
+one per cycle, and the top returns six event credits to it. Later it returns a
+print credit for each print applied, at most one a cycle, so the credit of the
+second of two prints applied together comes a cycle later.
 
 Pipeline
 ~~~~~~~~
@@ -128,8 +130,8 @@ is not held), so at most every second stage holds an image.
      - price comparators over the window, first match per new rank
    * - 5
      - ``rank_align``, ``trade_attribution``
-     - match registered, prior quantity aligned, record search and first
-       record read
+     - match registered, prior quantity aligned, earlier prints applied,
+       record search and first record read
    * - 6
      - ``delta_classifier``
      - class of every new and prior rank, decreases
@@ -163,8 +165,8 @@ Two units can hold the pipeline. ``event_packer`` holds when the image in stage
 11 has more events than it can write before the next image arrives, or when the
 FIFO has fewer than 24 free entries. ``trade_attribution`` holds when an image in
 stage 5 needs the record read port while the previous image still reads, when it
-waits for an image of its key ahead to write back its records (see Record
-engine), or when the image in stage 8 still has records to attribute. The hold
+waits for an earlier print to be applied (see Order), or when the image in stage
+8 still has records to attribute. The hold
 is formed from registered state only, because it reaches the clock gate of every
 pipeline register. In a held cycle no stage advances, no SRAM read or write of
 the pipeline is issued, and registered SRAM data stays. The record engine of
@@ -188,35 +190,49 @@ reads before the write-back, so stage 9 compares its key with the image in stage
 write.
 
 Trade records. The records of an image are read, attributed and written back
-one per cycle. A same-key image in the next slot starts its search only after
-the image ahead has written back its records (see Record engine).
+one per cycle. A same-key image in the next slot searches while the image ahead
+still attributes its records, and takes their quantity and age from the
+write-back (see Record engine).
 
 Trade records
 -------------
 
 Each side has a 64-entry trade buffer, one record of price and quantity in each
-entry. A directory in flip-flops holds, for each entry, a valid bit, an age bit
-and the instrument. A print is stored in the lowest free entry that no image in
-the engine is using. An image's records are the valid entries with its
-instrument, in the directory of its side.
+entry. A directory in flip-flops holds, for each entry, a valid bit, an age bit,
+a bit that marks the entry as stored before the side's latest search, and the
+instrument. An image's records are the valid entries with its instrument, in the
+directory of its side. Each search of a side sets the mark of every valid entry
+of that side, and a stored print clears it.
+
+A print's data is written to the lowest free entry that no image in the engine
+is using, in the first cycle that the buffer's write port of its side is idle,
+and the entry is reserved for it. The print becomes a record, with its
+directory bits set, only when it is applied (see Order). The print behind it in
+the slots is written in the same way once the first is, to another entry, and
+both are applied in one cycle when both are due. The engine writes back only
+the records that it keeps, so the write port is idle in most cycles.
 
 Order
 ~~~~~
 
-The partition counts prints applied (stored, or dropped for lack of a free
-entry) and images searched. An image leaves the slots only when prints applied
-has reached its ``img_trade_count``, so every earlier print is in the directory
-before its search in stage 5. A print is applied only when images searched has
-reached its ``trd_image_count``, so no later print is in the directory at the
-search. Counts compare modulo 256, which holds because fewer than 128 of either
-can be in flight. Neither wait can block the other, because a print waits only
-for earlier images and an image only for earlier prints.
+The partition counts prints applied (stored, or dropped) and images searched.
+An image passes stages 1 to 4 without regard to prints, and starts its search
+in stage 5 only when prints applied has reached its ``img_trade_count``, so every
+earlier print is in the directory at its search. A print is applied only when
+images searched has reached its ``trd_image_count``, so no later print is in the
+directory at the search. Counts compare modulo 256, which holds because fewer
+than 128 of either can be in flight. Neither wait can block the other, because
+a print waits only for earlier images and an image only for earlier prints.
 
-A print that finds no free entry waits while the engine holds entries of its
-side for earlier images, since writing them back may free some. It is dropped
-only if no entry is free once they are written back. This wait blocks nothing
-either, because every image in the engine is earlier than the print and the
-images after it wait for it.
+A print whose data is written when it becomes due is applied in the cycle after
+the image ahead of it leaves stage 5, so the image behind it finds it applied
+when it reaches stage 5 two cycles later. A print that finds no free entry
+waits while the engine holds entries of its side for earlier images, since
+writing them back may free some. If none is free once they are written back,
+it frees every valid entry of its side that is marked as stored before the
+side's latest search, takes the lowest of them, and is applied. With no such
+entry it is dropped. This wait blocks nothing either, because every image in
+the engine is earlier than the print and the images after it wait for it.
 
 Record engine
 ~~~~~~~~~~~~~
@@ -224,23 +240,26 @@ Record engine
 In stage 5 the engine takes the image's match set (the directory search) and
 issues one read per cycle, clearing each entry from the set as it reads it. It
 reads the entries with the age bit set first and the others after them, lowest
-entry first in each group. Data registered one cycle after the read is
+entry first in each group. An entry that the engine still holds for the image
+ahead counts as aged in this order, because that image is of the same key
+wherever the entry matches, and it leaves the record kept with its age bit set
+or freed. Data registered one cycle after the read is
 attributed in the next cycle, starting in stage 7. For a record at price ``x``
 the engine finds the first non-empty prior rank ``j`` with price ``x``. It
 attributes ``u = min(quantity, decrease_j - e_j)`` and adds ``u`` to ``e_j``.
 The rest, ``quantity - u``, is written back to the entry in the same cycle. It
 stays valid when the rest is above zero, ``x`` is the price of a non-empty new
 level and the age bit is clear, and its age bit is then set. Otherwise the
-entry is freed and written with quantity zero. A stored print clears the age
+entry is freed in the directory and not written. A stored print clears the age
 bit, so a record is attributed by at most two images of its key, and an image
 takes quantity at a price from the records that it frees before the others.
 
-The search in stage 5 waits while an image of the same key in stage 7 or 8
-still has records in flight or queued, so that the age bits of the key's entries
-are settled before the image orders its reads. Each registered record is also
-compared with every engine write until it is attributed, and takes the written
-value on a match. Print stores are not compared, because a print never takes an
-entry that is in an image's match set.
+A same-key image in the next slot searches while the image ahead still
+attributes, so its reads can meet that image's write-backs. A read in the cycle
+of a write-back takes the written quantity and age one cycle later, a record
+read or queued before a write-back takes them on a match, and a record read
+after its entry was freed takes quantity zero. Print stores are not compared,
+because a print never takes an entry that is in an image's match set.
 
 The engine needs ``k`` cycles for ``k`` records and the slot has two, so an image
 with more than two records holds the pipeline for ``k - 2`` cycles.

@@ -37,15 +37,16 @@ module book_partition #(
   logic            hold;
   logic            packer_hold;
   logic            trade_hold;
-  logic [7:0]      prints_applied;
 
   logic [6:0]      stage2_key;
+  logic [7:0]      stage2_trade_count;
   logic [511:0]    stage2_levels;
   logic            stage3_valid;
   logic [511:0]    stage3_prior;
   logic            stage3_known;
 
   logic [6:0]      stage4_key;
+  logic [7:0]      stage4_trade_count;
   logic            stage5_valid;
   logic [7:0][7:0] stage5_match;
   logic [511:0]    stage5_prior;
@@ -105,8 +106,8 @@ module book_partition #(
     .img_side        (img_side),
     .img_trade_count (img_trade_count),
     .img_credit      (img_credit),
-    .prints_applied  (prints_applied),
     .stage2_key      (stage2_key),
+    .stage2_count    (stage2_trade_count),
     .stage2_levels   (stage2_levels),
     .stage3_valid    (stage3_valid),
     .stage3_prior    (stage3_prior),
@@ -123,10 +124,12 @@ module book_partition #(
     .hold                  (hold),
     .stage3_valid          (stage3_valid),
     .stage2_key            (stage2_key),
+    .stage2_trade_count    (stage2_trade_count),
     .stage2_levels         (stage2_levels),
     .stage3_prior          (stage3_prior),
     .stage3_known          (stage3_known),
     .stage4_key            (stage4_key),
+    .stage4_trade_count    (stage4_trade_count),
     .stage5_valid          (stage5_valid),
     .stage5_match          (stage5_match),
     .stage5_prior          (stage5_prior),
@@ -184,11 +187,11 @@ module book_partition #(
     .trd_image_count    (trd_image_count),
     .trd_credit         (trd_credit),
     .stat_print_dropped (stat_print_dropped),
-    .prints_applied     (prints_applied),
     .hold               (hold),
     .hold_request       (trade_hold),
     .s5_valid           (stage5_valid),
     .s5_key             (stage4_key),
+    .s5_trade_count     (stage4_trade_count),
     .s7_valid           (stage7_valid),
     .s8_valid           (stage8_valid),
     .s7_prior_prices    (stage7_prior_prices),

@@ -12,9 +12,9 @@ module image_stage (
   input  logic         img_side,
   input  logic [7:0]   img_trade_count,
   output logic         img_credit,
-  input  logic [7:0]   prints_applied,
 
   output logic [6:0]   stage2_key,
+  output logic [7:0]   stage2_count,
   output logic [511:0] stage2_levels,
   output logic         stage3_valid,
   output logic [511:0] stage3_prior,
@@ -35,8 +35,6 @@ module image_stage (
   logic [511:0] head_levels;
   logic [6:0]   head_key;
   logic [7:0]   head_count;
-  logic [7:0]   stamp_gap;
-  logic         head_ready;
   logic         phase;
   logic         leave;
   logic [1:0]   startup_credits;
@@ -130,10 +128,6 @@ module image_stage (
     endcase
   end
 
-  // Wait until every earlier print is applied
-  assign stamp_gap = prints_applied - head_count;
-  assign head_ready = head_valid && (stamp_gap < 8'd128);
-
   // Toggle the entry phase in every cycle that is not held
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -143,7 +137,7 @@ module image_stage (
     end
   end
 
-  assign leave = head_ready && phase && !hold;
+  assign leave = head_valid && phase && !hold;
 
   // Return a credit per freed slot, three after reset
   always_ff @(posedge clk) begin
@@ -170,13 +164,14 @@ module image_stage (
   always_ff @(posedge stage2_clk) begin
     stage2_key <= head_key;
     stage2_levels <= head_levels;
+    stage2_count <= head_count;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage2_valid <= 1'b0;
     end else if (!hold) begin
-      stage2_valid <= head_ready && phase;
+      stage2_valid <= head_valid && phase;
     end
   end
 

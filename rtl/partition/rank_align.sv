@@ -10,11 +10,13 @@ module rank_align #(
 
   input  logic            stage3_valid,
   input  logic [6:0]      stage2_key,
+  input  logic [7:0]      stage2_trade_count,
   input  logic [511:0]    stage2_levels,
   input  logic [511:0]    stage3_prior,
   input  logic            stage3_known,
 
   output logic [6:0]      stage4_key,
+  output logic [7:0]      stage4_trade_count,
 
   output logic            stage5_valid,
   output logic [7:0][7:0] stage5_match,
@@ -88,6 +90,7 @@ module rank_align #(
     stage4_prior_nonempty <= prior_nonempty;
     stage4_levels <= stage2_levels;
     stage4_key <= stage2_key;
+    stage4_trade_count <= stage2_trade_count;
   end
 
   // Keep the lowest matching prior rank in stage 4

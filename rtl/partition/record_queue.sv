@@ -16,6 +16,7 @@ module record_queue (
   input  logic            write_side,
   input  logic [5:0]      write_address,
   input  logic [31:0]     write_quantity,
+  input  logic            write_aged,
   output logic [1:0]      count,
   output logic [2:0]      entry_valid,
   output logic [2:0]      entry_side,
@@ -80,7 +81,7 @@ module record_queue (
     end
   end
 
-  // Take the quantity that the engine writes to the same entry in this cycle
+  // Take the quantity and age that the engine writes to the same entry in this cycle
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       bypass_hit[i] = write_valid & (next_side[i] == write_side) & (next_address[i] == write_address);
@@ -110,7 +111,7 @@ module record_queue (
   always_ff @(posedge queue_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       entry_tag[i] <= next_tag[i];
-      entry_aged[i] <= next_aged[i];
+      entry_aged[i] <= bypass_hit[i] ? write_aged : next_aged[i];
       entry_side[i] <= next_side[i];
       entry_address[i] <= next_address[i];
       entry_price[i] <= next_price[i];

@@ -17,11 +17,11 @@ module trade_attribution #(
   input  logic [7:0]   trd_image_count,
   output logic         trd_credit,
   output logic         stat_print_dropped,
-  output logic [7:0]   prints_applied,
   input  logic         hold,
   output logic         hold_request,
   input  logic         s5_valid,
   input  logic [6:0]   s5_key,
+  input  logic [7:0]   s5_trade_count,
   input  logic         s7_valid,
   input  logic         s8_valid,
   input  logic [255:0] s7_prior_prices,
@@ -49,24 +49,55 @@ module trade_attribution #(
   logic                   print_apply;
   logic                   print_store;
   logic                   print_drop;
+  logic                   print_write;
+  logic                   print_flush;
+  logic                   port_free;
+  logic                   prestored;
+  logic [5:0]             reserved_index;
+  logic [ENTRIES-1:0]     reserved;
+
+  logic                   second_valid;
+  logic [5:0]             second_instrument;
+  logic                   second_side;
+  logic [31:0]            second_price;
+  logic [31:0]            second_quantity;
+  logic [7:0]             second_image_count;
+  logic [7:0]             second_lag;
+  logic                   second_due;
+  logic                   second_write;
+  logic                   second_store;
+  logic                   second_prestored;
+  logic [5:0]             second_reserved_index;
+  logic [ENTRIES-1:0]     second_free;
+  logic                   second_free_found;
+  logic [5:0]             second_free_index;
+  logic                   second_port_free;
+  logic [5:0]             store_index;
+  logic [7:0]             prints_applied;
 
   logic [7:0]             images_searched;
 
   logic [1:0][ENTRIES-1:0]      directory_valid;
   logic [1:0][ENTRIES-1:0]      directory_aged;
+  logic [1:0][ENTRIES-1:0]      directory_passed;
   logic [1:0][ENTRIES-1:0][5:0] directory_instrument;
   logic [1:0]                   directory_clk;
 
+  logic [1:0][ENTRIES-1:0] held;
   logic [ENTRIES-1:0]     busy;
   logic                   busy_any;
   logic [ENTRIES-1:0]     free;
   logic                   free_found;
   logic [5:0]             free_index;
+  logic [ENTRIES-1:0]     older;
+  logic                   older_found;
+  logic [5:0]             older_index;
 
   logic                   s5_side;
   logic [5:0]             s5_instrument;
   logic [ENTRIES-1:0]     search_match;
-  logic                   search_waits;
+  logic [7:0]             search_gap;
+  logic                   search_ready;
   logic                   stage5_started;
   logic                   search_start;
 
@@ -77,6 +108,7 @@ module trade_attribution #(
   logic [ENTRIES-1:0]     read_candidates;
   logic [ENTRIES-1:0]     read_mask_next;
   logic [ENTRIES-1:0]     read_first_candidates;
+  logic [ENTRIES-1:0]     read_pending;
   logic                   read_found;
   logic                   read_first_found;
   logic [5:0]             read_any_index;
@@ -91,6 +123,8 @@ module trade_attribution #(
   logic                   flight_side;
   logic                   flight_tag;
   logic                   flight_aged;
+  logic                   flight_hit;
+  logic                   flight_aged_now;
   logic [5:0]             flight_address;
   logic [63:0]            flight_data;
   logic [31:0]            flight_quantity;
@@ -99,6 +133,7 @@ module trade_attribution #(
   logic                   last_write_side;
   logic [5:0]             last_write_address;
   logic [31:0]            last_write_quantity;
+  logic                   last_write_keep;
 
   logic [1:0]             queue_count;
   logic [2:0]             queue_valid;
@@ -110,9 +145,6 @@ module trade_attribution #(
   logic [31:0]            head_quantity;
 
   logic                   tag6;
-  logic [6:0]             key6;
-  logic [6:0]             key7;
-  logic [6:0]             key8;
   logic                   tag7;
   logic                   tag8;
   logic                   attribution_tag;
@@ -158,12 +190,19 @@ module trade_attribution #(
     .trd_quantity     (trd_quantity),
     .trd_image_count  (trd_image_count),
     .pop              (print_apply),
+    .pop_second       (second_store),
     .head_valid       (print_valid),
     .head_instrument  (print_instrument),
     .head_side        (print_side),
     .head_price       (print_price),
     .head_quantity    (print_quantity),
     .head_image_count (print_image_count),
+    .second_valid       (second_valid),
+    .second_instrument  (second_instrument),
+    .second_side        (second_side),
+    .second_price       (second_price),
+    .second_quantity    (second_quantity),
+    .second_image_count (second_image_count),
     .trd_credit       (trd_credit)
   );
 
@@ -179,19 +218,25 @@ module trade_attribution #(
   // Print order, applied once every earlier image has been searched
   assign print_lag = images_searched - print_image_count;
   assign print_due = print_valid & (print_lag < 8'd128);
+  assign second_lag = images_searched - second_image_count;
+  assign second_due = second_valid & (second_lag < 8'd128);
 
-  // Entries held by the engine on the print's side
+  // Entries held by the engine on each side
   always_comb begin
-    busy = (read_side == print_side) ? read_mask : '0;
-    if (flight_valid && flight_side == print_side) begin
-      busy[flight_address] = 1'b1;
-    end
-    for (int i = 0; i < 3; i++) begin
-      if (queue_valid[i] && queue_side[i] == print_side) begin
-        busy[queue_address[i]] = 1'b1;
+    for (int s = 0; s < 2; s++) begin
+      held[s] = (read_side == 1'(unsigned'(s))) ? read_mask : '0;
+      if (flight_valid && flight_side == 1'(unsigned'(s))) begin
+        held[s][flight_address] = 1'b1;
+      end
+      for (int i = 0; i < 3; i++) begin
+        if (queue_valid[i] && queue_side[i] == 1'(unsigned'(s))) begin
+          held[s][queue_address[i]] = 1'b1;
+        end
       end
     end
   end
+
+  assign busy = held[print_side];
 
   assign busy_any = (read_busy & (read_side == print_side))
                     | (flight_valid & (flight_side == print_side))
@@ -205,13 +250,76 @@ module trade_attribution #(
     .index    (free_index)
   );
 
-  // Apply the print once the write port of its side is free of the engine
-  // A print that finds no free entry waits while the engine holds entries of its side for earlier images, since those
-  // may be freed when written back. Later images wait for this print, so the wait cannot block the engine.
-  assign print_apply = print_due & ~(attribute & (queue_side[0] == print_side)) & (free_found | ~busy_any);
+  // Records stored before the side's latest search
+  assign older = directory_valid[print_side] & directory_passed[print_side];
 
-  assign print_store = print_apply & free_found;
-  assign print_drop = print_apply & ~free_found;
+  entry_priority_encoder u_older_encoder (
+    .requests (older),
+    .found    (older_found),
+    .index    (older_index)
+  );
+
+  // Write the print's data into a free entry as soon as the port of its side is idle, and make it visible when due
+  // The engine writes back only records that it keeps, so the port is mostly idle while images wait for records. A
+  // print that finds no free entry waits while the engine holds entries of its side for earlier images, since those
+  // may be freed, and then takes the place of every record stored before the side's latest image, or is dropped.
+  assign port_free = ~(attribute & keep & (queue_side[0] == print_side));
+  assign print_flush = print_due & ~prestored & ~free_found & ~busy_any & older_found;
+  assign print_write = print_valid & ~prestored & port_free & (free_found | print_flush);
+  assign print_drop = print_due & ~prestored & ~free_found & ~busy_any & ~older_found;
+  assign print_store = print_due & (prestored | print_write);
+  assign print_apply = print_store | print_drop;
+
+  assign store_index = prestored ? reserved_index : free_found ? free_index : older_index;
+
+  // Write the print behind the head in the same way once the head is written, and apply both in one cycle when due
+  // Two prints between the same two images then cost no image cycle either. Its entry is not the head's.
+  always_comb begin
+    reserved = '0;
+    reserved[reserved_index] = 1'b1;
+  end
+
+  assign second_free = ~directory_valid[second_side] & ~held[second_side]
+                       & ~((second_side == print_side) ? reserved : '0);
+
+  entry_priority_encoder u_second_free_encoder (
+    .requests (second_free),
+    .found    (second_free_found),
+    .index    (second_free_index)
+  );
+
+  assign second_port_free = ~(attribute & keep & (queue_side[0] == second_side));
+  assign second_write = second_valid & prestored & ~second_prestored & ~print_apply & second_port_free
+                        & second_free_found;
+  assign second_store = print_store & second_prestored & second_due;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prestored <= 1'b0;
+      second_prestored <= 1'b0;
+    end else if (print_apply) begin
+      prestored <= second_prestored & ~second_store;
+      second_prestored <= 1'b0;
+    end else begin
+      if (print_write) begin
+        prestored <= 1'b1;
+      end
+      if (second_write) begin
+        second_prestored <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (print_apply) begin
+      reserved_index <= second_reserved_index;
+    end else if (print_write) begin
+      reserved_index <= store_index;
+    end
+    if (second_write) begin
+      second_reserved_index <= second_free_index;
+    end
+  end
 
   // Print counters
   always_ff @(posedge clk) begin
@@ -219,9 +327,7 @@ module trade_attribution #(
       prints_applied <= 8'd0;
       stat_print_dropped <= 1'b0;
     end else begin
-      if (print_apply) begin
-        prints_applied <= prints_applied + 8'd1;
-      end
+      prints_applied <= prints_applied + 8'(print_apply) + 8'(second_store);
       stat_print_dropped <= print_drop;
     end
   end
@@ -232,11 +338,39 @@ module trade_attribution #(
       directory_valid <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
+        if (print_flush && print_side == 1'(unsigned'(s))) begin
+          directory_valid[s] <= directory_valid[s] & ~directory_passed[s];
+        end
         if (print_store && print_side == 1'(unsigned'(s))) begin
-          directory_valid[s][free_index] <= 1'b1;
+          directory_valid[s][store_index] <= 1'b1;
+        end
+        if (second_store && second_side == 1'(unsigned'(s))) begin
+          directory_valid[s][second_reserved_index] <= 1'b1;
         end
         if (attribute && queue_side[0] == 1'(unsigned'(s)) && !keep) begin
           directory_valid[s][queue_address[0]] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Mark the records that each search of a side finds stored, and clear the mark of a new print
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      directory_passed <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (search_start && s5_side == 1'(unsigned'(s))) begin
+          directory_passed[s] <= directory_passed[s] | directory_valid[s];
+        end
+        if (print_flush && print_side == 1'(unsigned'(s))) begin
+          directory_passed[s] <= '0;
+        end
+        if (print_store && print_side == 1'(unsigned'(s))) begin
+          directory_passed[s][store_index] <= 1'b0;
+        end
+        if (second_store && second_side == 1'(unsigned'(s))) begin
+          directory_passed[s][second_reserved_index] <= 1'b0;
         end
       end
     end
@@ -249,7 +383,10 @@ module trade_attribution #(
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (print_store && print_side == 1'(unsigned'(s))) begin
-          directory_aged[s][free_index] <= 1'b0;
+          directory_aged[s][store_index] <= 1'b0;
+        end
+        if (second_store && second_side == 1'(unsigned'(s))) begin
+          directory_aged[s][second_reserved_index] <= 1'b0;
         end
         if (attribute && queue_side[0] == 1'(unsigned'(s))) begin
           directory_aged[s][queue_address[0]] <= keep;
@@ -262,7 +399,7 @@ module trade_attribution #(
   for (genvar s = 0; s < 2; s++) begin : g_directory
     clock_gate u_directory_gate (
       .clk       (clk),
-      .enable    (print_store & (print_side == 1'(unsigned'(s)))),
+      .enable    ((print_store & (print_side == 1'(unsigned'(s)))) | (second_store & (second_side == 1'(unsigned'(s))))),
       .reset     (rst),
       .scan_en   (scan_en),
       .gated_clk (directory_clk[s])
@@ -271,7 +408,12 @@ module trade_attribution #(
     logic [ENTRIES-1:0][5:0] instruments;
 
     always_ff @(posedge directory_clk[s]) begin
-      instruments[free_index] <= print_instrument;
+      if (print_store && print_side == 1'(unsigned'(s))) begin
+        instruments[store_index] <= print_instrument;
+      end
+      if (second_store && second_side == 1'(unsigned'(s))) begin
+        instruments[second_reserved_index] <= second_instrument;
+      end
     end
 
     assign directory_instrument[s] = instruments;
@@ -287,11 +429,10 @@ module trade_attribution #(
     end
   end
 
-  // Start the image in stage 5 once the previous image has issued its last read
-  // Wait also while an image of the same key ahead of it still has records to write back
-  // Their age bits are then settled before this image orders its reads by them.
-  assign search_waits = ((s7_valid & (key7 == s5_key)) | (s8_valid & (key8 == s5_key))) & (flight_valid | queue_valid[0]);
-  assign search_start = s5_valid & ~stage5_started & ~read_busy & ~search_waits;
+  // Start the image in stage 5 once every earlier print is applied and the previous image has issued its last read
+  assign search_gap = prints_applied - s5_trade_count;
+  assign search_ready = search_gap < 8'd128;
+  assign search_start = s5_valid & ~stage5_started & ~read_busy & search_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -310,7 +451,21 @@ module trade_attribution #(
   assign read_tag_now = search_start ? images_searched[0] : read_tag;
 
   // Read the records that this image frees first
-  assign read_first_candidates = read_candidates & directory_aged[read_side_now];
+  // Records that the engine still holds belong to the image ahead, which is of this key where they match, and
+  // leaves them kept or freed, so they count as aged before their age bits are written back.
+  always_comb begin
+    read_pending = '0;
+    if (flight_valid && flight_side == read_side_now) begin
+      read_pending[flight_address] = 1'b1;
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (queue_valid[i] && queue_side[i] == read_side_now) begin
+        read_pending[queue_address[i]] = 1'b1;
+      end
+    end
+  end
+
+  assign read_first_candidates = read_candidates & (directory_aged[read_side_now] | read_pending);
 
   entry_priority_encoder u_read_encoder (
     .requests (read_candidates),
@@ -367,7 +522,7 @@ module trade_attribution #(
     end
   end
 
-  // Write of the previous cycle, which a read in that cycle did not see
+  // Write-back of the previous cycle, which a read in that cycle did not see
   always_ff @(posedge clk) begin
     if (rst) begin
       last_write_valid <= 1'b0;
@@ -381,15 +536,21 @@ module trade_attribution #(
       last_write_side <= queue_side[0];
       last_write_address <= queue_address[0];
       last_write_quantity <= write_quantity;
+      last_write_keep <= keep;
     end
   end
 
+  // Take the record's quantity and age from that write-back, or a quantity of 0 for a record freed before the read
+  // A freed record is not written to the buffer, and only a record held by this read can have been freed under it.
   assign flight_data = buffer_read_data[flight_side];
+  assign flight_hit = last_write_valid & (last_write_side == flight_side) & (last_write_address == flight_address);
 
   always_comb begin
-    flight_quantity = flight_data[31:0];
-    if (last_write_valid && last_write_side == flight_side && last_write_address == flight_address) begin
+    flight_quantity = directory_valid[flight_side][flight_address] ? flight_data[31:0] : 32'd0;
+    flight_aged_now = flight_aged;
+    if (flight_hit) begin
       flight_quantity = last_write_quantity;
+      flight_aged_now = last_write_keep;
     end
   end
 
@@ -400,7 +561,7 @@ module trade_attribution #(
     .scan_en        (scan_en),
     .load           (flight_valid),
     .load_tag       (flight_tag),
-    .load_aged      (flight_aged),
+    .load_aged      (flight_aged_now),
     .load_side      (flight_side),
     .load_address   (flight_address),
     .load_price     (flight_data[63:32]),
@@ -410,6 +571,7 @@ module trade_attribution #(
     .write_side     (queue_side[0]),
     .write_address  (queue_address[0]),
     .write_quantity (write_quantity),
+    .write_aged     (keep),
     .count          (queue_count),
     .entry_valid    (queue_valid),
     .entry_side     (queue_side),
@@ -431,15 +593,6 @@ module trade_attribution #(
       tag6 <= images_searched[0];
       tag7 <= tag6;
       tag8 <= tag7;
-    end
-  end
-
-  // Image keys down to stage 8
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      key6 <= s5_key;
-      key7 <= key6;
-      key8 <= key7;
     end
   end
 
@@ -525,9 +678,14 @@ module trade_attribution #(
   // Trade buffers, one per side
   for (genvar s = 0; s < 2; s++) begin : g_buffer
     assign buffer_read_enable[s] = read_issue & (read_side_now == 1'(unsigned'(s)));
-    assign buffer_write_enable[s] = (attribute & (queue_side[0] == 1'(unsigned'(s)))) | (print_store & (print_side == 1'(unsigned'(s))));
-    assign buffer_write_address[s] = (attribute & (queue_side[0] == 1'(unsigned'(s)))) ? queue_address[0] : free_index;
-    assign buffer_write_data[s] = (attribute & (queue_side[0] == 1'(unsigned'(s)))) ? {head_price, write_quantity} : {print_price, print_quantity};
+    logic write_back;
+
+    assign write_back = attribute & keep & (queue_side[0] == 1'(unsigned'(s)));
+    assign buffer_write_enable[s] = write_back | (print_write & (print_side == 1'(unsigned'(s))))
+                                    | (second_write & (second_side == 1'(unsigned'(s))));
+    assign buffer_write_address[s] = write_back ? queue_address[0] : print_write ? store_index : second_free_index;
+    assign buffer_write_data[s] = write_back ? {head_price, write_quantity}
+                                  : print_write ? {print_price, print_quantity} : {second_price, second_quantity};
 
     trade_buffer u_trade_buffer (
       .clk           (clk),
@@ -540,8 +698,8 @@ module trade_attribution #(
     );
   end
 
-  // Hold while the image in stage 5 waits for the read port, or the image in stage 8 has records left after this cycle
-  assign hold_for_read = s5_valid & ~stage5_started & (read_busy | search_waits);
+  // Hold while the image in stage 5 waits for its prints or the read port, or the image in stage 8 has records left after this cycle
+  assign hold_for_read = s5_valid & ~stage5_started & (read_busy | ~search_ready);
   assign hold_for_records = s8_valid & ((read_busy & (read_tag == tag8))
                                         | (flight_valid & (flight_tag == tag8))
                                         | (queue_valid[1] & (second_tag == tag8)));
