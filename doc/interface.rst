@@ -508,17 +508,17 @@ Throughput and latency
 
 A partition processes one image every two cycles while each image gives at most
 two events and has at most two visible records. This holds for a same-key image
-in the next slot and for images with up to two prints between them, and each
-further print between the same two images can cost one cycle. A partition holds
-four prints from acceptance until the images before them have been searched,
-which at the full image rate limits it to about one print an image. The event
-path of a partition passes one event per cycle, so an image with more events
-holds the partition for one cycle for each event beyond two. An image with more
-than two events and more than two visible records holds it for at most the sum
-of this cost and that of its records (see Trade attribution). The top accepts
-one image per cycle when consecutive images go to partitions that can take them.
-With images spread over four or more partitions, that holds at up to four events
-per image.
+in the next slot and for images with a print between them, and each further
+print between the same two images can cost one cycle. A partition holds four
+prints from acceptance until the images before them have been searched, which at
+the full image rate limits it to about one print an image. The event path of a
+partition passes one event per cycle, so an image with more events holds the
+partition for one cycle for each event beyond two. An image with more than two
+events and more than two visible records holds it for at most the sum of this
+cost and that of its records (see Trade attribution). The top accepts one image
+per cycle when consecutive images go to partitions that can take them. With
+images spread over four or more partitions, that holds at up to four events per
+image.
 
 From the cycle an image is accepted at ``img_`` to the cycle its first event is
 on ``evt_data`` with ``evt_valid`` high takes at most 16 cycles, when nothing else

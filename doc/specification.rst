@@ -100,9 +100,7 @@ handshakes across the spine use credits. A credit is one pulse, worth one slot.
      - scan chains, stitched after synthesis
 
 After reset the partition returns three image credits and four print credits,
-one per cycle, and the top returns six event credits to it. Later it returns a
-print credit for each print applied, at most one a cycle, so the credit of the
-second of two prints applied together comes a cycle later.
+one per cycle, and the top returns six event credits to it.
 
 Pipeline
 ~~~~~~~~
@@ -207,10 +205,8 @@ of that side, and a stored print clears it.
 A print's data is written to the lowest free entry that no image in the engine
 is using, in the first cycle that the buffer's write port of its side is idle,
 and the entry is reserved for it. The print becomes a record, with its
-directory bits set, only when it is applied (see Order). The print behind it in
-the slots is written in the same way once the first is, to another entry, and
-both are applied in one cycle when both are due. The engine writes back only
-the records that it keeps, so the write port is idle in most cycles.
+directory bits set, only when it is applied (see Order). The engine writes back
+only the records that it keeps, so the write port is idle in most cycles.
 
 Order
 ~~~~~

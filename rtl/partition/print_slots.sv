@@ -11,19 +11,12 @@ module print_slots (
   input  logic [31:0] trd_quantity,
   input  logic [7:0]  trd_image_count,
   input  logic        pop,
-  input  logic        pop_second,
   output logic        head_valid,
   output logic [5:0]  head_instrument,
   output logic        head_side,
   output logic [31:0] head_price,
   output logic [31:0] head_quantity,
   output logic [7:0]  head_image_count,
-  output logic        second_valid,
-  output logic [5:0]  second_instrument,
-  output logic        second_side,
-  output logic [31:0] second_price,
-  output logic [31:0] second_quantity,
-  output logic [7:0]  second_image_count,
   output logic        trd_credit
 );
 
@@ -49,10 +42,7 @@ module print_slots (
   logic [1:0]       write_pointer;
   logic [1:0]       read_pointer;
   logic [2:0]       occupancy;
-  logic [1:0]       second_pointer;
-  logic [2:0]       popped;
-  logic [2:0]       credits_owed;
-  logic [2:0]       credits_due;
+  logic [2:0]       startup_count;
 
   // Port register
   always_ff @(posedge clk) begin
@@ -122,14 +112,14 @@ module print_slots (
       if (arrival_valid) begin
         write_pointer <= write_pointer + 2'd1;
       end
-      read_pointer <= read_pointer + 2'(popped);
-      occupancy <= occupancy + 3'(arrival_valid) - popped;
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      occupancy <= occupancy + 3'(arrival_valid) - 3'(pop);
     end
   end
 
-  assign popped = 3'(pop) + 3'(pop_second);
-
-  // Head print and the print behind it
+  // Head print
   assign head_valid = occupancy != 3'd0;
   assign head_instrument = slot_instrument[read_pointer];
   assign head_side = slot_side[read_pointer];
@@ -137,24 +127,16 @@ module print_slots (
   assign head_quantity = slot_quantity[read_pointer];
   assign head_image_count = slot_image_count[read_pointer];
 
-  assign second_pointer = read_pointer + 2'd1;
-  assign second_valid = occupancy > 3'd1;
-  assign second_instrument = slot_instrument[second_pointer];
-  assign second_side = slot_side[second_pointer];
-  assign second_price = slot_price[second_pointer];
-  assign second_quantity = slot_quantity[second_pointer];
-  assign second_image_count = slot_image_count[second_pointer];
-
-  // Credits, four after reset and then one per print applied, at most one a cycle
-  assign credits_due = credits_owed + popped;
-
+  // Credits, four after reset and then one per print applied
   always_ff @(posedge clk) begin
     if (rst) begin
-      credits_owed <= STARTUP_CREDITS;
+      startup_count <= STARTUP_CREDITS;
       trd_credit <= 1'b0;
     end else begin
-      trd_credit <= credits_due != 3'd0;
-      credits_owed <= credits_due - 3'(credits_due != 3'd0);
+      trd_credit <= pop | (startup_count != 3'd0);
+      if (!pop && startup_count != 3'd0) begin
+        startup_count <= startup_count - 3'd1;
+      end
     end
   end
 
@@ -179,9 +161,5 @@ module print_slots (
   // The sender holds at most four prints, so a fifth is a credit fault upstream
   slot_overflow : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !(arrival_valid && !pop && occupancy == 3'(unsigned'(SLOTS))));
-
-  // The print behind the head leaves only with the head
-  second_pop_alone : assert property (@(posedge clk) disable iff (rst || !checks_armed)
-    pop_second |-> (pop && second_valid));
 
 endmodule

@@ -54,24 +54,6 @@ module trade_attribution #(
   logic                   port_free;
   logic                   prestored;
   logic [5:0]             reserved_index;
-  logic [ENTRIES-1:0]     reserved;
-
-  logic                   second_valid;
-  logic [5:0]             second_instrument;
-  logic                   second_side;
-  logic [31:0]            second_price;
-  logic [31:0]            second_quantity;
-  logic [7:0]             second_image_count;
-  logic [7:0]             second_lag;
-  logic                   second_due;
-  logic                   second_write;
-  logic                   second_store;
-  logic                   second_prestored;
-  logic [5:0]             second_reserved_index;
-  logic [ENTRIES-1:0]     second_free;
-  logic                   second_free_found;
-  logic [5:0]             second_free_index;
-  logic                   second_port_free;
   logic [5:0]             store_index;
   logic [7:0]             prints_applied;
 
@@ -83,7 +65,6 @@ module trade_attribution #(
   logic [1:0][ENTRIES-1:0][5:0] directory_instrument;
   logic [1:0]                   directory_clk;
 
-  logic [1:0][ENTRIES-1:0] held;
   logic [ENTRIES-1:0]     busy;
   logic                   busy_any;
   logic [ENTRIES-1:0]     free;
@@ -190,19 +171,12 @@ module trade_attribution #(
     .trd_quantity     (trd_quantity),
     .trd_image_count  (trd_image_count),
     .pop              (print_apply),
-    .pop_second       (second_store),
     .head_valid       (print_valid),
     .head_instrument  (print_instrument),
     .head_side        (print_side),
     .head_price       (print_price),
     .head_quantity    (print_quantity),
     .head_image_count (print_image_count),
-    .second_valid       (second_valid),
-    .second_instrument  (second_instrument),
-    .second_side        (second_side),
-    .second_price       (second_price),
-    .second_quantity    (second_quantity),
-    .second_image_count (second_image_count),
     .trd_credit       (trd_credit)
   );
 
@@ -218,25 +192,19 @@ module trade_attribution #(
   // Print order, applied once every earlier image has been searched
   assign print_lag = images_searched - print_image_count;
   assign print_due = print_valid & (print_lag < 8'd128);
-  assign second_lag = images_searched - second_image_count;
-  assign second_due = second_valid & (second_lag < 8'd128);
 
-  // Entries held by the engine on each side
+  // Entries held by the engine on the print's side
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      held[s] = (read_side == 1'(unsigned'(s))) ? read_mask : '0;
-      if (flight_valid && flight_side == 1'(unsigned'(s))) begin
-        held[s][flight_address] = 1'b1;
-      end
-      for (int i = 0; i < 3; i++) begin
-        if (queue_valid[i] && queue_side[i] == 1'(unsigned'(s))) begin
-          held[s][queue_address[i]] = 1'b1;
-        end
+    busy = (read_side == print_side) ? read_mask : '0;
+    if (flight_valid && flight_side == print_side) begin
+      busy[flight_address] = 1'b1;
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (queue_valid[i] && queue_side[i] == print_side) begin
+        busy[queue_address[i]] = 1'b1;
       end
     end
   end
-
-  assign busy = held[print_side];
 
   assign busy_any = (read_busy & (read_side == print_side))
                     | (flight_valid & (flight_side == print_side))
@@ -272,52 +240,19 @@ module trade_attribution #(
 
   assign store_index = prestored ? reserved_index : free_found ? free_index : older_index;
 
-  // Write the print behind the head in the same way once the head is written, and apply both in one cycle when due
-  // Two prints between the same two images then cost no image cycle either. Its entry is not the head's.
-  always_comb begin
-    reserved = '0;
-    reserved[reserved_index] = 1'b1;
-  end
-
-  assign second_free = ~directory_valid[second_side] & ~held[second_side]
-                       & ~((second_side == print_side) ? reserved : '0);
-
-  entry_priority_encoder u_second_free_encoder (
-    .requests (second_free),
-    .found    (second_free_found),
-    .index    (second_free_index)
-  );
-
-  assign second_port_free = ~(attribute & keep & (queue_side[0] == second_side));
-  assign second_write = second_valid & prestored & ~second_prestored & ~print_apply & second_port_free
-                        & second_free_found;
-  assign second_store = print_store & second_prestored & second_due;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       prestored <= 1'b0;
-      second_prestored <= 1'b0;
     end else if (print_apply) begin
-      prestored <= second_prestored & ~second_store;
-      second_prestored <= 1'b0;
-    end else begin
-      if (print_write) begin
-        prestored <= 1'b1;
-      end
-      if (second_write) begin
-        second_prestored <= 1'b1;
-      end
+      prestored <= 1'b0;
+    end else if (print_write) begin
+      prestored <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (print_apply) begin
-      reserved_index <= second_reserved_index;
-    end else if (print_write) begin
+    if (print_write) begin
       reserved_index <= store_index;
-    end
-    if (second_write) begin
-      second_reserved_index <= second_free_index;
     end
   end
 
@@ -327,7 +262,9 @@ module trade_attribution #(
       prints_applied <= 8'd0;
       stat_print_dropped <= 1'b0;
     end else begin
-      prints_applied <= prints_applied + 8'(print_apply) + 8'(second_store);
+      if (print_apply) begin
+        prints_applied <= prints_applied + 8'd1;
+      end
       stat_print_dropped <= print_drop;
     end
   end
@@ -343,9 +280,6 @@ module trade_attribution #(
         end
         if (print_store && print_side == 1'(unsigned'(s))) begin
           directory_valid[s][store_index] <= 1'b1;
-        end
-        if (second_store && second_side == 1'(unsigned'(s))) begin
-          directory_valid[s][second_reserved_index] <= 1'b1;
         end
         if (attribute && queue_side[0] == 1'(unsigned'(s)) && !keep) begin
           directory_valid[s][queue_address[0]] <= 1'b0;
@@ -369,9 +303,6 @@ module trade_attribution #(
         if (print_store && print_side == 1'(unsigned'(s))) begin
           directory_passed[s][store_index] <= 1'b0;
         end
-        if (second_store && second_side == 1'(unsigned'(s))) begin
-          directory_passed[s][second_reserved_index] <= 1'b0;
-        end
       end
     end
   end
@@ -385,9 +316,6 @@ module trade_attribution #(
         if (print_store && print_side == 1'(unsigned'(s))) begin
           directory_aged[s][store_index] <= 1'b0;
         end
-        if (second_store && second_side == 1'(unsigned'(s))) begin
-          directory_aged[s][second_reserved_index] <= 1'b0;
-        end
         if (attribute && queue_side[0] == 1'(unsigned'(s))) begin
           directory_aged[s][queue_address[0]] <= keep;
         end
@@ -399,7 +327,7 @@ module trade_attribution #(
   for (genvar s = 0; s < 2; s++) begin : g_directory
     clock_gate u_directory_gate (
       .clk       (clk),
-      .enable    ((print_store & (print_side == 1'(unsigned'(s)))) | (second_store & (second_side == 1'(unsigned'(s))))),
+      .enable    (print_store & (print_side == 1'(unsigned'(s)))),
       .reset     (rst),
       .scan_en   (scan_en),
       .gated_clk (directory_clk[s])
@@ -408,12 +336,7 @@ module trade_attribution #(
     logic [ENTRIES-1:0][5:0] instruments;
 
     always_ff @(posedge directory_clk[s]) begin
-      if (print_store && print_side == 1'(unsigned'(s))) begin
-        instruments[store_index] <= print_instrument;
-      end
-      if (second_store && second_side == 1'(unsigned'(s))) begin
-        instruments[second_reserved_index] <= second_instrument;
-      end
+      instruments[store_index] <= print_instrument;
     end
 
     assign directory_instrument[s] = instruments;
@@ -681,11 +604,9 @@ module trade_attribution #(
     logic write_back;
 
     assign write_back = attribute & keep & (queue_side[0] == 1'(unsigned'(s)));
-    assign buffer_write_enable[s] = write_back | (print_write & (print_side == 1'(unsigned'(s))))
-                                    | (second_write & (second_side == 1'(unsigned'(s))));
-    assign buffer_write_address[s] = write_back ? queue_address[0] : print_write ? store_index : second_free_index;
-    assign buffer_write_data[s] = write_back ? {head_price, write_quantity}
-                                  : print_write ? {print_price, print_quantity} : {second_price, second_quantity};
+    assign buffer_write_enable[s] = write_back | (print_write & (print_side == 1'(unsigned'(s))));
+    assign buffer_write_address[s] = write_back ? queue_address[0] : store_index;
+    assign buffer_write_data[s] = write_back ? {head_price, write_quantity} : {print_price, print_quantity};
 
     trade_buffer u_trade_buffer (
       .clk           (clk),
