@@ -195,6 +195,15 @@ package reconstructor_model_pkg;
       most++;
     endfunction
 
+    // Take in the records of a group of the same price and age
+    function void absorb(record_group other);
+      foreach (other.quantities[i]) quantities.push_back(other.quantities[i]);
+      total += other.total;
+      taken += other.taken;
+      fewest += other.fewest;
+      most += other.most;
+    endfunction
+
     // Take up to an amount from the quantity not yet taken, and return what was taken
     function longint unsigned take(longint unsigned amount);
       longint unsigned part;
@@ -242,8 +251,10 @@ package reconstructor_model_pkg;
     bit [31:0] quantity [RANK_COUNT];
     bit [31:0] estimate [RANK_COUNT];
 
-    // Records by price: those stored since the last image, and those that one image has attributed
+    // Records by price: those stored since the side's latest image, those stored before it that no image of the key
+    // has seen, and those that one image has kept
     record_group fresh [bit [31:0]];
+    record_group marked [bit [31:0]];
     record_group older [bit [31:0]];
 
     function new();
@@ -258,6 +269,7 @@ package reconstructor_model_pkg;
         estimate[r] = 0;
       end
       fresh.delete();
+      marked.delete();
       older.delete();
     endfunction
 
@@ -266,6 +278,7 @@ package reconstructor_model_pkg;
       int unsigned count;
       count = 0;
       foreach (fresh[value]) count += fresh[value].most;
+      foreach (marked[value]) count += marked[value].most;
       foreach (older[value]) count += older[value].most;
       return count;
     endfunction
@@ -274,8 +287,33 @@ package reconstructor_model_pkg;
       int unsigned count;
       count = 0;
       foreach (fresh[value]) count += fresh[value].fewest;
+      foreach (marked[value]) count += marked[value].fewest;
       foreach (older[value]) count += older[value].fewest;
       return count;
+    endfunction
+
+    // Fewest records stored before the side's latest image
+    function int unsigned fewest_before_image();
+      int unsigned count;
+      count = 0;
+      foreach (marked[value]) count += marked[value].fewest;
+      foreach (older[value]) count += older[value].fewest;
+      return count;
+    endfunction
+
+    // Mark every record as stored before the side's latest image
+    function void mark_records();
+      foreach (fresh[value]) begin
+        if (marked.exists(value)) marked[value].absorb(fresh[value]);
+        else marked[value] = fresh[value];
+      end
+      fresh.delete();
+    endfunction
+
+    // Free the records stored before the side's latest image, unattributed
+    function void free_before_image();
+      marked.delete();
+      older.delete();
     endfunction
 
     function void store_record(bit [31:0] record_price, bit [31:0] record_quantity);
@@ -284,22 +322,23 @@ package reconstructor_model_pkg;
     endfunction
 
     // Take an executed quantity at a price, from the older records first
+    // The image has marked its side first, so every record of its key that is not older is marked.
     function longint take_records(bit [31:0] record_price, longint amount);
       longint unsigned executed;
       executed = 0;
       if (older.exists(record_price)) executed += older[record_price].take(longint'(amount));
-      if (fresh.exists(record_price)) executed += fresh[record_price].take(longint'(amount) - executed);
+      if (marked.exists(record_price)) executed += marked[record_price].take(longint'(amount) - executed);
       return longint'(executed);
     endfunction
 
     // Free the older records, and keep the rest of the others at the image's shown prices
     function void age_records(depth_image image);
       older.delete();
-      foreach (fresh[value]) begin
-        fresh[value].settle();
-        if (fresh[value].total > 0 && image.shows_price(value)) older[value] = fresh[value];
+      foreach (marked[value]) begin
+        marked[value].settle();
+        if (marked[value].total > 0 && image.shows_price(value)) older[value] = marked[value];
       end
-      fresh.delete();
+      marked.delete();
     endfunction
   endclass
 
@@ -348,6 +387,28 @@ package reconstructor_model_pkg;
       end
       return count;
     endfunction
+
+    function int unsigned fewest_before_image(bit side);
+      int unsigned count;
+      count = 0;
+      for (int k = 0; k < KEYS_PER_PARTITION; k++) begin
+        if (k[0] == side) count += books[k].fewest_before_image();
+      end
+      return count;
+    endfunction
+
+    // Mark the records of a side at an image of that side
+    function void mark_side(bit side);
+      for (int k = 0; k < KEYS_PER_PARTITION; k++) begin
+        if (k[0] == side) books[k].mark_records();
+      end
+    endfunction
+
+    function void free_before_image(bit side);
+      for (int k = 0; k < KEYS_PER_PARTITION; k++) begin
+        if (k[0] == side) books[k].free_before_image();
+      end
+    endfunction
   endclass
 
   // The whole block as seen at its ports and registers
@@ -360,9 +421,13 @@ package reconstructor_model_pkg;
     longint unsigned prints_dropped;
     longint unsigned prints_discarded;
 
+    // Prints that freed records of a full side, counted through core resets
+    longint unsigned sides_freed;
+
     function new(int match_window = BUILT_MATCH_WINDOW);
       this.match_window = match_window;
       for (int p = 0; p < PARTITION_COUNT; p++) partitions[p] = new(p);
+      sides_freed = 0;
       reset();
     endfunction
 
@@ -381,6 +446,10 @@ package reconstructor_model_pkg;
 
     function int unsigned fewest_records(int partition, bit side);
       return partitions[partition].fewest_records(side);
+    endfunction
+
+    function int unsigned fewest_before_image(int partition, bit side);
+      return partitions[partition].fewest_before_image(side);
     endfunction
 
     function int unsigned outstanding();
@@ -402,13 +471,18 @@ package reconstructor_model_pkg;
         prints_discarded++;
         return 0;
       end
-      // Drop only where the side is surely full
-      // Below 56 held records the design must store, and from there on it may drop; the model stores while any
-      // record count that the design may hold leaves an entry free.
+      // Free or drop only where the side is surely full
+      // Below 56 held records the design must store, and from there on it may free or drop; the model stores while
+      // any record count that the design may hold leaves an entry free. A full side gives up the records stored
+      // before its latest image, and drops the print only when it holds none.
       if (part.fewest_records(data[9]) >= RECORDS_PER_SIDE) begin
-        part.drops++;
-        prints_dropped++;
-        return 0;
+        if (part.fewest_before_image(data[9]) == 0) begin
+          part.drops++;
+          prints_dropped++;
+          return 0;
+        end
+        part.free_before_image(data[9]);
+        sides_freed++;
       end
       book = part.book_of(data[8:0], data[9]);
       book.store_record(data[63:32], data[95:64]);
@@ -423,6 +497,7 @@ package reconstructor_model_pkg;
       image = new();
       image.unpack(data);
       part = partitions[partition_of(image.instrument)];
+      part.mark_side(image.side);
       process_image(part.book_of(image.instrument, image.side), image, formed);
       images_accepted++;
       part.images++;

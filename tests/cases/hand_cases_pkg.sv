@@ -346,6 +346,72 @@ package hand_cases_pkg;
     return worked.failures;
   endfunction
 
+  // A full side frees the records stored before its latest image, keeps the later ones and stores the print
+  // Forty records of keys without images are stored before the image of the printed key, and 24 of the shown key
+  // after it. The freed records are never attributed, so the freed key's decrease is all cancel.
+  function automatic int full_side_freed_case();
+    hand_case worked;
+    worked = new("full side freed", 9'd384, 1'b0);
+    for (int r = 0; r < 4; r++) worked.want(EVENT_NEW_LEVEL, r, 100);
+    worked.image('{700, 100, 701, 100, 702, 100, 703, 100});
+    for (int i = 0; i < 40; i++) begin
+      worked.use_key(9'(400 + i % 8), 1'b0);
+      worked.print(32'(3000 + i), 1);
+    end
+    worked.use_key(9'd386, 1'b0);
+    worked.want(EVENT_NEW_LEVEL, 0, 50);
+    worked.image('{800, 50});
+    worked.use_key(9'd384, 1'b0);
+    for (int i = 0; i < 24; i++) worked.print(32'(700 + i % 4), 1);
+    worked.check_value("held records", worked.model.held_records(6, 1'b0), 64);
+    worked.use_key(9'd386, 1'b0);
+    worked.print(800, 5);
+    worked.check_value("held records after the print", worked.model.held_records(6, 1'b0), 25);
+    worked.check_value("drops", worked.model.read_register(REG_DROPS + 6), 0);
+
+    // The later records and the print are attributed
+    worked.use_key(9'd384, 1'b0);
+    for (int r = 0; r < 4; r++) begin
+      worked.want(EVENT_EXECUTION, r, 4);
+      worked.want(EVENT_QUEUE, r, 96);
+    end
+    worked.image('{700, 96, 701, 96, 702, 96, 703, 96});
+    worked.use_key(9'd386, 1'b0);
+    worked.want(EVENT_EXECUTION, 0, 5);
+    worked.want(EVENT_QUEUE, 0, 45);
+    worked.image('{800, 45});
+
+    // A key whose records were freed
+    worked.use_key(9'd400, 1'b0);
+    worked.want(EVENT_NEW_LEVEL, 0, 10);
+    worked.image('{3000, 10});
+    worked.want(EVENT_CANCEL, 0, 1);
+    worked.want(EVENT_QUEUE, 0, 9);
+    worked.image('{3000, 9});
+    worked.check_value("drops", worked.model.read_register(REG_DROPS + 6), 0);
+    return worked.failures;
+  endfunction
+
+  // A full side whose records all came after its latest image drops the print
+  function automatic int full_side_after_image_case();
+    hand_case worked;
+    worked = new("full side after its latest image", 9'd100, 1'b1);
+    worked.want(EVENT_NEW_LEVEL, 0, 10);
+    worked.image('{50, 10});
+    for (int i = 0; i < RECORDS_PER_SIDE; i++) begin
+      worked.use_key(9'(64 + i % 8), 1'b1);
+      worked.print(32'(2000 + i), 1);
+    end
+    worked.use_key(9'd100, 1'b1);
+    worked.print(50, 3);
+    worked.check_value("drops", worked.model.read_register(REG_DROPS + 1), 1);
+    worked.check_value("held records", worked.model.held_records(1, 1'b1), 64);
+    worked.want(EVENT_CANCEL, 0, 3);
+    worked.want(EVENT_QUEUE, 0, 7);
+    worked.image('{50, 7});
+    return worked.failures;
+  endfunction
+
   // Run every case and report
   function automatic int run_hand_cases();
     int failures;
@@ -363,7 +429,9 @@ package hand_cases_pkg;
     failures += two_image_life_case();
     failures += oldest_first_case();
     failures += group_bounds_case();
-    $display("model: 13 hand-worked cases, %0d mismatches", failures);
+    failures += full_side_freed_case();
+    failures += full_side_after_image_case();
+    $display("model: 15 hand-worked cases, %0d mismatches", failures);
     return failures;
   endfunction
 
