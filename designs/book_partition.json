@@ -61,7 +61,7 @@
       "+test=workload",
       "+test=burst+merge_rotation",
       "+test=latency",
-      "+test=same_key+record_life+record_order",
+      "+test=same_key+record_life+record_order+same_key_pairs",
       "+test=trades+print_behind_image",
       "+test=backpressure",
       "+test=registers",

@@ -1081,6 +1081,124 @@ module event_reconstructor_tb;
     drain("same key random");
   endtask
 
+  // Same-key images in consecutive slots that find records
+  // Each of 27 keys of one partition holds two records at shown levels. The first image of a pair keeps them and
+  // the second, in the next slot, finds them again and frees them. Every image repeats its key's prior image, and
+  // half of them raise one level by 1 that holds no record, so that no image gives more than one event.
+  task automatic run_same_key_pairs();
+    int part;
+    int key_count;
+    bit [8:0] instrument;
+    bit side;
+    depth_image image;
+    longint base;
+    longint events_before;
+    part = 3;
+    key_count = 27;
+    ready_mode = 0;
+
+    // Fill the books at 100,000
+    $display("same-key pairs: %0d books in partition %0d", key_count, part);
+    for (int k = 0; k < key_count; k++) begin
+      instrument = pair_instrument(part, k);
+      side = 1'(k);
+      image = new(instrument, side);
+      for (int r = 0; r < RANK_COUNT; r++) image.set_level(r, 32'(20000 + 100 * k + r), 32'd100000);
+      shaper.remember(image);
+      plan_image(image);
+    end
+    drain("same-key pairs, books", 2000);
+
+    // Send the pairs, then the same images spread
+    for (int order = 0; order < 2; order++) begin
+      plan_pair_prints(part, key_count);
+      base = plan.images_planned;
+      events_before = scoreboard.partition_events[part];
+      for (int i = 0; i < 2 * key_count; i++) begin
+        if (order == 0) plan_pair_image(part, i / 2, i % 2);
+        else plan_pair_image(part, i % key_count, i / key_count);
+      end
+      drain(order == 0 ? "same-key pairs in consecutive slots" : "same-key pairs spread", 2000);
+      if (scoreboard.partition_events[part] - events_before != key_count) begin
+        fail($sformatf("bench: %0d events from the %0d images, planned %0d", scoreboard.partition_events[part] -
+                       events_before, 2 * key_count, key_count));
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (model.held_records(part, 1'(s)) != 0) fail($sformatf("bench: side %0d holds %0d records after the pairs", s,
+                                                                 model.held_records(part, 1'(s))));
+      end
+      check_image_rate(order == 0 ? "same-key pairs in consecutive slots" : "same-key pairs spread", base,
+                       2 * key_count);
+    end
+
+    // Lower both recorded levels of every key
+    $display("same-key pairs: recorded levels lowered after the pairs");
+    for (int k = 0; k < key_count; k++) begin
+      instrument = pair_instrument(part, k);
+      side = 1'(k);
+      image = shaper.current(instrument, side).copy();
+      image.quantity[k % 4] -= 32'd1;
+      image.quantity[k % 4 + 4] -= 32'd1;
+      shaper.remember(image);
+      plan_image(image);
+    end
+    drain("same-key pairs, recorded levels lowered", 2000);
+    expect_all_registers();
+  endtask
+
+  function automatic bit [8:0] pair_instrument(int part, int index);
+    return 9'(64 * part + 20 + index);
+  endfunction
+
+  // Two prints of quantity 1 at shown levels of every key
+  task automatic plan_pair_prints(int part, int key_count);
+    bit [8:0] instrument;
+    bit side;
+    depth_image image;
+    for (int k = 0; k < key_count; k++) begin
+      instrument = pair_instrument(part, k);
+      side = 1'(k);
+      image = shaper.current(instrument, side);
+      plan_print(instrument, side, image.price[k % 4], 32'd1, 0);
+      plan_print(instrument, side, image.price[k % 4 + 4], 32'd1, 0);
+    end
+    drain("same-key pairs, prints", 2000);
+    for (int s = 0; s < 2; s++) begin
+      if (model.fewest_records(part, 1'(s)) != 2 * ((key_count + 1 - s) / 2)) begin
+        fail($sformatf("bench: side %0d holds %0d records before the pairs", s, model.fewest_records(part, 1'(s))));
+      end
+    end
+  endtask
+
+  // The prior image of a key again, the first of the pair raised at rank k%4 + 2 for even keys, the second for odd
+  function automatic void plan_pair_image(int part, int index, int second);
+    bit [8:0] instrument;
+    bit side;
+    depth_image image;
+    instrument = pair_instrument(part, index);
+    side = 1'(index);
+    image = shaper.current(instrument, side).copy();
+    if (second == index % 2) image.quantity[index % 4 + 2] += 32'd1;
+    shaper.remember(image);
+    plan_image(image);
+  endfunction
+
+  // Two cycles an image at img_ over a run of planned images of one partition
+  // The rate counts from the fifth acceptance, since the top takes the first four images back to back ahead of the
+  // partition. The span from the first acceptance to the last may be at most two cycles an image as well.
+  function automatic void check_image_rate(string what, longint base, int count);
+    longint span;
+    real rate;
+    span = image_accept_cycle[base + count - 1] - image_accept_cycle[base];
+    rate = real'(image_accept_cycle[base + count - 1] - image_accept_cycle[base + 4]) / real'(count - 5);
+    $display("%s: %0d images accepted in %0d cycles from the first to the last, %0.3f cycles an image from the fifth",
+             what, count, span, rate);
+    if (rate > 2.0 || span > 2 * (count - 1)) begin
+      fail($sformatf("%s: %0d images accepted in %0d cycles, %0.3f cycles an image from the fifth, above 2", what,
+                     count, span, rate));
+    end
+  endfunction
+
   // Estimates of keys one instrument bit apart
   // Each key keeps its first quantity as its estimate through an ADD, and its QUEUE event then shows it.
   task automatic run_estimates_per_key();
@@ -2987,6 +3105,7 @@ module event_reconstructor_tb;
       "record_life": return 20000;
       "ring_read_core_reset": return 120000;
       "record_order": return 20000;
+      "same_key_pairs": return 20000;
       default: return 0;
     endcase
   endfunction
@@ -3029,6 +3148,7 @@ module event_reconstructor_tb;
       "record_life": return 19;
       "ring_read_core_reset": return 20;
       "record_order": return 21;
+      "same_key_pairs": return 22;
       default: return -1;
     endcase
   endfunction
@@ -3067,6 +3187,7 @@ module event_reconstructor_tb;
   always begin wait (test_started == 19); run_record_life(); finish_test(); end
   always begin wait (test_started == 20); run_ring_read_core_reset(); finish_test(); end
   always begin wait (test_started == 21); run_record_order(); finish_test(); end
+  always begin wait (test_started == 22); run_same_key_pairs(); finish_test(); end
 
   // Split +test into the tests of the run, separated by '+'
   function automatic void split_tests(string names, ref string tests [$]);
