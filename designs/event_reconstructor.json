@@ -74,7 +74,7 @@
       "+test=latency",
       "+test=same_key+record_life+record_order+same_key_pairs",
       "+test=trades+print_behind_image",
-      "+test=backpressure",
+      "+test=backpressure+prints_between_images",
       "+test=registers",
       "+test=core_reset+ring_read_core_reset",
       "+test=ring_reset",

@@ -909,6 +909,87 @@ module event_reconstructor_tb;
     expect_register("SEQUENCE after the wrap", REG_SEQUENCE, model.read_register(REG_SEQUENCE));
   endtask
 
+  // Prints between the images of one partition, offered at trd_ at a fixed interval while images stream at img_
+  // Every image repeats the prior image of its key and every print stands at a price that no image of its key shows,
+  // so the stream gives no event and its rate shows what the prints cost. The same stream without prints comes
+  // first, and the prints may add two cycles to it at the stream's ends.
+  task automatic run_prints_between_images();
+    int part;
+    int count;
+    int intervals [4];
+    int print_count;
+    bit [8:0] instrument;
+    bit side;
+    longint base;
+    longint start;
+    longint next_print;
+    longint span;
+    longint prints_before;
+    longint alone_span;
+    int withheld;
+    part = 5;
+    count = 949;
+    intervals = '{0, 16, 8, 4};
+    ready_mode = 0;
+    $display("prints between images: eight books in partition %0d", part);
+    for (int k = 0; k < 8; k++) plan_image(shaper.full_book(9'(64 * part + 3 * k + 1), 1'(k)));
+    drain("prints between images, books", 2000);
+
+    foreach (intervals[i]) begin
+      if (intervals[i] == 0) $display("prints between images: %0d images without prints", count);
+      else $display("prints between images: %0d images with a print every %0d cycles", count, intervals[i]);
+      base = plan.images_planned;
+      prints_before = prints_accepted;
+      for (int n = 0; n < count; n++) begin
+        instrument = 9'(64 * part + 3 * (n % 8) + 1);
+        side = 1'(n % 8);
+        plan_image(shaper.current(instrument, side).copy());
+      end
+
+      // Offer prints from the first image's cycle until the last image is taken
+      // A print is left out while the one before it still waits at trd_, or while its side may hold more than
+      // RECORD_GUARD records, so that a slow partition meets neither a backlog nor the side sizes at which the drop is
+      // not specified.
+      start = cycle;
+      next_print = start;
+      print_count = 0;
+      withheld = 0;
+      while (images_done < base + count) begin
+        if (intervals[i] > 0 && cycle >= next_print) begin
+          instrument = 9'(64 * part + 3 * (print_count % 8) + 1);
+          side = 1'(print_count % 8);
+          if (trd_valid || plan.prints.size() > 0 || model.held_records(part, side) > RECORD_GUARD) begin
+            withheld++;
+          end else begin
+            plan.add_print_after(pack_print(instrument, side,
+                                            shaper.next_fresh_price(shaper.current(instrument, side)), 32'd1), base, 0);
+          end
+          print_count++;
+          next_print += intervals[i];
+        end
+        @(negedge clk);
+      end
+      drain("prints between images", 4000);
+
+      // Count the cycles from the first acceptance to the last, both included
+      span = image_accept_cycle[base + count - 1] - image_accept_cycle[base] + 1;
+      $display("prints between images: %0d images in %0d cycles at img_ (%0.3f an image) with %0d prints, %0d left out",
+               count, span, real'(span) / real'(count), prints_accepted - prints_before, withheld);
+      if (intervals[i] == 0) alone_span = span;
+      if (span > 2 * count + 2) begin
+        fail($sformatf("prints between images: %0d images took %0d cycles with a print every %0d cycles, above %0d",
+                       count, span, intervals[i], 2 * count + 2));
+      end else if (span > alone_span + 2) begin
+        fail($sformatf("prints between images: %0d images took %0d cycles with a print every %0d cycles, %0d without",
+                       count, span, intervals[i], alone_span));
+      end
+      if (intervals[i] > 0 && prints_accepted - prints_before < longint'(2 * count / intervals[i])) begin
+        fail($sformatf("bench: only %0d prints among the images", prints_accepted - prints_before));
+      end
+    end
+    expect_all_registers();
+  endtask
+
   // Cycles from the acceptance of the image last planned to its first event on evt_
   task automatic measure_latency(string what, output longint latency);
     longint accepted;
@@ -3106,6 +3187,7 @@ module event_reconstructor_tb;
       "ring_read_core_reset": return 120000;
       "record_order": return 20000;
       "same_key_pairs": return 20000;
+      "prints_between_images": return 40000;
       default: return 0;
     endcase
   endfunction
@@ -3149,6 +3231,7 @@ module event_reconstructor_tb;
       "ring_read_core_reset": return 20;
       "record_order": return 21;
       "same_key_pairs": return 22;
+      "prints_between_images": return 23;
       default: return -1;
     endcase
   endfunction
@@ -3188,6 +3271,7 @@ module event_reconstructor_tb;
   always begin wait (test_started == 20); run_ring_read_core_reset(); finish_test(); end
   always begin wait (test_started == 21); run_record_order(); finish_test(); end
   always begin wait (test_started == 22); run_same_key_pairs(); finish_test(); end
+  always begin wait (test_started == 23); run_prints_between_images(); finish_test(); end
 
   // Split +test into the tests of the run, separated by '+'
   function automatic void split_tests(string names, ref string tests [$]);
