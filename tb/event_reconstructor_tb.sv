@@ -830,13 +830,18 @@ module event_reconstructor_tb;
     return real'(image_accept_cycle[last] - image_accept_cycle[first]) / real'(last - first);
   endfunction
 
-  // Shift images with extra ADD events, one key after another
+  // Shift images with extra ADD events, two of each key in a row
+  // With prints, a print of the pair's key stands between the two images of every pair, at the first image's
+  // rank-3 price in even rounds of the key and at a price that no image shows in odd ones. The second image then finds
+  // that record, and a record at rank 3, which the shifts keep shown, is kept and found again by the next pair's
+  // first image.
   function automatic void plan_shift_images(int count, int partitions [$], int keys, int events,
-                                            ref int turn [bit [9:0]]);
+                                            ref int turn [bit [9:0]], input bit with_prints = 0);
     bit [8:0] instrument;
     bit side;
     bit [9:0] key;
     depth_image image;
+    depth_image prior;
     int pick;
     bit shifted_out;
     for (int i = 0; i < count; i++) begin
@@ -846,6 +851,14 @@ module event_reconstructor_tb;
       key = {instrument, side};
       if (!turn.exists(key)) turn[key] = 0;
       shifted_out = turn[key][0];
+
+      // Plan a print between the pair's images
+      if (with_prints && i % 2 == 1) begin
+        prior = shaper.current(instrument, side);
+        if ((turn[key] / 2) % 2 == 0) plan_print(instrument, side, prior.price[3], 32'd1, 0);
+        else plan_print(instrument, side, shaper.next_fresh_price(prior), 32'd1, 0);
+      end
+
       image = shifted_out ? shaper.shift_out(instrument, side) : shaper.shift_in(instrument, side);
       turn[key]++;
 
@@ -864,6 +877,7 @@ module event_reconstructor_tb;
     int near [$];
     int all_partitions [$];
     longint base;
+    longint prints_before;
     int count;
     far = '{7};
     near = '{6, 7};
@@ -878,10 +892,16 @@ module event_reconstructor_tb;
     end
     drain("burst fill");
 
-    // Two events an image into partition 7
+    // Two events an image into partition 7, in same-key pairs with prints
+    $display("burst: %0d images in same-key pairs with a print between the two of each pair", count);
     base = plan.images_planned;
-    plan_shift_images(count, far, 4, 2, turn);
+    prints_before = prints_accepted;
+    plan_shift_images(count, far, 4, 2, turn, 1);
     drain("burst two events");
+    if (prints_accepted - prints_before != count / 2) begin
+      fail($sformatf("bench: %0d prints among the burst's images, planned %0d", prints_accepted - prints_before,
+                     count / 2));
+    end
     $display("FIGURE burst_cycles_per_image %0.3f", cycles_per_image(base + 16, base + count - 1));
 
     // Four events an image into one partition
