@@ -12,6 +12,7 @@ check_placement
 check_supply_pins
 source flow/partition/port_buffers.tcl
 check_input_buffers $port_net_limit
+check_clock_pin clk $port_net_limit
 
 # Write the database, layout and netlist before extraction, which drops the router's patches
 save_stage 14_final

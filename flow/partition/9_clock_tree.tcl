@@ -111,11 +111,18 @@ foreach sram [lsort -unique [lmap pin $sram_pins { $pin getInst }]] {
   puts [format "clock: %s clocked by its own leaf buffer, fed from %s %.1f um away" [$sram getName] [$feed getName] [expr {$best_distance / $dbu}]]
 }
 
+# Buffer the clock pin ahead of the tree's root
+source flow/partition/port_buffers.tcl
+set pin_buffer [buffer_clock_pin clk $clock_root_buffer]
+
 # Put the clock buffers near the supply straps of their rows, then legalize
-source flow/partition/clock_straps.tcl
 bring_clock_buffers_to_straps $clock_buffers M5 $clock_strap_reach
 detailed_placement
 check_placement
+
+# Lock the pin's buffer beside its pin, as the input buffers are
+$pin_buffer setPlacementStatus LOCKED
+check_clock_pin clk $port_net_limit
 
 # Time the tree with the port budgets counted from its mean arrival
 estimate_parasitics -placement

@@ -158,3 +158,50 @@ proc check_input_buffers {reach} {
   }
   puts [format "place: every input's net stays within %.1f um of its pin (at most %s um)" $worst $reach]
 }
+
+# Put a buffer of the given cell on the clock port's net, beside the pin inside the core, and give its instance
+# The timing view holds the clock pin's net as a lumped load at the pin, and times the wire behind it from the pin's
+# edge with the wire's own slew added to the edge's. With the tree's root 86 um from the pin, behind 9.2 fF of wire,
+# the view read the root's output 4 ps later at SS than the routed wire behind the budgeted driver did, and every port
+# check moved by as much. Behind a buffer at the pin, the long wire is driven from inside and is timed alike in the
+# view and the layout.
+proc buffer_clock_pin {port cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "clock: no net on the clock port $port"
+  }
+  set net [$bterm getNet]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster $cell]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+  set loads [llength [$net getITerms]]
+  insert_buffer -buffer_cell $cell -net [$net getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clock_pin_buffer -net_name clock_pin_net
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    error "clock: the clock port $port drives [llength $iterms] pins after its buffer, not one"
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  puts "clock: $port buffered by [$buffer getName] ($cell) beside its pin, ahead of $loads loads"
+  return $buffer
+}
+
+# Fail unless the clock port drives one buffer within the reach of its pin, in um
+proc check_clock_pin {port reach} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    error "place: the clock port $port drives [llength $iterms] pins, not one buffer"
+  }
+  set distance [pin_reach $bterm]
+  if {$distance > $reach} {
+    error [format "place: the clock port %s reaches its buffer %.1f um away, beyond %s um" $port $distance $reach]
+  }
+  puts [format "place: the clock port %s drives one buffer %.1f um from its pin" $port $distance]
+}
