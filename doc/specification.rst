@@ -252,9 +252,9 @@ takes quantity at a price from the records that it frees before the others.
 
 A same-key image in the next slot searches while the image ahead still
 attributes, so its reads can meet that image's write-backs. A read in the cycle
-of a write-back takes the written quantity and age one cycle later, a record
-read or queued before a write-back takes them on a match, and a record read
-after its entry was freed takes quantity zero. Print stores are not compared,
+of a write-back takes the written quantity and age one cycle later, and a
+record read or queued before a write-back takes them on a match. An entry that
+is freed before it is read leaves the image's read set. Print stores are not compared,
 because a print never takes an entry that is in an image's match set.
 
 The engine needs ``k`` cycles for ``k`` records and the slot has two, so an image

@@ -406,10 +406,14 @@ module trade_attribution #(
 
   assign read_issue = read_found & read_room;
 
+  // Drop an entry that the engine frees before it is read, since a freed record is not written back
   always_comb begin
     read_mask_next = read_candidates;
     if (read_issue) begin
       read_mask_next[read_index] = 1'b0;
+    end
+    if (attribute && !keep && queue_side[0] == read_side_now) begin
+      read_mask_next[queue_address[0]] = 1'b0;
     end
   end
 
@@ -463,13 +467,12 @@ module trade_attribution #(
     end
   end
 
-  // Take the record's quantity and age from that write-back, or a quantity of 0 for a record freed before the read
-  // A freed record is not written to the buffer, and only a record held by this read can have been freed under it.
+  // Take the record's quantity and age from that write-back
   assign flight_data = buffer_read_data[flight_side];
   assign flight_hit = last_write_valid & (last_write_side == flight_side) & (last_write_address == flight_address);
 
   always_comb begin
-    flight_quantity = directory_valid[flight_side][flight_address] ? flight_data[31:0] : 32'd0;
+    flight_quantity = flight_data[31:0];
     flight_aged_now = flight_aged;
     if (flight_hit) begin
       flight_quantity = last_write_quantity;
