@@ -33,6 +33,17 @@ proc nearest_strap {straps x y x_low x_high} {
   return $best
 }
 
+# Tell whether a cell drives a net of the clock tree
+# Repair buffers of the same cell, such as those at the scan inputs' pins, stay where they are.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Move each clock buffer that stands farther than the reach from either supply's nearest strap in its row over the
 # straps, inside its row; the legalizer then finds it a site
 proc bring_clock_buffers_to_straps {masters layer reach} {
@@ -44,7 +55,7 @@ proc bring_clock_buffers_to_straps {masters layer reach} {
   set moved 0
   set farthest 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $masters} {
+    if {[[$inst getMaster] getName] ni $masters || ![drives_clock $inst]} {
       continue
     }
     set box [$inst getBBox]
