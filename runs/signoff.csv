@@ -6,18 +6,18 @@ book_partition,bench_images_per_kcycle,1000
 book_partition,bench_latency_cycles,78
 book_partition,bench_workload_from_ns,166.4
 book_partition,bench_workload_to_ns,1929.2
-book_partition,cell_area_um2,7820.65
+book_partition,cell_area_um2,8036.51
 book_partition,core_area_um2,23903
 book_partition,die_area_um2,24616.2
 book_partition,excepted_endpoints,0
 book_partition,exceptions,2
-book_partition,hold_slack_ns,0.00929
+book_partition,hold_slack_ns,0.009876
 book_partition,period_ns,0.8889
-book_partition,power_mw,31.3155
-book_partition,setup_slack_ns,0.015148
-book_partition,synth_cells,38402
-book_partition,timed_endpoints,47138
-book_partition,wire_length_um,582381
+book_partition,power_mw,31.8234
+book_partition,setup_slack_ns,0.01757
+book_partition,synth_cells,40223
+book_partition,timed_endpoints,47662
+book_partition,wire_length_um,637048
 event_reconstructor,bench_burst_cycles_per_image,2
 event_reconstructor,bench_four_event_cycles_per_image_one_partition,4
 event_reconstructor,bench_four_event_cycles_per_image_two_partitions,1.975
