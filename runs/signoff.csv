@@ -25,19 +25,19 @@ event_reconstructor,bench_images_per_kcycle,1000
 event_reconstructor,bench_latency_cycles,78
 event_reconstructor,bench_workload_from_ns,166.4
 event_reconstructor,bench_workload_to_ns,1929.2
-event_reconstructor,cell_area_um2,4923.75
+event_reconstructor,cell_area_um2,5064.77
 event_reconstructor,core_area_um2,248732
 event_reconstructor,die_area_um2,251383
 event_reconstructor,excepted_endpoints,2848
 event_reconstructor,exceptions,14
-event_reconstructor,hold_slack_ns,0.0031
+event_reconstructor,hold_slack_ns,0.008773
 event_reconstructor,max_delays_ns,10.8889
 event_reconstructor,period_ns,0.8889
-event_reconstructor,power_mw,275.028
-event_reconstructor,setup_slack_ns,0.019058
-event_reconstructor,synth_cells,15898
+event_reconstructor,power_mw,280.115
+event_reconstructor,setup_slack_ns,0.008444
+event_reconstructor,synth_cells,15647
 event_reconstructor,timed_endpoints,30061
-event_reconstructor,wire_length_um,1.02317e+06
+event_reconstructor,wire_length_um,1.02105e+06
 event_reconstructor_eco,bench_burst_cycles_per_image,2
 event_reconstructor_eco,bench_four_event_cycles_per_image_one_partition,4
 event_reconstructor_eco,bench_four_event_cycles_per_image_two_partitions,1.975
