@@ -168,11 +168,12 @@ model writer takes the growth of the setup checks with the port slew from the
 early timing. The views writer therefore corrects each input's checks from the
 routed partition, as What rests on estimates in the integration notes
 describes, and the remaining optimism is that of the clock pin's short wire
-and of the tables' interpolation, at most 0.2 ps. That holds for the budgeted
+and of the tables' interpolation, at most 0.22 ps at SS. That holds for the budgeted
 driver alone. ``make flat-timing`` compares the views with flat timing
 through each pin of each copy under the top's own drivers and loads. On the
 layouts of release 1.1 it found six inputs, at 29 pins of the copies, up to
 10.2 ps optimistic. With each input's buffer locked at its pin and each
-partition output driving one top buffer beside the pin, every pin now agrees
-within 0.34 ps of optimism and 0.62 ps either way, as What rests on estimates
-in the integration notes describes.
+partition output driving one top buffer beside the pin, and the clock port
+driving one buffer beside its pin, every pin now agrees within 0.38 ps of
+optimism and 0.45 ps either way, as What rests on estimates in the
+integration notes describes.

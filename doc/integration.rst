@@ -529,7 +529,11 @@ Some figures rest on models rather than on the layout itself.
 * The top sees each partition through its abstract and its timing views. The
   abstract closes M1 to M6 over the partition but for the pin windows and the
   reserved M6 bands. The timing views model the partition's clock tree by its
-  insertion at the clock pin.
+  insertion at the clock pin. The clock port drives one buffer beside its pin
+  (within 6.5 um), so the tree's long wires are timed alike in the views and
+  in the layout. With the root 86 um from the pin, the views read every
+  register's clock 4.1 ps late at SS, and every port up to 3.44 ps
+  optimistic.
 * A Liberty pin holds a load but not a wire. On long input nets, such as
   ``img_levels[475]`` with 22 fF of wire, the model writer puts the whole wire
   at the pin, and the top's driver timed into it arrives 14 to 18 ps later at
@@ -557,8 +561,8 @@ Some figures rest on models rather than on the layout itself.
   the top gives each partition output one buffer of its own within 5 um of
   the pin, on a net that repair may not buffer, since the view lumps the top's
   wire on an output at the partition's driver. On the current layouts the
-  views read at most 0.34 ps more slack than flat timing through any pin and
-  differ from it by at most 0.62 ps. A top that reuses the views must keep both
+  views read at most 0.38 ps more slack than flat timing through any pin and
+  differ from it by at most 0.45 ps. A top that reuses the views must keep both
   rules: a first cell beside every output pin, and no change inside the
   partition. The record *Partition views against flat timing* gives the
   figures and the ten attempts.

@@ -187,3 +187,9 @@ partition_release_36b23e8,36b23e8,partition,signoff,15.1,,9.3,,0,,"--release on 
 top_signoff_36b23e8,36b23e8,top,signoff,19.1,,3.1,,0,4923.8,"--record run on top 16: SIGNOFF OPEN, 28 passed, open: goals (latency 78 cycles); port registers +32.4 ps, IR 0.99% and 0.96%, 275.03 mW, mutants 29 of 30 and 19 of 20"
 own_checks_36b23e8,36b23e8,top,own_checks,6.5,,2.6,,,,"flat timing passes (SS setup +6.5 ps, FF hold +2.6 ps) but its views comparison fails (up to +3.18 ps at SS); make handoff fails at the partition's SS model (+3.44 ps); targets, ir-peak (1.806%, 1.820%), clock-levels, scan-shift-top, xcheck and top-grid-ir pass"
 ci_1d94fd9,1d94fd9,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 18 steps pass in 15 min 58 s"
+partition_layout_5,1cd0105,partition,global_route,,,,26664,,,"mends with the print behind the head written ahead and two prints applied a cycle: wire demand 1.16 million tracks against 1.00, global route failed with congestion up to 142% near (86.6, 141.4) um"
+partition_layout_6,ec6fbb0,partition,eco,-122.6,-191.3,25.8,,151,,"one print applied a cycle: 1,650 markers after detailed route; repair rounds -53.2 ps (no marker), -286.3 ps (151 markers), -122.6 ps; stopped"
+partition_layout_7,4dba84d~1,partition,clock_tree,,,,,,,"freed entries leave the read set, clock pin buffer: stage 9 stopped at the strap move on a repair buffer at scan_in[10]'s pin"
+partition_layout_8,4dba84d,partition,final,10.0,0,10.0,0,0,8036.5,"strap move takes clock buffers only: four repair rounds (-39.6, -20.9, +10.0 ps), no marker; 52,173 cells, 62.3%; views within 0.22 ps of the partition (handoff check) at SS"
+top_layout_17,4dba84d,top,final,1.9,0,7.9,,0,5064.7,"on partition layout 8: 35,782 cells, SLVT 25.0%, no marker; flat timing +3.1 ps SS setup, +0.7 ps FF hold, views within 0.38 ps of flat timing"
+partition_record_4dba84d,4dba84d,partition,signoff,17.6,,9.9,,0,8036.5,"--record: SIGNOFF PASS, 28 checks; 40,223 synthesized cells; 31.82 mW (over release 1.0's 31.35 mW); IR 0.30% and 0.35%; mutants 28 of 30 and 17 of 20; coverage 576 of 576 lines, 240 of 240 branches"
