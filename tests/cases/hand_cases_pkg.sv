@@ -412,6 +412,35 @@ package hand_cases_pkg;
     return worked.failures;
   endfunction
 
+  // An image of the other side marks nothing of a full side, which drops the print and keeps its records
+  function automatic int full_side_other_image_case();
+    hand_case worked;
+    worked = new("full side after an image of the other side", 9'd130, 1'b0);
+    worked.want(EVENT_NEW_LEVEL, 0, 10);
+    worked.image('{60, 10});
+    for (int i = 0; i < RECORDS_PER_SIDE; i++) begin
+      worked.use_key(9'(136 + i % 8), 1'b0);
+      worked.print(32'(2000 + i), 1);
+    end
+    worked.use_key(9'd130, 1'b1);
+    worked.want(EVENT_NEW_LEVEL, 0, 20);
+    worked.image('{70, 20});
+    worked.check_value("bid records before the bid's latest image", worked.model.fewest_before_image(2, 1'b0), 0);
+    worked.use_key(9'd130, 1'b0);
+    worked.print(60, 3);
+    worked.check_value("drops", worked.model.read_register(REG_DROPS + 2), 1);
+    worked.check_value("held records", worked.model.held_records(2, 1'b0), 64);
+
+    // Attribute a record of the full side
+    worked.use_key(9'd136, 1'b0);
+    worked.want(EVENT_NEW_LEVEL, 0, 10);
+    worked.image('{2000, 10});
+    worked.want(EVENT_EXECUTION, 0, 1);
+    worked.want(EVENT_QUEUE, 0, 9);
+    worked.image('{2000, 9});
+    return worked.failures;
+  endfunction
+
   // Run every case and report
   function automatic int run_hand_cases();
     int failures;
@@ -431,7 +460,8 @@ package hand_cases_pkg;
     failures += group_bounds_case();
     failures += full_side_freed_case();
     failures += full_side_after_image_case();
-    $display("model: 15 hand-worked cases, %0d mismatches", failures);
+    failures += full_side_other_image_case();
+    $display("model: 16 hand-worked cases, %0d mismatches", failures);
     return failures;
   endfunction
 
