@@ -1771,6 +1771,126 @@ module event_reconstructor_tb;
     expect_register("DROPS after the full side", REG_DROPS + 8'(part), 32'd0);
   endtask
 
+  // Older records in one block of entries of a full side
+  // Entries are taken lowest free first, so the first records of eight cycling keys fill every entry but one block,
+  // which keys without images hold. The cycling keys' images free their records, and their next prints refill those
+  // entries after the side's latest image. The print at the full side must give up the block and take an entry of
+  // it, so that every record stored after the image is still attributed. The two cases hold the block in entries
+  // 48 to 63 and 40 to 47, and neither has an older record below entry 40.
+  task automatic run_older_entries();
+    ready_mode = 0;
+    older_entries_case(6, 1'b0, 48, 16);
+    older_entries_case(6, 1'b1, 40, 8);
+  endtask
+
+  task automatic older_entries_case(int part, bit side, int first_older, int older_count);
+    int levels_per_key;
+    int cycling;
+    int failures_before;
+    bit [8:0] key;
+    bit [8:0] idle_key;
+    bit [31:0] levels [$];
+    bit [31:0] quantity;
+    book_event_t wanted [$];
+    levels_per_key = (RECORDS_PER_SIDE - older_count) / 8;
+    $display("older entries: partition %0d side %0d, older records in entries %0d to %0d", part, side, first_older,
+             first_older + older_count - 1);
+    failures_before = failure_count;
+    restart_core();
+
+    // Show the first books of the eight cycling keys
+    for (int k = 0; k < 8; k++) begin
+      levels.delete();
+      for (int r = 0; r < levels_per_key; r++) begin
+        levels.push_back(32'(10000 + 100 * k + r));
+        levels.push_back(32'd1000);
+      end
+      plan_levels(9'(64 * part + 8 + k), side, levels);
+    end
+    drain("older entries, first books", 2000);
+
+    // Fill the side in entry order, the block with keys that get no image
+    cycling = 0;
+    for (int i = 0; i < RECORDS_PER_SIDE; i++) begin
+      if (i >= first_older && i < first_older + older_count) begin
+        plan_print(9'(64 * part + 40 + (i - first_older) % 8), side, 32'(30000 + i), 32'd1, 0);
+      end else begin
+        plan_print(9'(64 * part + 8 + cycling % 8), side, 32'(10000 + 100 * (cycling % 8) + cycling / 8), 32'd1, 0);
+        cycling++;
+      end
+    end
+    drain("older entries, 64 first records", 2000);
+
+    // Free the cycling keys' records with images that move every level
+    for (int k = 0; k < 8; k++) begin
+      levels.delete();
+      for (int r = 0; r < levels_per_key; r++) begin
+        levels.push_back(32'(20000 + 100 * k + r));
+        levels.push_back(32'd1000);
+      end
+      plan_levels(9'(64 * part + 8 + k), side, levels);
+    end
+    drain("older entries, freeing images", 2000);
+    if (model.fewest_records(part, side) != older_count || model.fewest_before_image(part, side) != older_count) begin
+      fail($sformatf("bench: the model holds %0d records, %0d before the latest image, after the freeing images",
+                     model.fewest_records(part, side), model.fewest_before_image(part, side)));
+    end
+
+    // Refill the freed entries after the side's latest image
+    for (int j = 0; j < RECORDS_PER_SIDE - older_count; j++) begin
+      plan_print(9'(64 * part + 8 + j % 8), side, 32'(20000 + 100 * (j % 8) + j / 8), 32'd2, 0);
+    end
+    drain("older entries, later records", 2000);
+    if (model.fewest_records(part, side) != RECORDS_PER_SIDE) begin
+      fail($sformatf("bench: the model holds %0d records before the print at the full side",
+                     model.fewest_records(part, side)));
+    end
+
+    // Send a print at the full side
+    plan_print(9'(64 * part + 9), side, 32'd20100, 32'd3, 0);
+    drain("older entries, print at the full side", 2000);
+    if (model.held_records(part, side) != RECORDS_PER_SIDE - older_count + 1) begin
+      fail($sformatf("bench: the model holds %0d records after the print at the full side",
+                     model.held_records(part, side)));
+    end
+    expect_register("DROPS after the print at a full side", REG_DROPS + 8'(part), 32'd0);
+
+    // Lower every level of the cycling keys by the records it holds
+    for (int k = 0; k < 8; k++) begin
+      key = 9'(64 * part + 8 + k);
+      levels.delete();
+      wanted.delete();
+      for (int r = 0; r < levels_per_key; r++) begin
+        quantity = (k == 1 && r == 0) ? 32'd5 : 32'd2;
+        levels.push_back(32'(20000 + 100 * k + r));
+        levels.push_back(32'd1000 - quantity);
+        wanted.push_back(make_event(EVENT_EXECUTION, key, side, r, quantity));
+        wanted.push_back(make_event(EVENT_QUEUE, key, side, r, 1000 - quantity));
+      end
+      watch_key(key, side);
+      plan_levels(key, side, levels);
+      drain($sformatf("older entries, key %0d lowered", key), 2000);
+      expect_watched($sformatf("older entries, records of key %0d stored after the latest image", key), wanted);
+    end
+
+    // Lower the levels of a key whose older records were given up, one of them at a record's price
+    idle_key = 9'(64 * part + 40);
+    plan_levels(idle_key, side, '{32'(30000 + first_older), 10, 32'(30008 + first_older), 10});
+    drain("older entries, idle key's image", 2000);
+    watch_key(idle_key, side);
+    plan_levels(idle_key, side, '{32'(30000 + first_older), 9, 32'(30008 + first_older), 9});
+    drain("older entries, idle key lowered", 2000);
+    wanted.delete();
+    for (int r = 0; r < 2; r++) begin
+      wanted.push_back(make_event(EVENT_CANCEL, idle_key, side, r, 1));
+      wanted.push_back(make_event(EVENT_QUEUE, idle_key, side, r, 9));
+    end
+    expect_watched("older entries, records given up", wanted);
+    expect_register("DROPS after the older entries", REG_DROPS + 8'(part), 32'd0);
+    if (failure_count == failures_before) $display("older entries: every later record attributed");
+    else $display("older entries: FAILED");
+  endtask
+
   // Maximum-event images back to back under long backpressure
   task automatic run_backpressure();
     bit [8:0] key;
@@ -3362,6 +3482,7 @@ module event_reconstructor_tb;
       "same_key_pairs": return 20000;
       "prints_between_images": return 40000;
       "full_side_records": return 40000;
+      "older_entries": return 20000;
       default: return 0;
     endcase
   endfunction
@@ -3407,6 +3528,7 @@ module event_reconstructor_tb;
       "same_key_pairs": return 22;
       "prints_between_images": return 23;
       "full_side_records": return 24;
+      "older_entries": return 25;
       default: return -1;
     endcase
   endfunction
@@ -3448,6 +3570,7 @@ module event_reconstructor_tb;
   always begin wait (test_started == 22); run_same_key_pairs(); finish_test(); end
   always begin wait (test_started == 23); run_prints_between_images(); finish_test(); end
   always begin wait (test_started == 24); run_full_side_records(); finish_test(); end
+  always begin wait (test_started == 25); run_older_entries(); finish_test(); end
 
   // Split +test into the tests of the run, separated by '+'
   function automatic void split_tests(string names, ref string tests [$]);
