@@ -73,7 +73,7 @@
       "+test=burst+merge_rotation",
       "+test=latency",
       "+test=same_key+record_life+record_order+same_key_pairs",
-      "+test=trades+print_behind_image+full_side_records+older_entries",
+      "+test=trades+print_behind_image+full_side_records+older_entries+other_side_image",
       "+test=backpressure+prints_between_images",
       "+test=registers",
       "+test=core_reset+ring_read_core_reset",

@@ -1891,6 +1891,81 @@ module event_reconstructor_tb;
     else $display("older entries: FAILED");
   endtask
 
+  // A full side and an image of the other side of its partition
+  // Every record of the full side is stored after the side's own latest image, and an image of the other side
+  // follows them. That image marks nothing of the full side, so the next print there is dropped and counted, and
+  // the 64 records are still attributed.
+  task automatic run_other_side_image();
+    ready_mode = 0;
+    other_side_image_case(6, 1'b0);
+    other_side_image_case(6, 1'b1);
+  endtask
+
+  task automatic other_side_image_case(int part, bit side);
+    bit [8:0] key;
+    bit [8:0] other_key;
+    bit [31:0] levels [$];
+    bit [31:0] quantity;
+    book_event_t wanted [$];
+    int failures_before;
+    $display("other side image: partition %0d, side %0d full, an image of side %0d after its records", part, side,
+             !side);
+    failures_before = failure_count;
+    restart_core();
+
+    // Show eight books, then fill the side with a record at each level
+    for (int k = 0; k < 8; k++) begin
+      levels.delete();
+      for (int r = 0; r < RANK_COUNT; r++) begin
+        levels.push_back(32'(40000 + 100 * k + r));
+        levels.push_back(32'd1000);
+      end
+      plan_levels(9'(64 * part + 16 + k), side, levels);
+    end
+    drain("other side image, books", 2000);
+    for (int i = 0; i < RECORDS_PER_SIDE; i++) begin
+      plan_print(9'(64 * part + 16 + i % 8), side, 32'(40000 + 100 * (i % 8) + i / 8), 32'd1, 0);
+    end
+    drain("other side image, 64 records", 2000);
+
+    // Show an image of the other side, then print at the full side
+    other_key = 9'(64 * part + 16);
+    plan_levels(other_key, !side, '{32'd45000, 300, 32'd45001, 300});
+    drain("other side image, image of the other side", 2000);
+    if (model.fewest_records(part, side) != RECORDS_PER_SIDE || model.fewest_before_image(part, side) != 0) begin
+      fail($sformatf("bench: the model holds %0d records, %0d before the latest image, at the full side",
+                     model.fewest_records(part, side), model.fewest_before_image(part, side)));
+    end
+    plan_print(9'(64 * part + 16), side, 32'd40000, 32'd5, 0);
+    drain("other side image, print at the full side", 2000);
+    if (model.read_register(REG_DROPS + 8'(part)) != 1) begin
+      fail($sformatf("bench: the model counts %0d drops", model.read_register(REG_DROPS + 8'(part))));
+    end
+    expect_register("DROPS after a print at a side full since its latest image", REG_DROPS + 8'(part), 32'd1);
+
+    // Lower every level by one, and the dropped print's level by six
+    for (int k = 0; k < 8; k++) begin
+      key = 9'(64 * part + 16 + k);
+      levels.delete();
+      wanted.delete();
+      for (int r = 0; r < RANK_COUNT; r++) begin
+        quantity = (k == 0 && r == 0) ? 32'd6 : 32'd1;
+        levels.push_back(32'(40000 + 100 * k + r));
+        levels.push_back(32'd1000 - quantity);
+        wanted.push_back(make_event(EVENT_EXECUTION, key, side, r, 1));
+        if (quantity > 1) wanted.push_back(make_event(EVENT_CANCEL, key, side, r, quantity - 1));
+        wanted.push_back(make_event(EVENT_QUEUE, key, side, r, 1000 - quantity));
+      end
+      watch_key(key, side);
+      plan_levels(key, side, levels);
+      drain($sformatf("other side image, key %0d lowered", key), 2000);
+      expect_watched($sformatf("other side image, records of key %0d", key), wanted);
+    end
+    expect_register("DROPS after the images", REG_DROPS + 8'(part), 32'd1);
+    if (failure_count == failures_before) $display("other side image: print dropped, 64 records attributed");
+    else $display("other side image: FAILED");
+  endtask
+
   // Maximum-event images back to back under long backpressure
   task automatic run_backpressure();
     bit [8:0] key;
@@ -3483,6 +3558,7 @@ module event_reconstructor_tb;
       "prints_between_images": return 40000;
       "full_side_records": return 40000;
       "older_entries": return 20000;
+      "other_side_image": return 20000;
       default: return 0;
     endcase
   endfunction
@@ -3529,6 +3605,7 @@ module event_reconstructor_tb;
       "prints_between_images": return 23;
       "full_side_records": return 24;
       "older_entries": return 25;
+      "other_side_image": return 26;
       default: return -1;
     endcase
   endfunction
@@ -3571,6 +3648,7 @@ module event_reconstructor_tb;
   always begin wait (test_started == 23); run_prints_between_images(); finish_test(); end
   always begin wait (test_started == 24); run_full_side_records(); finish_test(); end
   always begin wait (test_started == 25); run_older_entries(); finish_test(); end
+  always begin wait (test_started == 26); run_other_side_image(); finish_test(); end
 
   // Split +test into the tests of the run, separated by '+'
   function automatic void split_tests(string names, ref string tests [$]);
