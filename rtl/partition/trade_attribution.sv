@@ -83,6 +83,7 @@ module trade_attribution #(
   logic                   search_start;
 
   logic                   read_busy;
+  logic                   read_clk;
   logic [ENTRIES-1:0]     read_mask;
   logic                   read_side;
   logic                   read_tag;
@@ -269,58 +270,79 @@ module trade_attribution #(
     end
   end
 
-  // Directory valid bits
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      directory_valid <= '0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (print_flush && print_side == 1'(unsigned'(s))) begin
-          directory_valid[s] <= directory_valid[s] & ~directory_passed[s];
-        end
-        if (print_store && print_side == 1'(unsigned'(s))) begin
-          directory_valid[s][store_index] <= 1'b1;
-        end
-        if (attribute && queue_side[0] == 1'(unsigned'(s)) && !keep) begin
-          directory_valid[s][queue_address[0]] <= 1'b0;
-        end
-      end
-    end
-  end
+  // Directory bits of each side, clocked only in cycles that can change them
+  for (genvar s = 0; s < 2; s++) begin : g_bits
+    logic               print_here;
+    logic               write_here;
+    logic               search_here;
+    logic               bits_clk;
+    logic [ENTRIES-1:0] valid;
+    logic [ENTRIES-1:0] passed;
+    logic [ENTRIES-1:0] aged;
 
-  // Mark the records that each search of a side finds stored, and clear the mark of a new print
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      directory_passed <= '0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (search_start && s5_side == 1'(unsigned'(s))) begin
-          directory_passed[s] <= directory_passed[s] | directory_valid[s];
-        end
-        if (print_flush && print_side == 1'(unsigned'(s))) begin
-          directory_passed[s] <= '0;
-        end
-        if (print_store && print_side == 1'(unsigned'(s))) begin
-          directory_passed[s][store_index] <= 1'b0;
-        end
-      end
-    end
-  end
+    assign print_here = print_side == 1'(unsigned'(s));
+    assign write_here = attribute & (queue_side[0] == 1'(unsigned'(s)));
+    assign search_here = search_start & (s5_side == 1'(unsigned'(s)));
 
-  // Record ages, set when an image keeps a record and cleared for a new print
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      directory_aged <= '0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (print_store && print_side == 1'(unsigned'(s))) begin
-          directory_aged[s][store_index] <= 1'b0;
+    clock_gate u_bits_gate (
+      .clk       (clk),
+      .enable    ((print_here & (print_store | print_flush)) | write_here | search_here),
+      .reset     (rst),
+      .scan_en   (scan_en),
+      .gated_clk (bits_clk)
+    );
+
+    // Valid bits
+    always_ff @(posedge bits_clk) begin
+      if (rst) begin
+        valid <= '0;
+      end else begin
+        if (print_flush && print_here) begin
+          valid <= valid & ~passed;
         end
-        if (attribute && queue_side[0] == 1'(unsigned'(s))) begin
-          directory_aged[s][queue_address[0]] <= keep;
+        if (print_store && print_here) begin
+          valid[store_index] <= 1'b1;
+        end
+        if (write_here && !keep) begin
+          valid[queue_address[0]] <= 1'b0;
         end
       end
     end
+
+    // Mark the records that each search of the side finds stored, and clear the mark of a new print
+    always_ff @(posedge bits_clk) begin
+      if (rst) begin
+        passed <= '0;
+      end else begin
+        if (search_here) begin
+          passed <= passed | valid;
+        end
+        if (print_flush && print_here) begin
+          passed <= '0;
+        end
+        if (print_store && print_here) begin
+          passed[store_index] <= 1'b0;
+        end
+      end
+    end
+
+    // Record ages, set when an image keeps a record and cleared for a new print
+    always_ff @(posedge bits_clk) begin
+      if (rst) begin
+        aged <= '0;
+      end else begin
+        if (print_store && print_here) begin
+          aged[store_index] <= 1'b0;
+        end
+        if (write_here) begin
+          aged[queue_address[0]] <= keep;
+        end
+      end
+    end
+
+    assign directory_valid[s] = valid;
+    assign directory_passed[s] = passed;
+    assign directory_aged[s] = aged;
   end
 
   // Directory instruments
@@ -417,14 +439,29 @@ module trade_attribution #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the read set only while a search starts or its reads last
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (search_start | read_busy),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (rst) begin
       read_mask <= '0;
+    end else begin
+      read_mask <= read_mask_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       read_busy <= 1'b0;
       read_side <= 1'b0;
       read_tag <= 1'b0;
     end else begin
-      read_mask <= read_mask_next;
       read_busy <= |read_mask_next;
       read_side <= read_side_now;
       read_tag <= read_tag_now;
