@@ -454,6 +454,13 @@ then while ``scan_en`` is low.
    * - directory instruments, one gate a side
      - ``trade_attribution``
      - no print is stored on the side
+   * - directory valid, age and mark bits, one gate a side
+     - ``trade_attribution``
+     - no print is stored and no record attributed on the side, no full side
+       is cleared, and no search of the side starts
+   * - record read set
+     - ``trade_attribution``
+     - no search starts and the previous image has issued its last read
    * - rank accumulators, one gate a rank
      - ``trade_attribution``
      - no record is attributed to the rank, and the image's first record is not
