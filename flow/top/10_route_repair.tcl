@@ -37,7 +37,11 @@ proc trim_hold_pads {} {
   set ends [lmap path [find_timing_paths -path_delay max -scene slow -slack_max $routed_setup_margin \
     -group_path_count 2000 -endpoint_path_count 1] { get_full_name [get_property $path endpoint] }]
   foreach end_name $ends {
-    set end [get_pins $end_name]
+    # Skip an output port, whose path ends in no pin and holds no pad of the partitions' inputs
+    set end [get_pins -quiet $end_name]
+    if {$end eq ""} {
+      continue
+    }
     set path [lindex [find_timing_paths -path_delay max -scene slow -to $end] 0]
     set pads {}
     set arrivals {}
