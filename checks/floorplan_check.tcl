@@ -228,6 +228,7 @@ if {$stage ne "placed"} {
   exit 0
 }
 # Find the next scan input or the scan output behind a net, through buffers and inverters
+# Repair may put a clock inverter (CKINV) on a scan input.
 proc next_hop {net output} {
   set queue [list [list $net 0]]
   set seen {}
@@ -247,10 +248,10 @@ proc next_hop {net output} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return [list flop $inst $inverters]
       }
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] kind]} {
+      if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName] kind]} {
         set driven [[$inst findITerm Y] getNet]
         if {$driven ne "NULL"} {
-          lappend queue [list $driven [expr {$inverters + ($kind eq "INV")}]]
+          lappend queue [list $driven [expr {$inverters + ($kind in {INV CKINV})}]]
         }
       }
     }
