@@ -201,3 +201,29 @@ passes: the partition's views within 0.22 ps (SS), 0.17 ps (TT) and
 back. ``make targets`` fails on power alone (above); ``clock-levels``,
 ``scan-shift-top``, ``xcheck`` and ``top-grid-ir`` (VSS 1.478% of the top's
 1.9%) pass.
+
+Clean sign-off
+--------------
+
+``make signoff`` ran in a clean clone of 96368fa (design 4dba84d, both
+records committed) with ``THREADS=6`` and ``SIGNOFF_JOBS=8``, from 03:24 to
+06:17. It rebuilt both layouts with the same figures as the layouts above
+(the partition's repair rounds -39.6, -20.9 and +10.0 ps again) and passed 12
+of 14 steps::
+
+  signoff: partition-signoff: SIGNOFF PASS book_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff: targets FAILED in 12 s, see build/release/targets.log
+  signoff: failed steps: targets top-signoff
+  12 passed, 2 failed
+
+The top's run under the release bars passed 29 checks, drc (4,586 s) and
+record (22 of 22) among them, and failed on the latency goal alone::
+
+  FAIL  goals        2 of 3 items passed, 0 s
+  SIGNOFF FAIL event_reconstructor (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+``targets`` failed on power alone (31.82 mW against 31.35 mW, 280.12 mW
+against 277.8 mW). Flat timing, both scan shifts, xcheck, the top grid's IR,
+clock levels and ``make handoff`` passed, and ``make ir-peak`` summed 1.913%
+(VDD) and 1.920% (VSS) against 3%. The bench tests ``older_entries`` and
+``other_side_image`` joined after this run.
