@@ -195,5 +195,5 @@ top_layout_17,4dba84d,top,final,1.9,0,7.9,,0,5064.7,"on partition layout 8: 35,7
 partition_record_4dba84d,4dba84d,partition,signoff,17.6,,9.9,,0,8036.5,"--record: SIGNOFF PASS, 28 checks; 40,223 synthesized cells; 31.82 mW (over release 1.0's 31.35 mW); IR 0.30% and 0.35%; mutants 28 of 30 and 17 of 20; coverage 576 of 576 lines, 240 of 240 branches"
 top_record_4dba84d,4dba84d,top,signoff,8.4,,8.8,,,5064.8,"--record without drc: 27 passed, open on the latency goal; power 280.12 mW (over release 1.0's 277.8 mW); IR 1.02% and 1.01%; port registers +36.2 ps"
 partition_layout_9,eb1699a,partition,final,10.0,0,8.4,0,0,8027.6,"clock gates on the directory's valid, age and mark bits and the read set: four repair rounds, no marker; 52,148 cells; 31.04 mW with --only power"
-top_layout_18,9038367,top,final,-4.3,-15.5,10.0,,0,5100.8,"trial on partition layout 9: route repair first stopped at the hold pad trim on an output port (mended in 007a99e); SS setup -4.3 ps after repair; not pursued"
+top_layout_18,eb1699a+007a99e,top,final,-4.3,-15.5,10.0,,0,5100.8,"trial on partition layout 9: route repair first stopped at the hold pad trim on an output port (mended in 007a99e); SS setup -4.3 ps after repair; not pursued"
 release_clean_96368fa,96368fa,both,signoff,8.4,,8.8,,0,,"clean make signoff in 2 h 53 min: 12 pass, 2 fail (targets on power; top release run on the latency goal alone, 29 passed with drc and record 22 of 22); partition SIGNOFF PASS under the release bars, 29 checks; ir-peak 1.913% and 1.920%"
