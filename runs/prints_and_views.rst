@@ -227,3 +227,6 @@ against 277.8 mW). Flat timing, both scan shifts, xcheck, the top grid's IR,
 clock levels and ``make handoff`` passed, and ``make ir-peak`` summed 1.913%
 (VDD) and 1.920% (VSS) against 3%. The bench tests ``older_entries`` and
 ``other_side_image`` joined after this run.
+
+CI: ``.ci/run`` on a clean clone of 9038367 with an empty HOME passed 18 of
+18 steps in 27 min 22 s, beside the clean sign-off run.
