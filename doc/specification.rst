@@ -561,6 +561,13 @@ register leaf, so that it is clocked with the registers around it. A macro
 tree of its own would clock the SRAMs well ahead of the registers and cost hold
 buffers at every SRAM input.
 
+The top's 69 clock gates are SLVT cells too. The event merge's entry gates
+take their enables from ``evt_ready``, whose input budget leaves about 150 ps
+to the gate, and they are clocked about 210 ps before the registers' mean.
+They are swapped once the tree is balanced, so that the trees below them are
+built and balanced with the RTL's RVT cell. The Vt swap of the routed top keeps
+them SLVT, and they count in its SLVT share.
+
 ``make clock-levels`` times the routed top with the partition's final netlist
 and parasitics in every copy, and reads each flip-flop's clock arrival midway
 between early and late, from the edge at the ``clk`` pin. On layouts 33a50de

@@ -267,6 +267,7 @@ proc output_slack {inst} {
   return $slack
 }
 set logic_cells 0
+set slvt_gates 0
 set fast {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -274,11 +275,16 @@ foreach inst [$block getInsts] {
     continue
   }
   incr logic_cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+  if {[string match ICG* [$master getName]]} {
+    # A clock gate keeps the SLVT cell of the clock tree stage and counts in the share
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt_gates
+    }
+  } elseif {[string match *_ASAP7_75t_SL [$master getName]]} {
     lappend fast [list [output_slack $inst] $inst]
   }
 }
-set slvt_left [llength $fast]
+set slvt_left [expr {[llength $fast] + $slvt_gates}]
 set swapped 0
 foreach entry [lsort -real -decreasing -index 0 $fast] {
   lassign $entry slack inst

@@ -37,6 +37,24 @@ report_tree balanced
 report_groups balanced
 report_corners balanced
 
+# Swap the clock gates to the fastest Vt, once the tree is balanced
+# The event merge's entry gates take their enables from evt_ready, whose budget leaves about 150 ps to the gate, and
+# they sit high in the tree, clocked about 210 ps before the registers' mean. With the RVT cell of the RTL one layout
+# missed setup at nine of them by up to 4.3 ps at SS; SLVT takes about 24 ps off the enable's setup, as in the
+# partition. Swapped before the tree was built, the gates changed the trees below them, the leaves of the port
+# registers ended about 30 ps earlier, and the balance of the partition rows against them no longer closed.
+set swapped 0
+foreach {from to} $clock_gate_map {
+  set master [[ord::get_db] findMaster $to]
+  foreach gate [instances_of $from] {
+    $gate swapMaster $master
+    incr swapped
+  }
+}
+puts "clock: $swapped clock gates swapped to SLVT"
+estimate_parasitics -placement
+report_corners "clock gates swapped"
+
 # Order the top's chains along the tree, a band at a time, then repeat the one link of a chain that crosses the die
 set top_chains {}
 for {set bit $scan_chain_first} {$bit < $scan_chain_first + $scan_chain_count} {incr bit} {

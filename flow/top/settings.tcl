@@ -95,6 +95,8 @@ set scan_link_buffer BUFx2_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 80
+# The clock gates of the RTL, each with the SLVT cell that the tree takes
+set clock_gate_map {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL}
 set trunk_buffer BUFx12_ASAP7_75t_L
 set trunk_step 100.0
 set tap_offset 12.0
