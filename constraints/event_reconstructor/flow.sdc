@@ -10,12 +10,14 @@ source constraints/event_reconstructor/ports.sdc
 # Tighten the core ports for the whole block's clock
 # Timed as one unit, the block counts its port budgets from the mean clock of every register, the partitions'
 # included, which arrives about 30 ps later than the mean of the top's own registers. The flow closes the ports
-# against that later reference: inputs get 40 ps less for setup and outputs 30 ps more for hold.
+# against that later reference: inputs get 40 ps less for setup and outputs 50 ps more for hold. At FF the hold
+# check takes the late arrival of the later reference, whose partition registers' long trees carry more derate:
+# with 30 ps, one layout that met the flow's output hold by 8.7 ps missed it by 4.1 ps in flat timing.
 set_input_delay {*}$core_outside -max 395 [get_ports {img_valid img_data*}]
 set_input_delay {*}$core_outside -max 485 [get_ports {trd_valid trd_data*}]
 set_input_delay {*}$core_outside -max 440 [get_ports evt_ready]
-set_output_delay {*}$core_outside -min -30 [get_ports {img_ready trd_ready evt_valid evt_data*}]
-set_output_delay {*}$core_outside -min -30 $core_scan_out
+set_output_delay {*}$core_outside -min -50 [get_ports {img_ready trd_ready evt_valid evt_data*}]
+set_output_delay {*}$core_outside -min -50 $core_scan_out
 
 # scan_en only changes with the chains shifting under the 10 ns shift clock, and test_mode only between tests, so
 # their setup paths get eleven core cycles (9.8 ns). Their hold check stays on the launching edge, so the shift paths still get hold repair.
