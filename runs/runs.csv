@@ -197,3 +197,8 @@ top_record_4dba84d,4dba84d,top,signoff,8.4,,8.8,,,5064.8,"--record without drc: 
 partition_layout_9,eb1699a,partition,final,10.0,0,8.4,0,0,8027.6,"clock gates on the directory's valid, age and mark bits and the read set: four repair rounds, no marker; 52,148 cells; 31.04 mW with --only power"
 top_layout_18,eb1699a+007a99e,top,final,-4.3,-15.5,10.0,,0,5100.8,"trial on partition layout 9: route repair first stopped at the hold pad trim on an output port (mended in 007a99e); SS setup -4.3 ps after repair; not pursued"
 release_clean_96368fa,96368fa,both,signoff,8.4,,8.8,,0,,"clean make signoff in 2 h 53 min: 12 pass, 2 fail (targets on power; top release run on the latency goal alone, 29 passed with drc and record 22 of 22); partition SIGNOFF PASS under the release bars, 29 checks; ir-peak 1.913% and 1.920%"
+top_layout_19a,da82282 with an uncommitted swap,top,clock_tree,,,,,,,"clock gates swapped to SLVT before the tree: 160 leaf nets of port registers instead of 234, their mean about 30 ps earlier, and the band delay chased the partition rows for 20 rounds (insertion 1,018 ps); stopped at detailed route"
+top_layout_19,0f8cff3,top,final,7.2,0,8.7,,0,4819.7,"on partition layout 9, clock gates swapped to SLVT once the tree is balanced: 35,966 cells, SLVT 23.5%, no marker; flat timing failed FF hold by 4.1 ps at evt_data[96] (output hold reference)"
+top_layout_20,6cc2569,top,final,8.2,0,9.5,,0,5012.6,"outputs 50 ps more for hold in the flow: 37,347 cells, SLVT 25.0%, no marker; flat timing +9.5 ps SS setup, +8.4 ps FF hold, views within 0.32 ps of flat timing"
+partition_record_eb1699a,6cc2569,partition,signoff,13.8,,3.4,,0,8027.6,"--record on partition layout 9: SIGNOFF PASS, 28 checks; 39,785 synthesized cells, 52,148 placed; 31.04 mW; IR 0.33% and 0.38%; mutants 29 of 30 and 18 of 20; coverage 576 of 576 lines, 242 of 242 branches"
+top_record_eb1699a,6cc2569,top,signoff,34.1,,9.5,,,5012.7,"--record without drc on top layout 20: 27 passed, open on the latency goal; power 272.54 mW; IR 1.03% and 1.02%; port registers +42.5 ps; mutants 27 of 30 and 18 of 20; make targets passes"
