@@ -1966,6 +1966,69 @@ module event_reconstructor_tb;
     else $display("other side image: FAILED");
   endtask
 
+  // Every side of every partition full, then a print after an image of the side
+  // Each side takes 64 records of keys that never get an image, and then one image of another key. The print of
+  // that key which follows finds the side full and must give up the 64, so it is stored and attributed, no print is
+  // dropped, and a freed key's later decrease finds no record.
+  task automatic run_every_full_side();
+    bit [8:0] key;
+    longint freed_before;
+    int failures_before;
+    ready_mode = 0;
+    failures_before = failure_count;
+    freed_before = model.sides_freed;
+
+    // Fill all sixteen sides
+    $display("every full side: 64 records of keys without images on each side of every partition");
+    for (int i = 0; i < RECORDS_PER_SIDE; i++) begin
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        for (int s = 0; s < 2; s++) plan_print(9'(64 * part + 48 + i % 8), 1'(s), 32'(3000 + i), 32'd1, 0);
+      end
+    end
+    drain("every full side, 64 records a side", 4000);
+
+    // Show an image on each side
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) plan_levels(9'(64 * part + 3), 1'(s), '{800, 100});
+    end
+    drain("every full side, images", 2000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (model.fewest_records(part, 1'(s)) != RECORDS_PER_SIDE ||
+            model.fewest_before_image(part, 1'(s)) != RECORDS_PER_SIDE) begin
+          fail($sformatf("bench: partition %0d side %0d holds %0d records, %0d before the latest image", part, s,
+                         model.fewest_records(part, 1'(s)), model.fewest_before_image(part, 1'(s))));
+        end
+      end
+    end
+
+    // Print at each full side
+    $display("every full side: one print at each full side");
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) plan_print(9'(64 * part + 3), 1'(s), 32'd800, 32'd4, 0);
+    end
+    drain("every full side, prints at the full sides", 2000);
+    if (model.sides_freed != freed_before + 2 * PARTITION_COUNT) begin
+      fail($sformatf("bench: the model freed %0d full sides", model.sides_freed - freed_before));
+    end
+
+    // Attribute the prints, lower freed keys
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        key = 9'(64 * part + 48);
+        plan_levels(9'(64 * part + 3), 1'(s), '{800, 96});
+        plan_levels(key, 1'(s), '{3000, 10, 3008, 10});
+        plan_levels(key, 1'(s), '{3000, 9, 3008, 8});
+      end
+    end
+    drain("every full side, prints attributed and freed keys lowered", 4000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      expect_register($sformatf("DROPS[%0d] after prints at full sides", part), REG_DROPS + 8'(part), 32'd0);
+    end
+    if (failure_count == failures_before) $display("every full side: 16 prints stored and attributed, none dropped");
+    else $display("every full side: FAILED");
+  endtask
+
   // Maximum-event images back to back under long backpressure
   task automatic run_backpressure();
     bit [8:0] key;
@@ -3559,6 +3622,7 @@ module event_reconstructor_tb;
       "full_side_records": return 40000;
       "older_entries": return 20000;
       "other_side_image": return 20000;
+      "every_full_side": return 20000;
       default: return 0;
     endcase
   endfunction
@@ -3606,6 +3670,7 @@ module event_reconstructor_tb;
       "full_side_records": return 24;
       "older_entries": return 25;
       "other_side_image": return 26;
+      "every_full_side": return 27;
       default: return -1;
     endcase
   endfunction
@@ -3649,6 +3714,7 @@ module event_reconstructor_tb;
   always begin wait (test_started == 24); run_full_side_records(); finish_test(); end
   always begin wait (test_started == 25); run_older_entries(); finish_test(); end
   always begin wait (test_started == 26); run_other_side_image(); finish_test(); end
+  always begin wait (test_started == 27); run_every_full_side(); finish_test(); end
 
   // Split +test into the tests of the run, separated by '+'
   function automatic void split_tests(string names, ref string tests [$]);
