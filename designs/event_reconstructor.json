@@ -76,7 +76,7 @@
       "+test=trades+print_behind_image+full_side_records+older_entries+other_side_image",
       "+test=backpressure+prints_between_images",
       "+test=registers",
-      "+test=core_reset+ring_read_core_reset",
+      "+test=core_reset+ring_read_core_reset+reset_held_records",
       "+test=ring_reset",
       "+test=both_resets",
       "+test=ring_reset_sweep+core_reset_sweep",

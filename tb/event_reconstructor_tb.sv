@@ -2616,6 +2616,67 @@ module event_reconstructor_tb;
     expect_all_registers();
   endtask
 
+  // Records held through a core reset in mid-traffic
+  // One key of every side holds eight records when the reset comes. After the reset the key's first image has no
+  // prior levels, so it would keep any record of the key that outlived the reset, and its second image lowers every
+  // level, where such a record would show as an execution.
+  task automatic run_reset_held_records();
+    bit [8:0] key;
+    bit [31:0] levels [$];
+    bit [31:0] lowered [$];
+    int failures_before;
+    failures_before = failure_count;
+    ready_mode = 1;
+    ready_percent = 75;
+    for (int r = 0; r < RANK_COUNT; r++) begin
+      levels.push_back(32'(6000 + r));
+      levels.push_back(32'd100);
+      lowered.push_back(32'(6000 + r));
+      lowered.push_back(32'd95);
+    end
+
+    // Store eight records a side
+    $display("reset held records: eight records of one key on each side of every partition");
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) plan_levels(9'(64 * part + 20), 1'(s), levels);
+    end
+    drain("reset held records, books", 2000);
+    for (int r = 0; r < RANK_COUNT; r++) begin
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        for (int s = 0; s < 2; s++) plan_print(9'(64 * part + 20), 1'(s), 32'(6000 + r), 32'd3, 0);
+      end
+    end
+    drain("reset held records, prints", 2000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        key = 9'(64 * part + 20);
+        if (model.partitions[part].book_of(key, 1'(s)).fewest_records() != RANK_COUNT) begin
+          fail($sformatf("bench: key %0d side %0d holds %0d records before the reset", key, s,
+                         model.partitions[part].book_of(key, 1'(s)).fewest_records()));
+        end
+      end
+    end
+
+    // Reset the core in mid-traffic
+    plan_random_traffic(200, 8'hFF, 4, 40, 15, 1);
+    wait_cycles(random.between(40, 160));
+    $display("reset held records: core reset at cycle %0d", cycle);
+    pulse_core_reset(4);
+    shaper.forget();
+    drain("reset held records, traffic", 40000);
+
+    // Show and lower the books again
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        plan_levels(9'(64 * part + 20), 1'(s), levels);
+        plan_levels(9'(64 * part + 20), 1'(s), lowered);
+      end
+    end
+    drain("reset held records, books after the reset", 4000);
+    if (failure_count == failures_before) $display("reset held records: no record outlived the reset");
+    else $display("reset held records: FAILED");
+  endtask
+
   // Discarded prints
   // Mostly off-book prints that carry a quantity, which release 1.2 would store and attribute.
   function automatic bit [127:0] discarded_print(bit [127:0] data);
@@ -3623,6 +3684,7 @@ module event_reconstructor_tb;
       "older_entries": return 20000;
       "other_side_image": return 20000;
       "every_full_side": return 20000;
+      "reset_held_records": return 60000;
       default: return 0;
     endcase
   endfunction
@@ -3671,6 +3733,7 @@ module event_reconstructor_tb;
       "older_entries": return 25;
       "other_side_image": return 26;
       "every_full_side": return 27;
+      "reset_held_records": return 28;
       default: return -1;
     endcase
   endfunction
@@ -3715,6 +3778,7 @@ module event_reconstructor_tb;
   always begin wait (test_started == 25); run_older_entries(); finish_test(); end
   always begin wait (test_started == 26); run_other_side_image(); finish_test(); end
   always begin wait (test_started == 27); run_every_full_side(); finish_test(); end
+  always begin wait (test_started == 28); run_reset_held_records(); finish_test(); end
 
   // Split +test into the tests of the run, separated by '+'
   function automatic void split_tests(string names, ref string tests [$]);
