@@ -2029,6 +2029,66 @@ module event_reconstructor_tb;
     else $display("every full side: FAILED");
   endtask
 
+  // A kept record in entry 48 of each side, and a print stored after it
+  // Forty-eight records of keys without images take entries 0 to 47, so the key's own record takes entry 48. The
+  // key's next image keeps it, and a print of another key is stored on the side before the image after that, which
+  // takes part of the record's quantity and frees it. A fourth image then finds no record at the price.
+  task automatic run_kept_record_age();
+    bit [8:0] key;
+    int failures_before;
+    ready_mode = 0;
+    failures_before = failure_count;
+    $display("kept record age: a record in entry 48 of each side of every partition");
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) plan_levels(9'(64 * part + 26), 1'(s), '{700, 100});
+    end
+    drain("kept record age, first images", 2000);
+
+    // Fill entries 0 to 47
+    for (int i = 0; i < 48; i++) begin
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        for (int s = 0; s < 2; s++) plan_print(9'(64 * part + 56 + i % 8), 1'(s), 32'(3000 + i), 32'd1, 0);
+      end
+    end
+
+    // Store the key's record in entry 48
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) plan_print(9'(64 * part + 26), 1'(s), 32'd700, 32'd10, 0);
+    end
+    drain("kept record age, 49 records a side", 4000);
+
+    // Keep the record
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) plan_levels(9'(64 * part + 26), 1'(s), '{700, 120});
+    end
+    drain("kept record age, record kept", 2000);
+
+    // Store a print of another key
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) plan_print(9'(64 * part + 27), 1'(s), 32'd900, 32'd1, 0);
+    end
+    drain("kept record age, print of another key", 2000);
+
+    // Free the record, then lower again
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        key = 9'(64 * part + 26);
+        plan_levels(key, 1'(s), '{700, 116});
+        plan_levels(key, 1'(s), '{700, 111});
+      end
+    end
+    drain("kept record age, record taken and freed", 2000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (model.held_records(part, 1'(s)) != 49) begin
+          fail($sformatf("bench: partition %0d side %0d holds %0d records", part, s, model.held_records(part, 1'(s))));
+        end
+      end
+    end
+    if (failure_count == failures_before) $display("kept record age: every kept record freed by its second image");
+    else $display("kept record age: FAILED");
+  endtask
+
   // Maximum-event images back to back under long backpressure
   task automatic run_backpressure();
     bit [8:0] key;
@@ -3685,6 +3745,7 @@ module event_reconstructor_tb;
       "other_side_image": return 20000;
       "every_full_side": return 20000;
       "reset_held_records": return 60000;
+      "kept_record_age": return 20000;
       default: return 0;
     endcase
   endfunction
@@ -3734,6 +3795,7 @@ module event_reconstructor_tb;
       "other_side_image": return 26;
       "every_full_side": return 27;
       "reset_held_records": return 28;
+      "kept_record_age": return 29;
       default: return -1;
     endcase
   endfunction
@@ -3779,6 +3841,7 @@ module event_reconstructor_tb;
   always begin wait (test_started == 26); run_other_side_image(); finish_test(); end
   always begin wait (test_started == 27); run_every_full_side(); finish_test(); end
   always begin wait (test_started == 28); run_reset_held_records(); finish_test(); end
+  always begin wait (test_started == 29); run_kept_record_age(); finish_test(); end
 
   // Split +test into the tests of the run, separated by '+'
   function automatic void split_tests(string names, ref string tests [$]);
