@@ -1775,12 +1775,14 @@ module event_reconstructor_tb;
   // Entries are taken lowest free first, so the first records of eight cycling keys fill every entry but one block,
   // which keys without images hold. The cycling keys' images free their records, and their next prints refill those
   // entries after the side's latest image. The print at the full side must give up the block and take an entry of
-  // it, so that every record stored after the image is still attributed. The two cases hold the block in entries
-  // 48 to 63 and 40 to 47, and neither has an older record below entry 40.
+  // it, so that every record stored after the image is still attributed. The cases hold the block in entries 48 to
+  // 63, 40 to 47 and 36 to 43, and none has an older record below its block. The last block starts in the middle of
+  // a group of eight entries, below which entry 35 holds a later record.
   task automatic run_older_entries();
     ready_mode = 0;
     older_entries_case(6, 1'b0, 48, 16);
     older_entries_case(6, 1'b1, 40, 8);
+    older_entries_case(4, 1'b0, 36, 8);
   endtask
 
   task automatic older_entries_case(int part, bit side, int first_older, int older_count);
