@@ -72,7 +72,7 @@
       "+test=workload",
       "+test=burst+merge_rotation",
       "+test=latency+every_full_side+kept_record_age",
-      "+test=same_key+record_life+record_order+same_key_pairs",
+      "+test=same_key+record_life+record_order+same_key_pairs+held_record_reads",
       "+test=trades+print_behind_image+full_side_records+older_entries+other_side_image",
       "+test=backpressure+prints_between_images",
       "+test=registers",

@@ -2091,6 +2091,70 @@ module event_reconstructor_tb;
     else $display("kept record age: FAILED");
   endtask
 
+  // Records read while the pipeline is held
+  // In each partition three images that replace a whole book go just ahead of the key's image, so the pipeline holds
+  // while their events leave, and the key's image starts its search in stage 5 during a hold. Its records at four
+  // prices are then read and queued before the first of them is attributed.
+  task automatic run_held_record_reads();
+    bit [31:0] levels [$];
+    int failures_before;
+    ready_mode = 0;
+    failures_before = failure_count;
+    $display("held record reads: four records of one key behind three full books, on each side of every partition");
+
+    // Show the books
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        levels.delete();
+        for (int r = 0; r < RANK_COUNT; r++) begin
+          levels.push_back(32'(800 - r));
+          levels.push_back(32'd500);
+        end
+        plan_levels(9'(64 * part + 30), 1'(s), levels);
+        for (int f = 0; f < 3; f++) begin
+          levels.delete();
+          for (int r = 0; r < RANK_COUNT; r++) begin
+            levels.push_back(32'(10000 + 100 * f + r));
+            levels.push_back(32'd200);
+          end
+          plan_levels(9'(64 * part + 31 + f), 1'(s), levels);
+        end
+      end
+    end
+    drain("held record reads, books", 2000);
+
+    // Store four records a side
+    for (int r = 0; r < 4; r++) begin
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        for (int s = 0; s < 2; s++) plan_print(9'(64 * part + 30), 1'(s), 32'(800 - r), 32'(3 + 2 * r), 0);
+      end
+    end
+    drain("held record reads, prints", 2000);
+
+    // Queue the images back to back
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int f = 0; f < 3; f++) begin
+          levels.delete();
+          for (int r = 0; r < RANK_COUNT; r++) begin
+            levels.push_back(32'(20000 + 100 * f + r));
+            levels.push_back(32'd200);
+          end
+          plan_levels(9'(64 * part + 31 + f), 1'(s), levels);
+        end
+        levels.delete();
+        for (int r = 0; r < RANK_COUNT; r++) begin
+          levels.push_back(32'(800 - r));
+          levels.push_back(r < 4 ? 32'd480 : 32'd500);
+        end
+        plan_levels(9'(64 * part + 30), 1'(s), levels);
+      end
+    end
+    drain("held record reads, images", 4000);
+    if (failure_count == failures_before) $display("held record reads: every record attributed at its own price");
+    else $display("held record reads: FAILED");
+  endtask
+
   // Maximum-event images back to back under long backpressure
   task automatic run_backpressure();
     bit [8:0] key;
@@ -3748,6 +3812,7 @@ module event_reconstructor_tb;
       "every_full_side": return 20000;
       "reset_held_records": return 60000;
       "kept_record_age": return 20000;
+      "held_record_reads": return 20000;
       default: return 0;
     endcase
   endfunction
@@ -3798,6 +3863,7 @@ module event_reconstructor_tb;
       "every_full_side": return 27;
       "reset_held_records": return 28;
       "kept_record_age": return 29;
+      "held_record_reads": return 30;
       default: return -1;
     endcase
   endfunction
@@ -3844,6 +3910,7 @@ module event_reconstructor_tb;
   always begin wait (test_started == 27); run_every_full_side(); finish_test(); end
   always begin wait (test_started == 28); run_reset_held_records(); finish_test(); end
   always begin wait (test_started == 29); run_kept_record_age(); finish_test(); end
+  always begin wait (test_started == 30); run_held_record_reads(); finish_test(); end
 
   // Split +test into the tests of the run, separated by '+'
   function automatic void split_tests(string names, ref string tests [$]);
