@@ -134,3 +134,86 @@ links), 4,091 in the partition, and the power of both levels under release
 The partition's survivors are ``print_lag`` bit 6 (proved equal by ``make
 equiv-mutant-print-lag``) and the two control mutants that reasoning finds
 without effect at the ports (README, *Open items*).
+
+Tests for the top's survivors
+-----------------------------
+
+Sign-off draws each mutant in one instance of the top's netlist, and the
+survivors of the top's record run sat in partitions and sides that the tests
+of one partition and side never reach. Four tests joined the bench after the
+record and clean runs (b40d13c). Each was run on the RTL, where it passes,
+and on a scratch copy of the RTL with the mutant applied in its one instance
+only, by a guard on the instance's path, and in sign-off's own mutated
+netlist of the record run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Survivor
+     - Test (run)
+     - With the mutant
+   * - 91: a side's search condition for the mark bits stuck at 0,
+       partition 7 side 1
+     - ``every_full_side`` (latency): every side of every partition full,
+       then a print after an image of the side
+     - 6 failures, a ``CANCEL`` for an ``EXECUTION`` and ``DROPS[7]`` at 1
+   * - 17: the reset input of side 0's directory clock gate stuck at 0,
+       partition 7
+     - ``reset_held_records`` (core_reset): a core reset while every side
+       holds records of one key
+     - 48 failures (45 in the mutated netlist), an ``EXECUTION`` where a
+       ``CANCEL`` was due
+   * - 27: bit 48 of side 1's aged set, partition 4
+     - ``kept_record_age`` (latency): a kept record in entry 48 of every side
+     - an ``EXECUTION`` where a ``CANCEL`` was due
+   * - 14: an older-record encoder's request bit 35 stuck at 1, partition 4
+     - ``older_entries`` (trades), a third case with the older block in
+       entries 36 to 43
+     - a ``CANCEL`` where an ``EXECUTION`` was due
+   * - 99: the record queue's load condition stuck at 1, partition 7
+     - none; ``held_record_reads`` (same_key) catches the fault at queue
+       entries 0 and 1 (69 and 68 failures)
+     - in the mutated netlist it changes entry 2's price only while that
+       entry is invalid, which no read sees
+
+Sign-off's mutant group of the top on this bench (07d5484, on top layout 20,
+``--only mutants -j 4``) catches 30 of 30 and 19 of 20 (2 more proved
+equivalent), in 707 s beside the top's release run, with survivor 99 alone::
+
+  PASS  mutants      2 of 2 items passed, 707 s
+
+The four tests add about 0.6 s to the bench's twelve runs (25.8 s in all,
+one thread), and ``make clock-gates`` passes with them (3 min 20 s).
+
+Clean sign-off
+--------------
+
+``make signoff`` ran in a clean clone of 1eb6626 (both records committed)
+with ``THREADS=4`` and ``SIGNOFF_JOBS=10``, from 07:51 to 09:41, beside CI.
+It rebuilt both layouts byte for byte (the final DEFs of partition layout 9
+and top layout 20), the partition in 1,374 s and the top in 463 s, and passed
+13 of 14 steps::
+
+  signoff: partition-signoff: SIGNOFF PASS book_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff: top-signoff: SIGNOFF FAIL event_reconstructor (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+  signoff: failed steps: top-signoff
+  13 passed, 1 failed
+
+The partition's release run passed record 21 of 21. The top's passed 29
+checks, drc (2,923 s) and record (22 of 22) among them, and failed on the
+latency goal alone, which ``signoff/pending`` lists::
+
+  FAIL  goals        2 of 3 items passed, 0 s
+          fail bench_latency_cycles: 78 (at most 16)
+
+Every own check passed: flat timing, both scan shifts, xcheck, ``targets``
+(31.04 mW and 272.54 mW against release 1.0's 31.35 mW and 277.8 mW), the
+top grid's IR, clock levels and ``make handoff``. ``make ir-peak`` summed
+1.947% (VDD) and 1.997% (VSS) against 3%::
+
+  ir_peak: VDD sum 13.63 mV, 1.947% of 0.70 V at 1.25 times the workload's power, limit 3% (21.0 mV)
+  ir_peak: VSS sum 13.98 mV, 1.997% of 0.70 V at 1.25 times the workload's power, limit 3% (21.0 mV)
+
+CI: ``.ci/run`` on a clean clone of 1eb6626 with an empty HOME passed 18 of
+18 steps in 22 min 36 s beside the clean run.

@@ -202,3 +202,6 @@ top_layout_19,0f8cff3,top,final,7.2,0,8.7,,0,4819.7,"on partition layout 9, cloc
 top_layout_20,6cc2569,top,final,8.2,0,9.5,,0,5012.6,"outputs 50 ps more for hold in the flow: 37,347 cells, SLVT 25.0%, no marker; flat timing +9.5 ps SS setup, +8.4 ps FF hold, views within 0.32 ps of flat timing"
 partition_record_eb1699a,6cc2569,partition,signoff,13.8,,3.4,,0,8027.6,"--record on partition layout 9: SIGNOFF PASS, 28 checks; 39,785 synthesized cells, 52,148 placed; 31.04 mW; IR 0.33% and 0.38%; mutants 29 of 30 and 18 of 20; coverage 576 of 576 lines, 242 of 242 branches"
 top_record_eb1699a,6cc2569,top,signoff,34.1,,9.5,,,5012.7,"--record without drc on top layout 20: 27 passed, open on the latency goal; power 272.54 mW; IR 1.03% and 1.02%; port registers +42.5 ps; mutants 27 of 30 and 18 of 20; make targets passes"
+top_mutants_07d5484,07d5484,top,signoff,,,,,,,"--only mutants on top layout 20 with the four new bench tests: 30 of 30 and 19 of 20 caught (2 more proved equivalent); survivor 99 alone"
+release_clean_1eb6626,1eb6626,both,signoff,34.1,,9.5,,0,,"clean make signoff in 1 h 50 min: 13 pass, 1 fails (top release run on the latency goal alone, 29 passed with drc and record 22 of 22); both layouts rebuilt byte for byte; partition SIGNOFF PASS under the release bars, 29 checks, record 21 of 21; every own check passes; ir-peak 1.947% and 1.997%"
+ci_1eb6626,1eb6626,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 18 steps pass in 22 min 36 s beside the clean sign-off run"
