@@ -640,8 +640,9 @@ Sizes
 The first synthesis sets the sizes. The plan estimated 26,000 cells for the
 partition and 14,000 for the top's own logic. With a match window of 8 the
 partition came to 40,566 cells, and with the smallest allowed window of 4 to
-37,590, so the window is 4. The partition is still about 44% over its estimate.
-About 10,900 of its cells are flip-flops, because the image slots and the
+37,590, so the window is 4. With the trade records' repairs and the trade
+directory's clock gates the partition is about 53% over its estimate.
+About 11,200 of its cells are flip-flops, because the image slots and the
 pipeline carry the 512-bit image through the stages that need it, and every
 flip-flop of the kit's scan library drives only an inverted output, so nearly
 every flop brings an inverter with it. The planned sizes are corrected as
@@ -656,22 +657,23 @@ follows.
      - Corrected plan
    * - ``book_partition``
      - 26,000
-     - 37,348 (10,935 flip-flops)
-     - 38,000
+     - 39,785 (11,219 flip-flops)
+     - 40,000
    * - ``event_reconstructor``, own logic
      - 14,000
-     - 15,638 (4,748 flip-flops)
+     - 15,709 (4,844 flip-flops)
      - 16,000
    * - whole design, unique
      - 40,000
-     - 52,986
-     - 54,000
+     - 55,494
+     - 56,000
 
 Placement adds port buffers, and the clock tree and hold repair add more. The
 SRAMs hold their inputs 50 ps past the clock, so at the fast corner each SRAM
 input needs two or three of the kit's hold buffers, and the routed partition
-holds about 48,000 cells and the placed design about 421,000, against the
-222,000 of the plan. These figures come from the runs recorded in ``runs/``.
+holds about 52,000 cells and the placed design about 455,000, against the
+222,000 of the plan. These figures come from the sign-off runs of the clean
+``make signoff`` at 1eb6626 (*Clock gates on the trade directory*).
 
 The scan chains are stitched by location after global placement, where the
 equivalence check and the early sign-off see them. Each level stitches them
@@ -788,7 +790,7 @@ Budgets
    * - partition port budget
      - 500 ps of each cycle outside the partition, from the mean clock arrival
    * - cells
-     - partition 38,000, top 16,000 (corrected above)
+     - partition 40,000, top 16,000 (corrected above)
    * - SLVT share
      - at most 28% of cells at each level
    * - partition throughput
