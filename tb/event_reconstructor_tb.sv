@@ -138,6 +138,9 @@ module event_reconstructor_tb;
   bit watch_side = 0;
   book_event_t watched [$];
 
+  // Events of several keys at once, each key's own in the order they leave
+  book_event_t watched_of [bit [9:0]][$];
+
   // Merge rotation: images of each partition with events still to leave, and beats that a waiting partition missed
   typedef struct {
     longint accepted;
@@ -285,6 +288,7 @@ module event_reconstructor_tb;
         if (watch_on && lane[60:52] == watch_instrument && lane[51] == watch_side) begin
           watched.push_back(book_event_t'(lane[63:16]));
         end
+        if (watched_of.exists(lane[60:51])) watched_of[lane[60:51]].push_back(book_event_t'(lane[63:16]));
         if (merge_watch_on && merge_pending[part].size() > 0) begin
           merge_pending[part][0].events--;
           if (merge_pending[part][0].events == 0) void'(merge_pending[part].pop_front());
@@ -3018,65 +3022,108 @@ module event_reconstructor_tb;
 
   // A side kept empty by discarded prints
   task automatic run_discard_full_side();
-    int part;
-    bit side;
     bit [8:0] key;
     depth_image image;
-    part = 4;
-    side = 1'b1;
     ready_mode = 1;
     ready_percent = 85;
-    $display("discard full side: partition %0d side %0d", part, side);
-    if (model.held_records(part, side) != 0) fail("bench: discard full side started with records held");
-    for (int k = 0; k < 4; k++) plan_image(shaper.full_book(9'(64 * part + k), side));
-    drain("books", 2000);
+    $display("discard full side: every side of every partition");
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (model.held_records(part, 1'(s)) != 0) begin
+          fail($sformatf("bench: discard full side started with records held in partition %0d side %0d", part, s));
+        end
+        for (int k = 0; k < 4; k++) plan_image(shaper.full_book(9'(64 * part + k), 1'(s)));
+      end
+    end
+    drain("books", 4000);
 
     // 64 discarded prints of one key with no image, then a kept one
-    key = 9'(64 * part);
     for (int i = 0; i < RECORDS_PER_SIDE; i++) begin
-      plan_discarded(key, side, shaper.current(key, side).price[i % 8], (i % 2 == 1) ? 32'd0 : 32'(1 + i % 5),
-                     i % 4 != 1);
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        for (int s = 0; s < 2; s++) begin
+          key = 9'(64 * part);
+          plan_discarded(key, 1'(s), shaper.current(key, 1'(s)).price[i % 8], (i % 2 == 1) ? 32'd0 : 32'(1 + i % 5),
+                         i % 4 != 1);
+        end
+      end
     end
-    plan_print(key, side, shaper.current(key, side).price[0], 32'd4, 0);
-    drain("64 discarded prints and a kept one", 2000);
-    if (model.held_records(part, side) != 1) fail("bench: model does not hold the kept print alone");
-    expect_register("DROPS after 64 discarded prints and a kept one", REG_DROPS + 8'(part),
-                    model.read_register(REG_DROPS + 8'(part)));
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        plan_print(9'(64 * part), 1'(s), shaper.current(9'(64 * part), 1'(s)).price[0], 32'd4, 0);
+      end
+    end
+    drain("64 discarded prints and a kept one", 4000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (model.held_records(part, 1'(s)) != 1) begin
+          fail($sformatf("bench: model does not hold the kept print alone in partition %0d side %0d", part, s));
+        end
+      end
+      expect_register($sformatf("DROPS[%0d] after 64 discarded prints and a kept one", part), REG_DROPS + 8'(part),
+                      model.read_register(REG_DROPS + 8'(part)));
+    end
 
     // Lower its level by more than the print
-    image = shaper.current(key, side).copy();
-    shaper.lower(image, 0, 32'd9);
-    plan_image(image);
-    drain("kept print attributed", 2000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        image = shaper.current(9'(64 * part), 1'(s)).copy();
+        shaper.lower(image, 0, 32'd9);
+        plan_image(image);
+      end
+    end
+    drain("kept print attributed", 4000);
 
     // The whole side after discarded prints: 64 kept prints fit and a 65th is dropped
-    $display("discard full side: 64 kept prints after 70 discarded ones");
+    $display("discard full side: 64 kept prints after 70 discarded ones on every side");
     for (int i = 0; i < 70; i++) begin
-      key = 9'(64 * part + i % 4);
-      plan_discarded(key, side, shaper.current(key, side).price[(i / 4) % 8], 32'(i % 2) * 3, i % 2 == 1 || i % 3 == 0);
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        for (int s = 0; s < 2; s++) begin
+          key = 9'(64 * part + i % 4);
+          plan_discarded(key, 1'(s), shaper.current(key, 1'(s)).price[(i / 4) % 8], 32'(i % 2) * 3,
+                         i % 2 == 1 || i % 3 == 0);
+        end
+      end
     end
     for (int i = 0; i < RECORDS_PER_SIDE + 1; i++) begin
-      key = 9'(64 * part + i % 4);
-      plan_print(key, side, shaper.current(key, side).price[(i / 4) % 8], 32'd2, 0);
-      if (i % 8 == 0) plan_discarded(key, side, shaper.current(key, side).price[(i / 4) % 8], 32'd5, 1);
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        for (int s = 0; s < 2; s++) begin
+          key = 9'(64 * part + i % 4);
+          plan_print(key, 1'(s), shaper.current(key, 1'(s)).price[(i / 4) % 8], 32'd2, 0);
+          if (i % 8 == 0) plan_discarded(key, 1'(s), shaper.current(key, 1'(s)).price[(i / 4) % 8], 32'd5, 1);
+        end
+      end
     end
-    drain("full side", 4000);
-    if (model.partitions[part].drops != 1) begin
-      fail($sformatf("bench: model counted %0d drops", model.partitions[part].drops));
+    drain("full side", 8000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      if (model.partitions[part].drops != 2) begin
+        fail($sformatf("bench: model counted %0d drops in partition %0d", model.partitions[part].drops, part));
+      end
+      expect_register($sformatf("DROPS[%0d] after a full side of kept prints", part), REG_DROPS + 8'(part),
+                      model.read_register(REG_DROPS + 8'(part)));
     end
-    expect_register("DROPS after a full side of kept prints", REG_DROPS + 8'(part),
-                    model.read_register(REG_DROPS + 8'(part)));
 
     // Remove every level to attribute each record
-    for (int k = 0; k < 4; k++) begin
-      key = 9'(64 * part + k);
-      image = shaper.current(key, side).copy();
-      for (int r = 0; r < RANK_COUNT; r++) image.set_level(r, shaper.next_fresh_price(image), shaper.level_quantity());
-      shaper.remember(image);
-      plan_image(image);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int k = 0; k < 4; k++) begin
+          key = 9'(64 * part + k);
+          image = shaper.current(key, 1'(s)).copy();
+          for (int r = 0; r < RANK_COUNT; r++) begin
+            image.set_level(r, shaper.next_fresh_price(image), shaper.level_quantity());
+          end
+          shaper.remember(image);
+          plan_image(image);
+        end
+      end
     end
-    drain("full side attributed", 4000);
-    if (model.held_records(part, side) != 0) fail("bench: records left after the full side");
+    drain("full side attributed", 8000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (model.held_records(part, 1'(s)) != 0) begin
+          fail($sformatf("bench: records left in partition %0d side %0d", part, s));
+        end
+      end
+    end
     expect_all_registers();
   endtask
 
@@ -3340,17 +3387,40 @@ module event_reconstructor_tb;
     watched.delete();
   endfunction
 
+  // Compare the events seen for a key with the events worked out for them
+  function automatic void compare_events(string what, book_event_t seen [$], book_event_t wanted [$]);
+    int count;
+    count = seen.size() > wanted.size() ? seen.size() : wanted.size();
+    for (int i = 0; i < count; i++) begin
+      if (i >= seen.size()) fail($sformatf("%s: missing %s", what, describe_event(wanted[i])));
+      else if (i >= wanted.size()) fail($sformatf("%s: extra %s", what, describe_event(seen[i])));
+      else if (seen[i] != wanted[i]) fail($sformatf("%s: event %0d is %s, expected %s", what, i,
+                                                    describe_event(seen[i]), describe_event(wanted[i])));
+    end
+  endfunction
+
   // Compare the events of the watched key with the events worked out for them
   function automatic void expect_watched(string what, book_event_t wanted [$]);
-    int count;
-    count = watched.size() > wanted.size() ? watched.size() : wanted.size();
-    for (int i = 0; i < count; i++) begin
-      if (i >= watched.size()) fail($sformatf("%s: missing %s", what, describe_event(wanted[i])));
-      else if (i >= wanted.size()) fail($sformatf("%s: extra %s", what, describe_event(watched[i])));
-      else if (watched[i] != wanted[i]) fail($sformatf("%s: event %0d is %s, expected %s", what, i,
-                                                       describe_event(watched[i]), describe_event(wanted[i])));
-    end
+    compare_events(what, watched, wanted);
     watch_on = 0;
+  endfunction
+
+  // Watch the events of one more key, alongside the keys watched already
+  function automatic void watch_also(bit [8:0] instrument, bit side);
+    book_event_t none [$];
+    watched_of[{instrument, side}] = none;
+  endfunction
+
+  // Compare the events of a key watched alongside others, and stop watching it
+  function automatic void expect_watched_of(string what, bit [8:0] instrument, bit side, book_event_t wanted [$]);
+    book_event_t seen [$];
+    if (watched_of.exists({instrument, side})) begin
+      seen = watched_of[{instrument, side}];
+      watched_of.delete({instrument, side});
+    end else begin
+      fail($sformatf("bench: %s: key %0d side %0d was not watched", what, instrument, side));
+    end
+    compare_events($sformatf("%s, key %0d side %0d", what, instrument, side), seen, wanted);
   endfunction
 
   // One print behind an image that frees records of a full side
@@ -3537,17 +3607,32 @@ module event_reconstructor_tb;
     expect_all_registers();
   endtask
 
-  // Sum the watched executions of each rank and compare them with the hand-worked figures
-  function automatic void expect_executions(string what, int wanted [RANK_COUNT]);
+  // Sum the executions of each rank and compare them with the hand-worked figures
+  function automatic void compare_executions(string what, book_event_t events [$], int wanted [RANK_COUNT]);
     int seen [RANK_COUNT];
     foreach (seen[r]) seen[r] = 0;
-    foreach (watched[i]) begin
-      if (watched[i].kind == EVENT_EXECUTION) seen[watched[i].rank] += int'(watched[i].quantity);
+    foreach (events[i]) begin
+      if (events[i].kind == EVENT_EXECUTION) seen[events[i].rank] += int'(events[i].quantity);
     end
     for (int r = 0; r < RANK_COUNT; r++) begin
       if (seen[r] != wanted[r]) fail($sformatf("%s: rank %0d executed %0d, expected %0d", what, r, seen[r], wanted[r]));
     end
+  endfunction
+
+  function automatic void expect_executions(string what, int wanted [RANK_COUNT]);
+    compare_executions(what, watched, wanted);
     watch_on = 0;
+  endfunction
+
+  function automatic void expect_executions_of(string what, bit [8:0] instrument, bit side, int wanted [RANK_COUNT]);
+    book_event_t seen [$];
+    if (watched_of.exists({instrument, side})) begin
+      seen = watched_of[{instrument, side}];
+      watched_of.delete({instrument, side});
+    end else begin
+      fail($sformatf("bench: %s: key %0d side %0d was not watched", what, instrument, side));
+    end
+    compare_executions($sformatf("%s, key %0d side %0d", what, instrument, side), seen, wanted);
   endfunction
 
   // Plan one image of a key, drain it and check its executions per rank
