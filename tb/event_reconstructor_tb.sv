@@ -1623,156 +1623,257 @@ module event_reconstructor_tb;
   endtask
 
   // Records of keys that get no further image, at a full side
-  // Eight keys fill one side with 64 records and get no image after it. The first round's print finds the side full
+  // Eight keys fill each side with 64 records and get no image after it. The first round's print finds the side full
   // and takes an entry from the records stored before the side's latest image, so every round's print is stored.
   task automatic run_full_side_records();
-    int part;
-    bit side;
     bit [8:0] key;
     bit [31:0] levels [$];
     bit [31:0] no_levels [$];
     bit [31:0] price;
     longint freed_before;
     int failures_before;
-    part = 2;
-    side = 1'b1;
     ready_mode = 0;
 
-    // Fill the side through eight books
-    $display("full side records: 64 records of eight keys in partition %0d side %0d", part, side);
-    for (int k = 0; k < 8; k++) begin
-      levels.delete();
-      for (int r = 0; r < RANK_COUNT; r++) begin
-        levels.push_back(32'(5000 + 100 * k + r));
-        levels.push_back(32'd1000);
+    // Fill every side through eight books
+    $display("full side records: 64 records of eight keys on each side of every partition");
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int k = 0; k < 8; k++) begin
+          levels.delete();
+          for (int r = 0; r < RANK_COUNT; r++) begin
+            levels.push_back(32'(5000 + 100 * k + r));
+            levels.push_back(32'd1000);
+          end
+          plan_levels(9'(64 * part + k), 1'(s), levels);
+        end
       end
-      plan_levels(9'(64 * part + k), side, levels);
     end
-    drain("full side records, books", 2000);
+    drain("full side records, books", 4000);
     for (int k = 0; k < 8; k++) begin
-      for (int r = 0; r < RANK_COUNT; r++) plan_print(9'(64 * part + k), side, 32'(5000 + 100 * k + r), 32'd1, 0);
+      for (int r = 0; r < RANK_COUNT; r++) begin
+        for (int part = 0; part < PARTITION_COUNT; part++) begin
+          for (int s = 0; s < 2; s++) plan_print(9'(64 * part + k), 1'(s), 32'(5000 + 100 * k + r), 32'd1, 0);
+        end
+      end
     end
-    drain("full side records, 64 prints", 2000);
-    if (model.fewest_records(part, side) != RECORDS_PER_SIDE || model.read_register(REG_DROPS + 8'(part)) != 0) begin
-      fail($sformatf("bench: the model holds %0d records with %0d drops after 64 prints",
-                     model.fewest_records(part, side), model.read_register(REG_DROPS + 8'(part))));
+    drain("full side records, 64 prints", 4000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (model.fewest_records(part, 1'(s)) != RECORDS_PER_SIDE ||
+            model.read_register(REG_DROPS + 8'(part)) != 0) begin
+          fail($sformatf("bench: partition %0d side %0d holds %0d records with %0d drops after 64 prints", part, s,
+                         model.fewest_records(part, 1'(s)), model.read_register(REG_DROPS + 8'(part))));
+        end
+      end
     end
-    expect_register("DROPS after 64 prints", REG_DROPS + 8'(part), 32'd0);
 
     // Run the rounds of other keys
     $display("full side records: 100 rounds of keys that the eight never see again");
     freed_before = model.sides_freed;
     failures_before = failure_count;
     for (int n = 0; n < 100; n++) begin
-      key = 9'(64 * part + 16 + n % 32);
       price = 32'(9000 + n);
-      watch_key(key, side);
-      plan_levels(key, side, '{price, 500});
-      plan_print(key, side, price, 32'd10, 0);
-      plan_levels(key, side, '{price, 490});
-      plan_levels(key, side, '{32'(20000 + n), 7});
-      plan_levels(key, side, no_levels);
+      for (int step = 0; step < 5; step++) begin
+        for (int part = 0; part < PARTITION_COUNT; part++) begin
+          for (int s = 0; s < 2; s++) begin
+            key = 9'(64 * part + 16 + n % 32);
+            case (step)
+              0: begin
+                watch_also(key, 1'(s));
+                plan_levels(key, 1'(s), '{price, 500});
+              end
+              1: plan_print(key, 1'(s), price, 32'd10, 0);
+              2: plan_levels(key, 1'(s), '{price, 490});
+              3: plan_levels(key, 1'(s), '{32'(20000 + n), 7});
+              default: plan_levels(key, 1'(s), no_levels);
+            endcase
+          end
+        end
+      end
       drain($sformatf("full side records, round %0d", n), 2000);
-      expect_watched($sformatf("full side records, round %0d", n), '{make_event(EVENT_NEW_LEVEL, key, side, 0, 500),
-                     make_event(EVENT_EXECUTION, key, side, 0, 10), make_event(EVENT_QUEUE, key, side, 0, 490),
-                     make_event(EVENT_NEW_LEVEL, key, side, 0, 7),
-                     make_event(EVENT_REMOVED_CANCEL, key, side, 0, 490),
-                     make_event(EVENT_REMOVED_CANCEL, key, side, 0, 7)});
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        for (int s = 0; s < 2; s++) begin
+          key = 9'(64 * part + 16 + n % 32);
+          expect_watched_of($sformatf("full side records, round %0d", n), key, 1'(s),
+                            '{make_event(EVENT_NEW_LEVEL, key, 1'(s), 0, 500),
+                              make_event(EVENT_EXECUTION, key, 1'(s), 0, 10),
+                              make_event(EVENT_QUEUE, key, 1'(s), 0, 490),
+                              make_event(EVENT_NEW_LEVEL, key, 1'(s), 0, 7),
+                              make_event(EVENT_REMOVED_CANCEL, key, 1'(s), 0, 490),
+                              make_event(EVENT_REMOVED_CANCEL, key, 1'(s), 0, 7)});
+        end
+      end
     end
-    if (model.sides_freed == freed_before) fail("bench: the model freed no record of the full side");
-    expect_register("DROPS after the rounds", REG_DROPS + 8'(part), 32'd0);
-    if (failure_count == failures_before) $display("full side records: 100 prints stored and attributed");
+    if (model.sides_freed < freed_before + 2 * PARTITION_COUNT) begin
+      fail($sformatf("bench: the model freed records of %0d full sides, not every side",
+                     model.sides_freed - freed_before));
+    end
+
+    // Read DROPS once for the 64 prints and the rounds, since nothing clears it between them
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      expect_register($sformatf("DROPS[%0d] after 64 prints and the rounds", part), REG_DROPS + 8'(part), 32'd0);
+    end
+    if (failure_count == failures_before) $display("full side records: 100 prints a side stored and attributed");
     else $display("full side records: rounds FAILED");
 
-    full_side_drop_case(part, side);
-    full_side_kept_case(part, side);
+    full_side_drop_case();
+    full_side_kept_case();
+
+    // Read DROPS and the other registers after the kept case
     expect_all_registers();
   endtask
 
-  // 65 prints of one side with no image of the side between them
-  task automatic full_side_drop_case(int part, bit side);
+  // 65 prints of each side with no image of the side between them
+  task automatic full_side_drop_case();
     bit [8:0] key;
-    $display("full side records: 65 prints with no image between them");
+    $display("full side records: 65 prints with no image between them, on every side");
     restart_core();
-    plan_levels(9'(64 * part + 3), side, '{800, 100});
-    drain("full side drop, image", 2000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) plan_levels(9'(64 * part + 3), 1'(s), '{800, 100});
+    end
+    drain("full side drop, images", 2000);
     for (int i = 0; i <= RECORDS_PER_SIDE; i++) begin
-      key = 9'(64 * part + 48 + i % 8);
-      plan_print(key, side, 32'(3000 + i), 32'd1, 0);
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        for (int s = 0; s < 2; s++) plan_print(9'(64 * part + 48 + i % 8), 1'(s), 32'(3000 + i), 32'd1, 0);
+      end
     end
-    drain("full side drop, 65 prints", 2000);
-    if (model.read_register(REG_DROPS + 8'(part)) != 1) begin
-      fail($sformatf("bench: the model counts %0d drops after 65 prints", model.read_register(REG_DROPS + 8'(part))));
+    drain("full side drop, 65 prints", 4000);
+
+    // Expect one drop on each side
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      if (model.read_register(REG_DROPS + 8'(part)) != 2) begin
+        fail($sformatf("bench: the model counts %0d drops in partition %0d after 65 prints a side",
+                       model.read_register(REG_DROPS + 8'(part)), part));
+      end
+      expect_register($sformatf("DROPS[%0d] after 65 prints a side with no image between", part),
+                      REG_DROPS + 8'(part), 32'd2);
     end
-    expect_register("DROPS after 65 prints with no image between", REG_DROPS + 8'(part), 32'd1);
 
     // Drop a print of the imaged key too
-    plan_print(9'(64 * part + 3), side, 32'd800, 32'd6, 0);
-    watch_key(9'(64 * part + 3), side);
-    plan_levels(9'(64 * part + 3), side, '{800, 94});
-    drain("full side drop, image after the drop", 2000);
-    expect_watched("full side drop, image after the drop", '{make_event(EVENT_CANCEL, 9'(64 * part + 3), side, 0, 6),
-                   make_event(EVENT_QUEUE, 9'(64 * part + 3), side, 0, 94)});
-    expect_register("DROPS after the image", REG_DROPS + 8'(part), 32'd2);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) plan_print(9'(64 * part + 3), 1'(s), 32'd800, 32'd6, 0);
+    end
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        watch_also(9'(64 * part + 3), 1'(s));
+        plan_levels(9'(64 * part + 3), 1'(s), '{800, 94});
+      end
+    end
+    drain("full side drop, images after the drop", 2000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      key = 9'(64 * part + 3);
+      for (int s = 0; s < 2; s++) begin
+        expect_watched_of("full side drop, image after the drop", key, 1'(s),
+                          '{make_event(EVENT_CANCEL, key, 1'(s), 0, 6), make_event(EVENT_QUEUE, key, 1'(s), 0, 94)});
+      end
+      expect_register($sformatf("DROPS[%0d] after the images", part), REG_DROPS + 8'(part), 32'd4);
+    end
   endtask
 
-  // A full side holding records from before and after its latest image
+  // Full sides holding records from before and after their latest image
   // Forty records of keys without images come before the image of the freeing key, and 24 of the held key after it.
   // The freeing key's print gives up the forty, and the held key's next image still finds its 24.
-  task automatic full_side_kept_case(int part, bit side);
+  task automatic full_side_kept_case();
     bit [8:0] held_key;
     bit [8:0] freeing_key;
     bit [8:0] freed_key;
     book_event_t wanted [$];
-    $display("full side records: records from before and after the latest image");
+    $display("full side records: records from before and after the latest image, on every side");
     restart_core();
-    held_key = 9'(64 * part + 1);
-    freeing_key = 9'(64 * part + 2);
-    plan_levels(held_key, side, '{700, 100, 701, 100, 702, 100, 703, 100});
-    drain("full side kept, held key's image", 2000);
-    for (int i = 0; i < 40; i++) plan_print(9'(64 * part + 32 + i % 8), side, 32'(3000 + i), 32'd1, 0);
-    drain("full side kept, 40 prints", 2000);
-    plan_levels(freeing_key, side, '{800, 50});
-    drain("full side kept, freeing key's image", 2000);
-    for (int i = 0; i < 24; i++) plan_print(held_key, side, 32'(700 + i % 4), 32'd1, 0);
-    drain("full side kept, 24 prints", 2000);
-    if (model.fewest_records(part, side) != RECORDS_PER_SIDE) begin
-      fail($sformatf("bench: the model holds %0d records", model.fewest_records(part, side)));
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) plan_levels(9'(64 * part + 1), 1'(s), '{700, 100, 701, 100, 702, 100, 703, 100});
+    end
+    drain("full side kept, held keys' images", 2000);
+    for (int i = 0; i < 40; i++) begin
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        for (int s = 0; s < 2; s++) plan_print(9'(64 * part + 32 + i % 8), 1'(s), 32'(3000 + i), 32'd1, 0);
+      end
+    end
+    drain("full side kept, 40 prints a side", 4000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) plan_levels(9'(64 * part + 2), 1'(s), '{800, 50});
+    end
+    drain("full side kept, freeing keys' images", 2000);
+    for (int i = 0; i < 24; i++) begin
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        for (int s = 0; s < 2; s++) plan_print(9'(64 * part + 1), 1'(s), 32'(700 + i % 4), 32'd1, 0);
+      end
+    end
+    drain("full side kept, 24 prints a side", 4000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (model.fewest_records(part, 1'(s)) != RECORDS_PER_SIDE) begin
+          fail($sformatf("bench: partition %0d side %0d holds %0d records", part, s,
+                         model.fewest_records(part, 1'(s))));
+        end
+      end
     end
 
-    // Free the forty with one print
-    plan_print(freeing_key, side, 32'd800, 32'd5, 0);
-    drain("full side kept, print at the full side", 2000);
-    if (model.held_records(part, side) != 25) fail($sformatf("bench: the model holds %0d records after the print",
-                                                             model.held_records(part, side)));
-    expect_register("DROPS after the print at a full side", REG_DROPS + 8'(part), 32'd0);
-
-    // Attribute the later records and the print
-    watch_key(held_key, side);
-    plan_levels(held_key, side, '{700, 96, 701, 96, 702, 96, 703, 96});
-    drain("full side kept, held key lowered", 2000);
-    for (int r = 0; r < 4; r++) begin
-      wanted.push_back(make_event(EVENT_EXECUTION, held_key, side, r, 4));
-      wanted.push_back(make_event(EVENT_QUEUE, held_key, side, r, 96));
+    // Free the forty of each side with one print
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) plan_print(9'(64 * part + 2), 1'(s), 32'd800, 32'd5, 0);
     end
-    expect_watched("full side kept, records after the latest image", wanted);
-    watch_key(freeing_key, side);
-    plan_levels(freeing_key, side, '{800, 45});
-    drain("full side kept, freeing key lowered", 2000);
-    expect_watched("full side kept, the print at the full side", '{make_event(EVENT_EXECUTION, freeing_key, side, 0, 5),
-                   make_event(EVENT_QUEUE, freeing_key, side, 0, 45)});
+    drain("full side kept, prints at the full sides", 2000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (model.held_records(part, 1'(s)) != 25) begin
+          fail($sformatf("bench: partition %0d side %0d holds %0d records after the print", part, s,
+                         model.held_records(part, 1'(s))));
+        end
+      end
+      expect_register($sformatf("DROPS[%0d] after the print at a full side", part), REG_DROPS + 8'(part), 32'd0);
+    end
+
+    // Attribute the later records and the prints
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        held_key = 9'(64 * part + 1);
+        freeing_key = 9'(64 * part + 2);
+        watch_also(held_key, 1'(s));
+        watch_also(freeing_key, 1'(s));
+        plan_levels(held_key, 1'(s), '{700, 96, 701, 96, 702, 96, 703, 96});
+        plan_levels(freeing_key, 1'(s), '{800, 45});
+      end
+    end
+    drain("full side kept, held and freeing keys lowered", 2000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        held_key = 9'(64 * part + 1);
+        freeing_key = 9'(64 * part + 2);
+        wanted.delete();
+        for (int r = 0; r < 4; r++) begin
+          wanted.push_back(make_event(EVENT_EXECUTION, held_key, 1'(s), r, 4));
+          wanted.push_back(make_event(EVENT_QUEUE, held_key, 1'(s), r, 96));
+        end
+        expect_watched_of("full side kept, records after the latest image", held_key, 1'(s), wanted);
+        expect_watched_of("full side kept, the print at the full side", freeing_key, 1'(s),
+                          '{make_event(EVENT_EXECUTION, freeing_key, 1'(s), 0, 5),
+                            make_event(EVENT_QUEUE, freeing_key, 1'(s), 0, 45)});
+      end
+    end
 
     // Lower a freed key's levels
-    freed_key = 9'(64 * part + 32);
-    plan_levels(freed_key, side, '{3000, 10, 3008, 10});
-    drain("full side kept, freed key's image", 2000);
-    watch_key(freed_key, side);
-    plan_levels(freed_key, side, '{3000, 9, 3008, 8});
-    drain("full side kept, freed key lowered", 2000);
-    expect_watched("full side kept, records given up", '{make_event(EVENT_CANCEL, freed_key, side, 0, 1),
-                   make_event(EVENT_QUEUE, freed_key, side, 0, 9), make_event(EVENT_CANCEL, freed_key, side, 1, 2),
-                   make_event(EVENT_QUEUE, freed_key, side, 1, 8)});
-    expect_register("DROPS after the full side", REG_DROPS + 8'(part), 32'd0);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) plan_levels(9'(64 * part + 32), 1'(s), '{3000, 10, 3008, 10});
+    end
+    drain("full side kept, freed keys' images", 2000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        watch_also(9'(64 * part + 32), 1'(s));
+        plan_levels(9'(64 * part + 32), 1'(s), '{3000, 9, 3008, 8});
+      end
+    end
+    drain("full side kept, freed keys lowered", 2000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      freed_key = 9'(64 * part + 32);
+      for (int s = 0; s < 2; s++) begin
+        expect_watched_of("full side kept, records given up", freed_key, 1'(s),
+                          '{make_event(EVENT_CANCEL, freed_key, 1'(s), 0, 1),
+                            make_event(EVENT_QUEUE, freed_key, 1'(s), 0, 9),
+                            make_event(EVENT_CANCEL, freed_key, 1'(s), 1, 2),
+                            make_event(EVENT_QUEUE, freed_key, 1'(s), 1, 8)});
+      end
+    end
   endtask
 
   // Older records in one block of entries of a full side
@@ -3891,7 +3992,7 @@ module event_reconstructor_tb;
       "record_order": return 20000;
       "same_key_pairs": return 20000;
       "prints_between_images": return 40000;
-      "full_side_records": return 40000;
+      "full_side_records": return 60000;
       "older_entries": return 20000;
       "other_side_image": return 20000;
       "every_full_side": return 20000;
