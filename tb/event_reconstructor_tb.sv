@@ -3612,99 +3612,123 @@ module event_reconstructor_tb;
     end
   endtask
 
-  // Plan one image of a key and the events worked out for it
-  task automatic record_life_image(bit [8:0] instrument, bit side, bit [31:0] levels [$], book_event_t wanted [$],
-                                   string what);
-    watch_key(instrument, side);
-    plan_levels(instrument, side, levels);
+  // Plan one image of a key on every side of every partition, with the events worked out for it at rank 0
+  task automatic record_life_images(int offset, bit [31:0] levels [$], bit [2:0] kinds [$], bit [31:0] quantities [$],
+                                    string what);
+    bit [8:0] key;
+    book_event_t wanted [$];
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        key = 9'(64 * part + offset);
+        watch_also(key, 1'(s));
+        plan_levels(key, 1'(s), levels);
+      end
+    end
     drain(what, 2000);
-    expect_watched(what, wanted);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        key = 9'(64 * part + offset);
+        wanted.delete();
+        foreach (kinds[i]) wanted.push_back(make_event(kinds[i], key, 1'(s), 0, quantities[i]));
+        expect_watched_of(what, key, 1'(s), wanted);
+      end
+    end
   endtask
+
+  // Plan one print of a key on every side of every partition
+  function automatic void record_life_prints(int offset, bit [31:0] price, bit [31:0] quantity);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) plan_print(9'(64 * part + offset), 1'(s), price, quantity, 0);
+    end
+  endfunction
 
   // Record life: records freed by the second image of their key, the older ones giving up quantity first
   task automatic run_record_life();
-    int part;
-    bit side;
     bit [31:0] levels [$];
-    bit [8:0] key;
-    bit [8:0] filler_key;
-    book_event_t no_events [$];
+    bit [2:0] no_kinds [$];
+    bit [31:0] no_quantities [$];
     ready_mode = 0;
-    part = 6;
-    side = 1'b0;
 
     // 64 records at shown levels, which no image lowers
-    $display("record life: 64 records at levels that five more images show unchanged");
+    $display("record life: 64 records a side at levels that five more images show unchanged, on every side");
     for (int round = 0; round < 6; round++) begin
-      for (int k = 0; k < 8; k++) begin
-        levels.delete();
-        for (int r = 0; r < RANK_COUNT; r++) begin
-          levels.push_back(32'(5000 + 100 * k + r));
-          levels.push_back(32'd1000);
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        for (int s = 0; s < 2; s++) begin
+          for (int k = 0; k < 8; k++) begin
+            levels.delete();
+            for (int r = 0; r < RANK_COUNT; r++) begin
+              levels.push_back(32'(5000 + 100 * k + r));
+              levels.push_back(32'd1000);
+            end
+            plan_levels(9'(64 * part + k), 1'(s), levels);
+          end
         end
-        plan_levels(9'(64 * part + k), side, levels);
       end
       drain($sformatf("record life, images of round %0d", round), 4000);
       if (round == 0) begin
         for (int k = 0; k < 8; k++) begin
-          for (int r = 0; r < RANK_COUNT; r++) plan_print(9'(64 * part + k), side, 32'(5000 + 100 * k + r), 32'd1, 0);
+          for (int r = 0; r < RANK_COUNT; r++) record_life_prints(k, 32'(5000 + 100 * k + r), 32'd1);
         end
-        drain("record life, 64 prints", 2000);
-        if (model.fewest_records(part, side) != RECORDS_PER_SIDE ||
-            model.read_register(REG_DROPS + 8'(part)) != 0) begin
-          fail($sformatf("bench: the model holds %0d records with %0d drops after 64 prints",
-                         model.fewest_records(part, side), model.read_register(REG_DROPS + 8'(part))));
+        drain("record life, 64 prints a side", 4000);
+        for (int part = 0; part < PARTITION_COUNT; part++) begin
+          for (int s = 0; s < 2; s++) begin
+            if (model.fewest_records(part, 1'(s)) != RECORDS_PER_SIDE ||
+                model.read_register(REG_DROPS + 8'(part)) != 0) begin
+              fail($sformatf("bench: partition %0d side %0d holds %0d records with %0d drops after 64 prints", part,
+                             s, model.fewest_records(part, 1'(s)), model.read_register(REG_DROPS + 8'(part))));
+            end
+          end
         end
       end
     end
-    if (model.held_records(part, side) != 0) fail($sformatf("bench: the model still holds %0d records",
-                                                            model.held_records(part, side)));
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (model.held_records(part, 1'(s)) != 0) begin
+          fail($sformatf("bench: partition %0d side %0d still holds %0d records", part, s,
+                         model.held_records(part, 1'(s))));
+        end
+      end
+    end
 
     // A print of a new key is stored and attributed
-    key = 9'(64 * part + 40);
-    record_life_image(key, side, '{7777, 500}, '{make_event(EVENT_NEW_LEVEL, key, side, 0, 500)}, "new key");
-    plan_print(key, side, 32'd7777, 32'd50, 0);
+    record_life_images(40, '{7777, 500}, '{EVENT_NEW_LEVEL}, '{500}, "new key");
+    record_life_prints(40, 32'd7777, 32'd50);
     drain("print of the new key", 2000);
-    record_life_image(key, side, '{7777, 450}, '{make_event(EVENT_EXECUTION, key, side, 0, 50),
-                                                 make_event(EVENT_QUEUE, key, side, 0, 450)}, "new key attributed");
-    expect_register("DROPS after the records' second images", REG_DROPS + 8'(part), 32'd0);
+    record_life_images(40, '{7777, 450}, '{EVENT_EXECUTION, EVENT_QUEUE}, '{50, 450}, "new key attributed");
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      expect_register($sformatf("DROPS[%0d] after the records' second images", part), REG_DROPS + 8'(part), 32'd0);
+    end
 
     // A print that the next image does not show yet counts once, at the image after it
-    $display("record life: a print counted by the second image after it and freed there");
+    $display("record life: a print counted by the second image after it and freed there, on every side");
     restart_core();
-    part = 1;
-    side = 1'b1;
-    key = 9'(64 * part + 9);
-    record_life_image(key, side, '{400, 100}, '{make_event(EVENT_NEW_LEVEL, key, side, 0, 100)}, "life, first image");
-    plan_print(key, side, 32'd400, 32'd10, 0);
-    record_life_image(key, side, '{400, 100}, no_events, "life, image that does not show the print yet");
-    record_life_image(key, side, '{400, 95}, '{make_event(EVENT_EXECUTION, key, side, 0, 5),
-                                               make_event(EVENT_QUEUE, key, side, 0, 95)}, "life, second image");
-    record_life_image(key, side, '{400, 90}, '{make_event(EVENT_CANCEL, key, side, 0, 5),
-                                               make_event(EVENT_QUEUE, key, side, 0, 90)}, "life, third image");
+    record_life_images(9, '{400, 100}, '{EVENT_NEW_LEVEL}, '{100}, "life, first image");
+    record_life_prints(9, 32'd400, 32'd10);
+    record_life_images(9, '{400, 100}, no_kinds, no_quantities, "life, image that does not show the print yet");
+    record_life_images(9, '{400, 95}, '{EVENT_EXECUTION, EVENT_QUEUE}, '{5, 95}, "life, second image");
+    record_life_images(9, '{400, 90}, '{EVENT_CANCEL, EVENT_QUEUE}, '{5, 90}, "life, third image");
 
     // The older record gives up its quantity first, though the newer one stands in a lower entry
     // A filler print of another key takes entry 0 before the older record, and its image frees it before the newer
     // record is stored.
-    $display("record life: the older of two records at one price gives up its quantity first");
+    $display("record life: the older of two records at one price gives up its quantity first, on every side");
     restart_core();
-    key = 9'(64 * part + 12);
-    filler_key = 9'(64 * part + 13);
-    record_life_image(filler_key, side, '{900, 10}, '{make_event(EVENT_NEW_LEVEL, filler_key, side, 0, 10)},
-                      "filler key");
-    record_life_image(key, side, '{600, 100}, '{make_event(EVENT_NEW_LEVEL, key, side, 0, 100)}, "oldest, first image");
-    plan_print(filler_key, side, 32'd999, 32'd1, 0);
-    plan_print(key, side, 32'd600, 32'd10, 0);
+    record_life_images(13, '{900, 10}, '{EVENT_NEW_LEVEL}, '{10}, "filler key");
+    record_life_images(12, '{600, 100}, '{EVENT_NEW_LEVEL}, '{100}, "oldest, first image");
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        plan_print(9'(64 * part + 13), 1'(s), 32'd999, 32'd1, 0);
+        plan_print(9'(64 * part + 12), 1'(s), 32'd600, 32'd10, 0);
+      end
+    end
     drain("filler and older prints", 2000);
-    record_life_image(key, side, '{600, 100}, no_events, "oldest, image that shows the older print unchanged");
-    record_life_image(filler_key, side, '{900, 10}, no_events, "filler freed");
-    plan_print(key, side, 32'd600, 32'd10, 0);
+    record_life_images(12, '{600, 100}, no_kinds, no_quantities, "oldest, image that shows the older print unchanged");
+    record_life_images(13, '{900, 10}, no_kinds, no_quantities, "filler freed");
+    record_life_prints(12, 32'd600, 32'd10);
     drain("newer print", 2000);
-    record_life_image(key, side, '{600, 95}, '{make_event(EVENT_EXECUTION, key, side, 0, 5),
-                                               make_event(EVENT_QUEUE, key, side, 0, 95)}, "oldest, older record used");
-    record_life_image(key, side, '{600, 80}, '{make_event(EVENT_EXECUTION, key, side, 0, 10),
-                                               make_event(EVENT_CANCEL, key, side, 0, 5),
-                                               make_event(EVENT_QUEUE, key, side, 0, 80)}, "oldest, newer record used");
+    record_life_images(12, '{600, 95}, '{EVENT_EXECUTION, EVENT_QUEUE}, '{5, 95}, "oldest, older record used");
+    record_life_images(12, '{600, 80}, '{EVENT_EXECUTION, EVENT_CANCEL, EVENT_QUEUE}, '{10, 5, 80},
+                       "oldest, newer record used");
     expect_all_registers();
   endtask
 
