@@ -2001,76 +2001,100 @@ module event_reconstructor_tb;
   // A full side and an image of the other side of its partition
   // Every record of the full side is stored after the side's own latest image, and an image of the other side
   // follows them. That image marks nothing of the full side, so the next print there is dropped and counted, and
-  // the 64 records are still attributed.
+  // the 64 records are still attributed. Each case fills the same side of every partition, since an image of the
+  // other side would mark that side's own records if both were full.
   task automatic run_other_side_image();
     ready_mode = 0;
-    other_side_image_case(6, 1'b0);
-    other_side_image_case(6, 1'b1);
+    other_side_image_case(1'b0);
+    other_side_image_case(1'b1);
   endtask
 
-  task automatic other_side_image_case(int part, bit side);
+  task automatic other_side_image_case(bit side);
     bit [8:0] key;
-    bit [8:0] other_key;
     bit [31:0] levels [$];
     bit [31:0] quantity;
     book_event_t wanted [$];
     int failures_before;
-    $display("other side image: partition %0d, side %0d full, an image of side %0d after its records", part, side,
+    $display("other side image: side %0d full in every partition, an image of side %0d after its records", side,
              !side);
     failures_before = failure_count;
     restart_core();
 
     // Show eight books, then fill the side with a record at each level
-    for (int k = 0; k < 8; k++) begin
-      levels.delete();
-      for (int r = 0; r < RANK_COUNT; r++) begin
-        levels.push_back(32'(40000 + 100 * k + r));
-        levels.push_back(32'd1000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int k = 0; k < 8; k++) begin
+        levels.delete();
+        for (int r = 0; r < RANK_COUNT; r++) begin
+          levels.push_back(32'(40000 + 100 * k + r));
+          levels.push_back(32'd1000);
+        end
+        plan_levels(9'(64 * part + 16 + k), side, levels);
       end
-      plan_levels(9'(64 * part + 16 + k), side, levels);
     end
     drain("other side image, books", 2000);
     for (int i = 0; i < RECORDS_PER_SIDE; i++) begin
-      plan_print(9'(64 * part + 16 + i % 8), side, 32'(40000 + 100 * (i % 8) + i / 8), 32'd1, 0);
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        plan_print(9'(64 * part + 16 + i % 8), side, 32'(40000 + 100 * (i % 8) + i / 8), 32'd1, 0);
+      end
     end
-    drain("other side image, 64 records", 2000);
+    drain("other side image, 64 records a partition", 2000);
 
     // Show an image of the other side, then print at the full side
-    other_key = 9'(64 * part + 16);
-    plan_levels(other_key, !side, '{32'd45000, 300, 32'd45001, 300});
-    drain("other side image, image of the other side", 2000);
-    if (model.fewest_records(part, side) != RECORDS_PER_SIDE || model.fewest_before_image(part, side) != 0) begin
-      fail($sformatf("bench: the model holds %0d records, %0d before the latest image, at the full side",
-                     model.fewest_records(part, side), model.fewest_before_image(part, side)));
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      plan_levels(9'(64 * part + 16), !side, '{32'd45000, 300, 32'd45001, 300});
     end
-    plan_print(9'(64 * part + 16), side, 32'd40000, 32'd5, 0);
-    drain("other side image, print at the full side", 2000);
-    if (model.read_register(REG_DROPS + 8'(part)) != 1) begin
-      fail($sformatf("bench: the model counts %0d drops", model.read_register(REG_DROPS + 8'(part))));
+    drain("other side image, images of the other side", 2000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      if (model.fewest_records(part, side) != RECORDS_PER_SIDE || model.fewest_before_image(part, side) != 0) begin
+        fail($sformatf("bench: partition %0d holds %0d records, %0d before the latest image, at the full side", part,
+                       model.fewest_records(part, side), model.fewest_before_image(part, side)));
+      end
+      plan_print(9'(64 * part + 16), side, 32'd40000, 32'd5, 0);
     end
-    expect_register("DROPS after a print at a side full since its latest image", REG_DROPS + 8'(part), 32'd1);
+    drain("other side image, prints at the full sides", 2000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      if (model.read_register(REG_DROPS + 8'(part)) != 1) begin
+        fail($sformatf("bench: the model counts %0d drops in partition %0d", model.read_register(REG_DROPS + 8'(part)),
+                       part));
+      end
+      expect_register($sformatf("DROPS[%0d] after a print at a side full since its latest image", part),
+                      REG_DROPS + 8'(part), 32'd1);
+    end
 
     // Lower every level by one, and the dropped print's level by six
     for (int k = 0; k < 8; k++) begin
-      key = 9'(64 * part + 16 + k);
-      levels.delete();
-      wanted.delete();
-      for (int r = 0; r < RANK_COUNT; r++) begin
-        quantity = (k == 0 && r == 0) ? 32'd6 : 32'd1;
-        levels.push_back(32'(40000 + 100 * k + r));
-        levels.push_back(32'd1000 - quantity);
-        wanted.push_back(make_event(EVENT_EXECUTION, key, side, r, 1));
-        if (quantity > 1) wanted.push_back(make_event(EVENT_CANCEL, key, side, r, quantity - 1));
-        wanted.push_back(make_event(EVENT_QUEUE, key, side, r, 1000 - quantity));
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        key = 9'(64 * part + 16 + k);
+        levels.delete();
+        for (int r = 0; r < RANK_COUNT; r++) begin
+          quantity = (k == 0 && r == 0) ? 32'd6 : 32'd1;
+          levels.push_back(32'(40000 + 100 * k + r));
+          levels.push_back(32'd1000 - quantity);
+        end
+        watch_also(key, side);
+        plan_levels(key, side, levels);
       end
-      watch_key(key, side);
-      plan_levels(key, side, levels);
-      drain($sformatf("other side image, key %0d lowered", key), 2000);
-      expect_watched($sformatf("other side image, records of key %0d", key), wanted);
+      drain($sformatf("other side image, key %0d of each partition lowered", 16 + k), 2000);
+      for (int part = 0; part < PARTITION_COUNT; part++) begin
+        key = 9'(64 * part + 16 + k);
+        wanted.delete();
+        for (int r = 0; r < RANK_COUNT; r++) begin
+          quantity = (k == 0 && r == 0) ? 32'd6 : 32'd1;
+          wanted.push_back(make_event(EVENT_EXECUTION, key, side, r, 1));
+          if (quantity > 1) wanted.push_back(make_event(EVENT_CANCEL, key, side, r, quantity - 1));
+          wanted.push_back(make_event(EVENT_QUEUE, key, side, r, 1000 - quantity));
+        end
+        expect_watched_of("other side image, records", key, side, wanted);
+      end
     end
-    expect_register("DROPS after the images", REG_DROPS + 8'(part), 32'd1);
-    if (failure_count == failures_before) $display("other side image: print dropped, 64 records attributed");
-    else $display("other side image: FAILED");
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      expect_register($sformatf("DROPS[%0d] after the images", part), REG_DROPS + 8'(part), 32'd1);
+    end
+    if (failure_count == failures_before) begin
+      $display("other side image: a print dropped in every partition, 64 records a partition attributed");
+    end else begin
+      $display("other side image: FAILED");
+    end
   endtask
 
   // Every side of every partition full, then a print after an image of the side
