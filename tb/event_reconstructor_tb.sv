@@ -3768,11 +3768,6 @@ module event_reconstructor_tb;
     end
   endfunction
 
-  function automatic void expect_executions(string what, int wanted [RANK_COUNT]);
-    compare_executions(what, watched, wanted);
-    watch_on = 0;
-  endfunction
-
   function automatic void expect_executions_of(string what, bit [8:0] instrument, bit side, int wanted [RANK_COUNT]);
     book_event_t seen [$];
     if (watched_of.exists({instrument, side})) begin
@@ -3784,47 +3779,58 @@ module event_reconstructor_tb;
     compare_executions($sformatf("%s, key %0d side %0d", what, instrument, side), seen, wanted);
   endfunction
 
-  // Plan one image of a key, drain it and check its executions per rank
-  task automatic order_image(bit [8:0] instrument, bit side, bit [31:0] levels [$], int wanted [RANK_COUNT],
-                             string what);
-    watch_key(instrument, side);
-    plan_levels(instrument, side, levels);
+  // Plan one image of a key on the chosen sides of every partition, drain them and check their executions per rank
+  task automatic order_images(int offset, bit [1:0] sides, bit [31:0] levels [$], int wanted [RANK_COUNT],
+                              string what);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (!sides[s]) continue;
+        watch_also(9'(64 * part + offset), 1'(s));
+        plan_levels(9'(64 * part + offset), 1'(s), levels);
+      end
+    end
     drain(what, 3000);
-    expect_executions(what, wanted);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (sides[s]) expect_executions_of(what, 9'(64 * part + offset), 1'(s), wanted);
+      end
+    end
   endtask
 
-  // Older and newer records of one key and price on both sides of an entry
+  // Plan one print of a key on the chosen sides of every partition
+  function automatic void order_prints(int offset, bit [1:0] sides, bit [31:0] price, bit [31:0] quantity);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (sides[s]) plan_print(9'(64 * part + offset), 1'(s), price, quantity, 0);
+      end
+    end
+  endfunction
+
+  // Older and newer records of one key and price on both sides of an entry, on every side of every partition
   // The side is laid out by prints of two other keys: the filler key's image frees its records, and the holder key
   // gets no image, so its records stay. Each of the key's records carries 10.
-  task automatic record_order_case(int part, bit side, int fillers, int holders, bit holders_first, int older,
-                                   int newer, string what);
-    bit [8:0] key;
-    bit [8:0] filler_key;
-    bit [8:0] holder_key;
+  task automatic record_order_case(int fillers, int holders, bit holders_first, int older, int newer, string what);
     int none [RANK_COUNT];
     int wanted [RANK_COUNT];
     int older_taken;
     int newer_taken;
-    key = 9'(64 * part + 21);
-    filler_key = 9'(64 * part + 22);
-    holder_key = 9'(64 * part + 23);
     foreach (none[r]) none[r] = 0;
-    $display("record order: partition %0d side %0d, %s", part, side, what);
+    $display("record order: every side, %s", what);
     restart_core();
 
     // Lay out fillers, holders and the older records
-    order_image(key, side, '{600, 1000}, none, "record order, first image");
-    order_image(filler_key, side, '{900, 10}, none, "record order, filler image");
-    for (int i = 0; i < fillers; i++) plan_print(filler_key, side, 32'd999, 32'd1, 0);
-    if (holders_first) for (int i = 0; i < holders; i++) plan_print(holder_key, side, 32'(700 + i), 32'd1, 0);
-    for (int i = 0; i < older; i++) plan_print(key, side, 32'd600, 32'd10, 0);
-    if (!holders_first) for (int i = 0; i < holders; i++) plan_print(holder_key, side, 32'(700 + i), 32'd1, 0);
+    order_images(21, 2'b11, '{600, 1000}, none, "record order, first image");
+    order_images(22, 2'b11, '{900, 10}, none, "record order, filler image");
+    for (int i = 0; i < fillers; i++) order_prints(22, 2'b11, 32'd999, 32'd1);
+    if (holders_first) for (int i = 0; i < holders; i++) order_prints(23, 2'b11, 32'(700 + i), 32'd1);
+    for (int i = 0; i < older; i++) order_prints(21, 2'b11, 32'd600, 32'd10);
+    if (!holders_first) for (int i = 0; i < holders; i++) order_prints(23, 2'b11, 32'(700 + i), 32'd1);
     drain("record order, older prints", 2000);
 
     // Keep the older records and free the fillers, then store the newer ones
-    order_image(key, side, '{600, 1000}, none, "record order, image that keeps the older records");
-    order_image(filler_key, side, '{900, 10}, none, "record order, fillers freed");
-    for (int i = 0; i < newer; i++) plan_print(key, side, 32'd600, 32'd10, 0);
+    order_images(21, 2'b11, '{600, 1000}, none, "record order, image that keeps the older records");
+    order_images(22, 2'b11, '{900, 10}, none, "record order, fillers freed");
+    for (int i = 0; i < newer; i++) order_prints(21, 2'b11, 32'd600, 32'd10);
     drain("record order, newer prints", 2000);
 
     // The older records give up 15 first and are freed, the newer ones keep what is left of theirs
@@ -3832,41 +3838,41 @@ module event_reconstructor_tb;
     newer_taken = 15 - older_taken;
     wanted = none;
     wanted[0] = 15;
-    order_image(key, side, '{600, 985}, wanted, "record order, older records taken first");
+    order_images(21, 2'b11, '{600, 985}, wanted, "record order, older records taken first");
     wanted[0] = 10 * newer - newer_taken;
-    order_image(key, side, '{600, 975 - 10 * newer}, wanted, "record order, newer records taken next");
-    order_image(key, side, '{600, 900 - 10 * newer}, none, "record order, every record freed");
+    order_images(21, 2'b11, '{600, 975 - 10 * newer}, wanted, "record order, newer records taken next");
+    order_images(21, 2'b11, '{600, 900 - 10 * newer}, none, "record order, every record freed");
   endtask
 
-  // Records at eight prices, queued behind the records of the image before
+  // Records at eight prices, queued behind the records of the image before, in every partition
   // The key ahead has six records, so the second image reads its own while the first still holds the stages.
-  task automatic record_prices_case(int part, bit side, bit other_side);
-    bit [8:0] ahead_key;
-    bit [8:0] key;
+  task automatic record_prices_case(bit side, bit other_side);
     bit ahead_side;
+    bit [1:0] sides;
+    bit [1:0] ahead_sides;
     bit [31:0] levels [$];
-    longint base;
+    longint base [PARTITION_COUNT];
     int none [RANK_COUNT];
     int wanted [RANK_COUNT];
-    ahead_key = 9'(64 * part + 29);
-    key = 9'(64 * part + 30);
     ahead_side = side ^ other_side;
+    sides = 2'b01 << side;
+    ahead_sides = 2'b01 << ahead_side;
     foreach (none[r]) none[r] = 0;
-    $display("record order: eight prices in partition %0d side %0d behind side %0d", part, side, ahead_side);
+    $display("record order: eight prices in side %0d behind side %0d, in every partition", side, ahead_side);
     restart_core();
-    order_image(ahead_key, ahead_side, '{500, 1000}, none, "record prices, first image ahead");
+    order_images(29, ahead_sides, '{500, 1000}, none, "record prices, first image ahead");
     for (int r = 0; r < RANK_COUNT; r++) begin
       levels.push_back(32'(800 - r));
       levels.push_back(32'd500);
     end
-    order_image(key, side, levels, none, "record prices, first image");
+    order_images(30, sides, levels, none, "record prices, first image");
 
     // Store the prints in an order unlike the ranks, two at some prices
-    for (int i = 0; i < 6; i++) plan_print(ahead_key, ahead_side, 32'd500, 32'd5, 0);
-    for (int i = 0; i < 12; i++) plan_print(key, side, 32'(800 - (5 * i) % RANK_COUNT), 32'(3 + 2 * i), 0);
+    for (int i = 0; i < 6; i++) order_prints(29, ahead_sides, 32'd500, 32'd5);
+    for (int i = 0; i < 12; i++) order_prints(30, sides, 32'(800 - (5 * i) % RANK_COUNT), 32'(3 + 2 * i));
     drain("record prices, prints", 2000);
 
-    // Both images in consecutive slots
+    // Both images of each partition in consecutive slots
     foreach (wanted[r]) wanted[r] = 0;
     for (int i = 0; i < 12; i++) wanted[(5 * i) % RANK_COUNT] += 3 + 2 * i;
     levels.delete();
@@ -3874,61 +3880,71 @@ module event_reconstructor_tb;
       levels.push_back(32'(800 - r));
       levels.push_back(32'(500 - wanted[r] - r));
     end
-    watch_key(key, side);
-    base = plan.images_planned;
-    plan_levels(ahead_key, ahead_side, '{500, 970});
-    plan_levels(key, side, levels);
-    drain("record prices, two images", 3000);
-    check_consecutive(base, 2);
-    expect_executions("record prices, every price executed", wanted);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      watch_also(9'(64 * part + 30), side);
+      base[part] = plan.images_planned;
+      plan_levels(9'(64 * part + 29), ahead_side, '{500, 970});
+      plan_levels(9'(64 * part + 30), side, levels);
+    end
+    drain("record prices, two images in each partition", 3000);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      check_consecutive(base[part], 2);
+      expect_executions_of("record prices, every price executed", 9'(64 * part + 30), side, wanted);
+    end
   endtask
 
-  // A same-key image in the next slot takes what the image before it left in the records
-  task automatic record_next_slot_case(int part, bit side, int records, int first_decrease, int second_decrease);
-    bit [8:0] key;
-    longint base;
+  // A same-key image in the next slot takes what the image before it left in the records, on every side
+  task automatic record_next_slot_case(int records, int first_decrease, int second_decrease);
+    int offset;
+    longint base [PARTITION_COUNT][2];
     int none [RANK_COUNT];
     int total;
     int first;
     int second;
-    key = 9'(64 * part + 40 + records);
+    offset = 40 + records;
     foreach (none[r]) none[r] = 0;
     total = 10 * records;
     first = first_decrease < total ? first_decrease : total;
     second = total - first;
     if (second > second_decrease) second = second_decrease;
-    $display("record order: next slot in partition %0d side %0d, %0d records, decreases %0d and %0d", part, side,
-             records, first_decrease, second_decrease);
+    $display("record order: next slot on every side, %0d records, decreases %0d and %0d", records, first_decrease,
+             second_decrease);
     restart_core();
-    order_image(key, side, '{600, 1000}, none, "next slot, first image");
-    for (int i = 0; i < records; i++) plan_print(key, side, 32'd600, 32'd10, 0);
+    order_images(offset, 2'b11, '{600, 1000}, none, "next slot, first image");
+    for (int i = 0; i < records; i++) order_prints(offset, 2'b11, 32'd600, 32'd10);
     drain("next slot, prints", 2000);
 
-    // Both images in consecutive slots, their executions together
-    watch_key(key, side);
-    base = plan.images_planned;
-    plan_levels(key, side, '{600, 32'(1000 - first_decrease)});
-    plan_levels(key, side, '{600, 32'(1000 - first_decrease - second_decrease)});
-    drain("next slot, two images", 3000);
-    check_consecutive(base, 2);
+    // Both images of each side in consecutive slots, their executions together
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        watch_also(9'(64 * part + offset), 1'(s));
+        base[part][s] = plan.images_planned;
+        plan_levels(9'(64 * part + offset), 1'(s), '{600, 32'(1000 - first_decrease)});
+        plan_levels(9'(64 * part + offset), 1'(s), '{600, 32'(1000 - first_decrease - second_decrease)});
+      end
+    end
+    drain("next slot, two images on each side", 3000);
     none[0] = first + second;
-    expect_executions("next slot, both images", none);
+    for (int part = 0; part < PARTITION_COUNT; part++) begin
+      for (int s = 0; s < 2; s++) begin
+        check_consecutive(base[part][s], 2);
+        expect_executions_of("next slot, both images", 9'(64 * part + offset), 1'(s), none);
+      end
+    end
   endtask
 
   // Record order: older records first around entry 8 and at entry 45, records at eight prices, next-slot images
   task automatic run_record_order();
     ready_mode = 0;
-    for (int s = 0; s < 2; s++) begin
-      record_order_case(1, 1'(s), 8, 0, 0, 4, 4, "older records above entry 7, newer below");
-      record_order_case(1, 1'(s), 0, 8, 0, 4, 4, "older records below entry 8, newer above");
-      record_order_case(1, 1'(s), 6, 0, 0, 4, 8, "older records across entry 8, newer around them");
-      record_order_case(5, 1'(s), 0, 45, 1, 1, 2, "older record in entry 45, newer above");
-      record_order_case(5, 1'(s), 1, 44, 1, 1, 2, "older record in entry 45, newer in entry 0 and above");
-    end
-    for (int s = 0; s < 4; s++) record_prices_case(7, 1'(s % 2), 1'(s / 2));
+    record_order_case(8, 0, 0, 4, 4, "older records above entry 7, newer below");
+    record_order_case(0, 8, 0, 4, 4, "older records below entry 8, newer above");
+    record_order_case(6, 0, 0, 4, 8, "older records across entry 8, newer around them");
+    record_order_case(0, 45, 1, 1, 2, "older record in entry 45, newer above");
+    record_order_case(1, 44, 1, 1, 2, "older record in entry 45, newer in entry 0 and above");
+    for (int s = 0; s < 4; s++) record_prices_case(1'(s % 2), 1'(s / 2));
     for (int records = 1; records <= 3; records++) begin
-      record_next_slot_case(6, 1'(records % 2), records, 5, 20);
-      record_next_slot_case(6, 1'(records % 2), records, 15 * records, 10);
+      record_next_slot_case(records, 5, 20);
+      record_next_slot_case(records, 15 * records, 10);
     end
   endtask
 
