@@ -186,6 +186,40 @@ equivalent), in 707 s beside the top's release run, with survivor 99 alone::
 The four tests add about 0.6 s to the bench's twelve runs (25.8 s in all,
 one thread), and ``make clock-gates`` passes with them (3 min 20 s).
 
+Five more tests that drove one partition or side now drive every partition
+and side in the same phases (f91416c). Each passed on the RTL, and each failed
+on a scratch copy with a mutant of its logic applied in one instance that it
+did not use before, which the test of one side had passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Test
+     - Mutant (instance)
+     - Widened test, first failure
+   * - ``discard_full_side``
+     - no dropped print counted on side 0 (partition 0)
+     - ``DROPS[0]`` reads 1, expected 2
+   * - ``full_side_records``
+     - a full side's flush frees nothing on side 0 (partition 5)
+     - an ``EXECUTION`` where a ``CANCEL`` was due (11 failures)
+   * - ``record_life``
+     - ``keep`` ignores the age bit (partition 4)
+     - an ``EXECUTION`` where a ``CANCEL`` was due (16 failures)
+   * - ``other_side_image``
+     - a search marks both sides (partition 1)
+     - ``DROPS[1]`` reads 0, expected 1 (264 failures)
+   * - ``record_order``
+     - the lowest entry read first, not the older records (partition 3)
+     - rank 0 executed 0, expected 40 (19 failures)
+
+The three runs that hold them grow from 98,537 to 106,051, 25,389 to 32,014
+and 43,981 to 69,280 cycles, and the twelve runs take 21 to 28 s on one
+thread. ``print_behind_image`` stays on partition 2: each of its 20 cases
+refills a side through the one print port, and on all sixteen sides it took
+75,039 cycles against 10,978.
+
 Clean sign-off
 --------------
 
