@@ -3550,6 +3550,8 @@ module event_reconstructor_tb;
 
   // One print behind an image that frees records of a full side
   // Keys that get no image hold the rest of the side, so that the image leaves it holding 64 - freed records.
+  // The print finds the side below 56 held records and must give none up. The first and last of those keys then get
+  // an image that shows a level at each price they printed and one that lowers it, so each record gives an EXECUTION.
   task automatic print_behind_image_case(int part, bit side, int freed, int delay, bit other, int image_gap);
     bit [8:0] key;
     bit [8:0] other_key;
@@ -3561,9 +3563,17 @@ module event_reconstructor_tb;
     book_event_t wanted [$];
     int failures_before;
     string printed;
+    int holder_count;
+    int holder_indices [2];
+    bit [8:0] holder;
+    bit [31:0] holder_levels [$];
+    bit [31:0] lowered_levels [$];
+    book_event_t holder_wanted [2][$];
     key = 9'(64 * part);
     other_key = 9'(64 * part + 1);
     held = RECORDS_PER_SIDE - freed;
+    holder_count = 20;
+    holder_indices = '{0, holder_count - 1};
     printed_key = other ? other_key : key;
     printed_price = other ? 32'd7000 : 32'd6000;
     if (other) printed = "another instrument";
@@ -3574,7 +3584,7 @@ module event_reconstructor_tb;
     restart_core();
 
     // Fill the side to 64 records
-    for (int i = 0; i < held; i++) plan_print(9'(64 * part + 40 + i % 20), side, 32'(3000 + i), 32'd1, 0);
+    for (int i = 0; i < held; i++) plan_print(9'(64 * part + 40 + i % holder_count), side, 32'(3000 + i), 32'd1, 0);
     if (other) plan_levels(other_key, side, '{7000, 500});
     drain("records of keys without images", 2000);
     plan_levels(key, side, '{5000, 1000});
@@ -3592,14 +3602,36 @@ module event_reconstructor_tb;
     image_number = plan.images_planned;
     plan.add_print_after(pack_print(printed_key, side, printed_price, 32'd50), image_number, delay - 1);
     plan_levels(printed_key, side, '{printed_price, 450}, image_gap);
+
+    // Show and then lower a level at every price that two of the keys without images printed
+    for (int h = 0; h < 2; h++) begin
+      holder = 9'(64 * part + 40 + holder_indices[h]);
+      holder_levels.delete();
+      lowered_levels.delete();
+      for (int i = holder_indices[h]; i < held; i += holder_count) begin
+        holder_wanted[h].push_back(make_event(EVENT_NEW_LEVEL, holder, side, holder_levels.size() / 2, 10));
+        holder_levels.push_back(32'(3000 + i));
+        holder_levels.push_back(32'd10);
+        lowered_levels.push_back(32'(3000 + i));
+        lowered_levels.push_back(32'd7);
+      end
+      for (int r = 0; r < lowered_levels.size() / 2; r++) begin
+        holder_wanted[h].push_back(make_event(EVENT_EXECUTION, holder, side, r, 1));
+        holder_wanted[h].push_back(make_event(EVENT_CANCEL, holder, side, r, 2));
+        holder_wanted[h].push_back(make_event(EVENT_QUEUE, holder, side, r, 7));
+      end
+      watch_also(holder, side);
+      plan_levels(holder, side, holder_levels);
+      plan_levels(holder, side, lowered_levels);
+    end
     drain("print behind the freeing image", 2000);
 
     // Check the cycles, the events and the drop count
     image_cycle = image_accept_cycle[image_number - 1];
     if (print_accept_cycle[prints_accepted - 1] != image_cycle + delay ||
-        image_accept_cycle[images_accepted - 1] != image_cycle + delay + 1 + image_gap) begin
+        image_accept_cycle[image_number] != image_cycle + delay + 1 + image_gap) begin
       fail($sformatf("bench: image at %0d, print at %0d and image at %0d, not the planned cycles", image_cycle,
-                     print_accept_cycle[prints_accepted - 1], image_accept_cycle[images_accepted - 1]));
+                     print_accept_cycle[prints_accepted - 1], image_accept_cycle[image_number]));
     end
     if (!other) begin
       wanted.push_back(make_event(EVENT_NEW_LEVEL, key, side, 0, 500));
@@ -3611,6 +3643,10 @@ module event_reconstructor_tb;
     expect_watched($sformatf("print behind an image freeing %0d records", freed), wanted);
     expect_register($sformatf("DROPS[%0d] after a print behind an image freeing %0d records", part, freed),
                     REG_DROPS + 8'(part), 32'd0);
+    for (int h = 0; h < 2; h++) begin
+      expect_watched_of($sformatf("records held behind an image freeing %0d records", freed),
+                        9'(64 * part + 40 + holder_indices[h]), side, holder_wanted[h]);
+    end
     if (failure_count == failures_before) $display("print behind image: %0d held, stored and attributed", held);
     else $display("print behind image: %0d held, FAILED", held);
   endtask
