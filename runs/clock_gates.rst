@@ -218,7 +218,12 @@ The three runs that hold them grow from 98,537 to 106,051, 25,389 to 32,014
 and 43,981 to 69,280 cycles, and the twelve runs take 21 to 28 s on one
 thread. ``print_behind_image`` stays on partition 2: each of its 20 cases
 refills a side through the one print port, and on all sixteen sides it took
-75,039 cycles against 10,978.
+75,039 cycles against 10,978. It now images two of the keys without images
+after each print (402d0ce), so that records given up by a flush while the
+side is not full show as a ``CANCEL`` where an ``EXECUTION`` is due. Two
+mutants in partition 2, the print's wait for the engine forced off and a
+print due one image early, had passed it. They now fail it with 252 and 168
+failures, and the run grows from 10,978 to 11,406 cycles.
 
 Clean sign-off
 --------------
