@@ -255,4 +255,7 @@ top grid's IR, clock levels and ``make handoff``. ``make ir-peak`` summed
   ir_peak: VSS sum 13.98 mV, 1.997% of 0.70 V at 1.25 times the workload's power, limit 3% (21.0 mV)
 
 CI: ``.ci/run`` on a clean clone of 1eb6626 with an empty HOME passed 18 of
-18 steps in 22 min 36 s beside the clean run.
+18 steps in 22 min 36 s beside the clean run, and on c81b434, with every
+bench test above, in 25 min 39 s. There the mutant groups catch 29 of 30 and
+18 of 20 at the partition (survivors 19, 95 and 97, as in the record run) and
+30 of 30 and 19 of 20 at the top (survivor 99, 2 more proved equivalent).

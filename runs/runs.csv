@@ -205,3 +205,4 @@ top_record_eb1699a,6cc2569,top,signoff,34.1,,9.5,,,5012.7,"--record without drc 
 top_mutants_07d5484,07d5484,top,signoff,,,,,,,"--only mutants on top layout 20 with the four new bench tests: 30 of 30 and 19 of 20 caught (2 more proved equivalent); survivor 99 alone"
 release_clean_1eb6626,1eb6626,both,signoff,34.1,,9.5,,0,,"clean make signoff in 1 h 50 min: 13 pass, 1 fails (top release run on the latency goal alone, 29 passed with drc and record 22 of 22); both layouts rebuilt byte for byte; partition SIGNOFF PASS under the release bars, 29 checks, record 21 of 21; every own check passes; ir-peak 1.947% and 1.997%"
 ci_1eb6626,1eb6626,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 18 steps pass in 22 min 36 s beside the clean sign-off run"
+ci_c81b434,c81b434,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 18 steps pass in 25 min 39 s; mutants on the widened bench: partition 29 of 30 and 18 of 20, top 30 of 30 and 19 of 20 (2 more proved equivalent)"
