@@ -214,21 +214,26 @@ Order
 The partition counts prints applied (stored, or dropped) and images searched.
 An image passes stages 1 to 4 without regard to prints, and starts its search
 in stage 5 only when prints applied has reached its ``img_trade_count``, so every
-earlier print is in the directory at its search. A print is applied only when
-images searched has reached its ``trd_image_count``, so no later print is in the
-directory at the search. Counts compare modulo 256, which holds because fewer
-than 128 of either can be in flight. Neither wait can block the other, because
-a print waits only for earlier images and an image only for earlier prints.
+earlier print is in the directory at its search. A print is applied only once
+the last image before it (the one that brings images searched to its
+``trd_image_count``) has started its search in stage 5. A search reads the
+directory as it stood before its cycle, so no later print is in the directory
+at the search. Counts compare modulo 256, which holds because fewer than 128
+of either can be in flight. Neither wait can block the other, because a print
+waits only for earlier images and an image only for earlier prints.
 
-A print whose data is written when it becomes due is applied in the cycle after
-the image ahead of it leaves stage 5, so the image behind it finds it applied
-when it reaches stage 5 two cycles later. A print that finds no free entry
-waits while the engine holds entries of its side for earlier images, since
-writing them back may free some. If none is free once they are written back,
-it frees every valid entry of its side that is marked as stored before the
-side's latest search, takes the lowest of them, and is applied. With no such
-entry it is dropped. This wait blocks nothing either, because every image in
-the engine is earlier than the print and the images after it wait for it.
+A print that has a free entry is applied in the cycle in which the image ahead
+of it starts its search, or later, one print a cycle. So two prints between two
+images are both applied by the time the image behind them reaches stage 5 two
+cycles later. A print that finds no free entry waits until the image ahead of it
+has left stage 5, whose search then counts among the entries that the engine
+holds. It waits further while the engine holds entries of its side for earlier
+images, since writing them back may free some. If none is free once they are
+written back, it frees every valid entry of its side that is marked as stored
+before the side's latest search, takes the lowest of them, and is applied. With
+no such entry it is dropped. This wait blocks nothing either, because every
+image in the engine is earlier than the print and the images after it wait for
+it.
 
 Record engine
 ~~~~~~~~~~~~~

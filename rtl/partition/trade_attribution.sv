@@ -46,6 +46,7 @@ module trade_attribution #(
   logic [7:0]             print_image_count;
   logic [7:0]             print_lag;
   logic                   print_due;
+  logic                   print_early;
   logic                   print_apply;
   logic                   print_store;
   logic                   print_drop;
@@ -194,6 +195,12 @@ module trade_attribution #(
   assign print_lag = images_searched - print_image_count;
   assign print_due = print_valid & (print_lag < 8'd128);
 
+  // Store a print into a free entry once the last image before it has started its search in stage 5
+  // That search read the directory before this cycle's store, so two prints fit between two searches two cycles
+  // apart. A flush or drop still waits for the image to leave stage 5, since the search's read set does not yet
+  // count among the engine's entries.
+  assign print_early = print_valid & (print_lag == 8'hFF) & s5_valid & (stage5_started | search_start);
+
   // Entries held by the engine on the print's side
   always_comb begin
     busy = (read_side == print_side) ? read_mask : '0;
@@ -236,7 +243,7 @@ module trade_attribution #(
   assign print_flush = print_due & ~prestored & ~free_found & ~busy_any & older_found;
   assign print_write = print_valid & ~prestored & port_free & (free_found | print_flush);
   assign print_drop = print_due & ~prestored & ~free_found & ~busy_any & ~older_found;
-  assign print_store = print_due & (prestored | print_write);
+  assign print_store = (print_due | print_early) & (prestored | print_write);
   assign print_apply = print_store | print_drop;
 
   assign store_index = prestored ? reserved_index : free_found ? free_index : older_index;
