@@ -357,8 +357,7 @@ attributed by the image after it.
 
 Each side of a partition has 64 records. For a print, the held records of its
 side are those stored and not freed by an image accepted before the print. A
-print is always stored while fewer than 56 records of its side are held, and
-whether it is stored with 56 to 63 held is not specified.
+print is always stored while fewer than 64 records of its side are held.
 
 A print that finds all 64 records of its side held frees every record of the
 side that was stored before the side's latest image accepted before the print,

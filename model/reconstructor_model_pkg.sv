@@ -472,9 +472,9 @@ package reconstructor_model_pkg;
         return 0;
       end
       // Free or drop only where the side is surely full
-      // Below 56 held records the design must store, and from there on it may free or drop; the model stores while
-      // any record count that the design may hold leaves an entry free. A full side gives up the records stored
-      // before its latest image, and drops the print only when it holds none.
+      // The design stores every print below 64 held records. The model knows only a range for that count, so it
+      // frees or drops only when the fewest records that the side may hold reach 64. A full side gives up the records
+      // stored before its latest image, and drops the print only when it holds none.
       if (part.fewest_records(data[9]) >= RECORDS_PER_SIDE) begin
         if (part.fewest_before_image(data[9]) == 0) begin
           part.drops++;
