@@ -35,8 +35,9 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
-# One image every two cycles into one partition, measured over a stream that has prints between images and
-# same-key images in consecutive slots that find records (each image at most two events and two visible records)
+# One image every two cycles into one partition, measured over a stream that has one and two prints between
+# consecutive images (the trade port brings one print a cycle) and same-key images in consecutive slots that find
+# records (each image at most two events and two visible records)
 [[goal]]
 figure = "bench_burst_cycles_per_image"
 max = 2.0
