@@ -211,6 +211,7 @@ package bench_pkg;
     int gap;
     bit with_print;
     bit [127:0] print_data;
+    bit joins_last_print;
   } image_item_t;
 
   typedef struct {
@@ -243,9 +244,24 @@ package bench_pkg;
       item.gap = gap;
       item.with_print = 0;
       item.print_data = '0;
+      item.joins_last_print = 0;
       images.push_back(item);
       images_planned++;
       last_image_of_key[key] = images_planned;
+    endfunction
+
+    // Present an image once every print planned before it is taken, or is taken at the same edge
+    function void add_image_after_prints(bit [575:0] data);
+      image_item_t item;
+      item.data = data;
+      item.after_prints = prints_planned;
+      item.gap = 0;
+      item.with_print = 0;
+      item.print_data = '0;
+      item.joins_last_print = 1;
+      images.push_back(item);
+      images_planned++;
+      last_image_of_key[{data[520:512], data[521]}] = images_planned;
     endfunction
 
     // Present an image and a print in the same cycle
@@ -258,6 +274,7 @@ package bench_pkg;
       item.gap = gap;
       item.with_print = 1;
       item.print_data = print_data;
+      item.joins_last_print = 0;
       images.push_back(item);
       images_planned++;
       prints_planned++;

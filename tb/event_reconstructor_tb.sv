@@ -111,6 +111,8 @@ module event_reconstructor_tb;
   longint prints_accepted = 0;
   longint image_accept_cycle [$];
   realtime image_accept_time [$];
+  int image_records [$];
+  int image_events [$];
   longint print_accept_cycle [$];
   bit core_checks_on = 0;
   bit core_reset_low = 0;
@@ -131,6 +133,7 @@ module event_reconstructor_tb;
   longint kept_after_reset = 0;
   longint discarded_after_reset = 0;
   longint prints_discarded = 0;
+  longint print_wait_cycles = 0;
 
   // Events of one key as they leave, for tests that check them apart from the model
   bit watch_on = 0;
@@ -182,6 +185,8 @@ module event_reconstructor_tb;
       if (core_reset_low || core_reset_in_effect() || awaiting_ready) print_waited_in_reset = 1;
     end
 
+    if (trd_valid === 1'b1 && trd_ready !== 1'b1) print_wait_cycles++;
+
     // Feed accepted transfers to the model, a print before an image of the same cycle
     if (trd_taken) begin
       prints_accepted++;
@@ -194,9 +199,11 @@ module event_reconstructor_tb;
       image_accept_cycle.push_back(cycle);
       image_accept_time.push_back($realtime);
       image_partition = partition_of(img_data[520:512]);
+      image_records.push_back(model.partitions[image_partition].book_of(img_data[520:512], img_data[521]).held_records());
       events_before = model.partitions[image_partition].expected.size();
       model.accept_image(img_data);
-      note_image(image_partition, model.partitions[image_partition].expected.size() - events_before);
+      image_events.push_back(model.partitions[image_partition].expected.size() - events_before);
+      note_image(image_partition, image_events[$]);
     end
 
     // Check the ports while the core reset acts
@@ -379,7 +386,7 @@ module event_reconstructor_tb;
 
       // Present the next image, with its print when paired
       if (!img_valid && !pair_active && plan != null && plan.images.size() > 0 &&
-          prints_done >= plan.images[0].after_prints) begin
+          prints_by_next_edge(plan.images[0].joins_last_print) >= plan.images[0].after_prints) begin
         if (image_wait < plan.images[0].gap) begin
           image_wait++;
         end else if (!plan.images[0].with_print || !trd_valid) begin
@@ -396,6 +403,13 @@ module event_reconstructor_tb;
       end
     end
   end
+
+  // Prints taken, and when asked also the print that the next edge takes
+  // trd_ready never depends on the same cycle's valid, so a print offered while it is high goes at the next edge.
+  function automatic longint prints_by_next_edge(bit with_offered);
+    if (with_offered && trd_valid === 1'b1 && trd_ready === 1'b1) return prints_done + 1;
+    return prints_done;
+  endfunction
 
   // Event backpressure patterns
   int ready_mode = 0;
@@ -1011,6 +1025,140 @@ module event_reconstructor_tb;
         fail($sformatf("bench: only %0d prints among the images", prints_accepted - prints_before));
       end
     end
+    expect_all_registers();
+  endtask
+
+  // Judge a planned stream of images from its port record and the model
+  // Each image must follow exactly its planned number of prints, taken after the image before it and at the latest
+  // in its own cycle, and may find at most most_records records and give at most most_events events.
+  function automatic void check_stream(string what, longint base, int count, longint first_print,
+                                       int between [$], int most_records, int most_events);
+    longint next_print;
+    int taken;
+    int gaps [3];
+    int found [3];
+    int beyond;
+    next_print = first_print;
+    gaps = '{0, 0, 0};
+    found = '{0, 0, 0};
+    beyond = 0;
+    for (int i = 0; i < count; i++) begin
+      taken = 0;
+      while (next_print < print_accept_cycle.size() && print_accept_cycle[next_print] <= image_accept_cycle[base + i]) begin
+        taken++;
+        next_print++;
+      end
+      if (taken != between[i]) begin
+        fail($sformatf("%s: image %0d followed %0d prints, planned %0d", what, i + 1, taken, between[i]));
+      end
+      if (taken < 3) gaps[taken]++;
+      if (image_records[base + i] < 3) found[image_records[base + i]]++;
+      else beyond++;
+      if (image_records[base + i] > most_records || image_events[base + i] > most_events) begin
+        fail($sformatf("bench: %s image %0d finds %0d records and gives %0d events, above %0d and %0d", what, i + 1,
+                       image_records[base + i], image_events[base + i], most_records, most_events));
+      end
+    end
+    $display("%s: %0d, %0d and %0d images after none, one and two prints; %0d, %0d, %0d and %0d finding 0, 1, 2 and more records",
+             what, gaps[0], gaps[1], gaps[2], found[0], found[1], found[2], beyond);
+  endfunction
+
+  // Keys of the two-print stream, four on each side
+  function automatic bit [8:0] stream_instrument(int part, int key);
+    return 9'(64 * part + 5 * key + 2);
+  endfunction
+
+  // One or two prints between consecutive images of one partition
+  // Images go over eight keys in turn, each repeating its key's prior image with up to two levels raised by 1. The
+  // prints before an image are of the keys three and five places ahead, at prices that no image shows, so every image
+  // finds at most two records, frees them and gives at most two events. An image is offered from the cycle that its
+  // last print is offered with trd_ready high, so that no print passes its image and none goes early.
+  task automatic run_two_prints_between_images();
+    bit [8:0] instrument;
+    bit side;
+    int part;
+    int count;
+    int slot;
+    int key;
+    int ahead;
+    int prints [$];
+    int between [$];
+    string names [3];
+    depth_image image;
+    longint base;
+    longint first_print;
+    longint span;
+    longint planned;
+    longint waits_before;
+    part = 6;
+    count = 379;
+    names = '{"two prints before every image", "two prints before every second image", "one print before every image"};
+    ready_mode = 0;
+
+    // Fill eight books at 100,000
+    $display("two prints between images: eight books in partition %0d", part);
+    for (int k = 0; k < 8; k++) begin
+      instrument = stream_instrument(part, k);
+      side = 1'(k);
+      image = new(instrument, side);
+      for (int r = 0; r < RANK_COUNT; r++) image.set_level(r, 32'(50000 + 100 * k + r), 32'd100000);
+      shaper.remember(image);
+      plan_image(image);
+    end
+    drain("two prints between images, books", 2000);
+
+    // Stream the variants, the key turn going on from one to the next
+    slot = 0;
+    foreach (names[variant]) begin
+      $display("two prints between images: %0d images, %s", count, names[variant]);
+      base = plan.images_planned;
+      first_print = prints_accepted;
+      waits_before = print_wait_cycles;
+      planned = 0;
+      between.delete();
+      for (int n = 0; n < count; n++) begin
+        prints.delete();
+        if (variant != 1 || n % 2 == 0) prints.push_back(3);
+        if (variant == 0 || (variant == 1 && n % 2 == 0)) prints.push_back(5);
+        foreach (prints[i]) begin
+          ahead = (slot + prints[i]) % 8;
+          instrument = stream_instrument(part, ahead);
+          side = 1'(ahead);
+          plan.add_print_after(pack_print(instrument, side, 32'(900000 + planned), 32'd1), base + n);
+          planned++;
+        end
+        between.push_back(prints.size());
+
+        key = slot % 8;
+        instrument = stream_instrument(part, key);
+        side = 1'(key);
+        image = shaper.current(instrument, side).copy();
+        for (int r = 0; r < slot % 3; r++) image.quantity[(slot / 8 + 4 * r) % RANK_COUNT] += 32'd1;
+        shaper.remember(image);
+        plan.add_image_after_prints(image.pack());
+        slot++;
+      end
+      drain("two prints between images", 8000);
+
+      // Count the cycles at img_ from the first acceptance to the last, both included
+      span = image_accept_cycle[base + count - 1] - image_accept_cycle[base] + 1;
+      $display("two prints between images: %0d images in %0d cycles at img_ (%0.3f an image), %s, %0d prints, %0d cycles with a print waiting at trd_",
+               count, span, real'(span) / real'(count), names[variant], prints_accepted - first_print,
+               print_wait_cycles - waits_before);
+      if (span > 2 * count + 2) begin
+        fail($sformatf("two prints between images: %0d images took %0d cycles at img_ with %s, above %0d", count,
+                       span, names[variant], 2 * count + 2));
+      end
+      if (prints_accepted - first_print != planned) begin
+        fail($sformatf("two prints between images: %0d prints taken, planned %0d", prints_accepted - first_print,
+                       planned));
+      end
+      check_stream("two prints between images", base, count, first_print, between, 2, 2);
+    end
+
+    // Confirm that no print was dropped
+    if (model.read_register(REG_DROPS + 8'(part)) != 0) fail("bench: the model dropped a print of the stream");
+    expect_register("DROPS after the two-print stream", REG_DROPS + 8'(part), 32'd0);
     expect_all_registers();
   endtask
 
@@ -4099,6 +4247,7 @@ module event_reconstructor_tb;
       "reset_held_records": return 60000;
       "kept_record_age": return 20000;
       "held_record_reads": return 20000;
+      "two_prints_between_images": return 20000;
       default: return 0;
     endcase
   endfunction
@@ -4150,6 +4299,7 @@ module event_reconstructor_tb;
       "reset_held_records": return 28;
       "kept_record_age": return 29;
       "held_record_reads": return 30;
+      "two_prints_between_images": return 31;
       default: return -1;
     endcase
   endfunction
@@ -4197,6 +4347,7 @@ module event_reconstructor_tb;
   always begin wait (test_started == 28); run_reset_held_records(); finish_test(); end
   always begin wait (test_started == 29); run_kept_record_age(); finish_test(); end
   always begin wait (test_started == 30); run_held_record_reads(); finish_test(); end
+  always begin wait (test_started == 31); run_two_prints_between_images(); finish_test(); end
 
   // Split +test into the tests of the run, separated by '+'
   function automatic void split_tests(string names, ref string tests [$]);
