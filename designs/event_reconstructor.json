@@ -74,7 +74,7 @@
       "+test=latency+every_full_side+kept_record_age",
       "+test=same_key+record_life+record_order+same_key_pairs+held_record_reads",
       "+test=trades+print_behind_image+full_side_records+older_entries+other_side_image",
-      "+test=backpressure+prints_between_images+two_prints_between_images",
+      "+test=backpressure+prints_between_images+two_prints_between_images+print_bursts",
       "+test=registers",
       "+test=core_reset+ring_read_core_reset+reset_held_records",
       "+test=ring_reset",

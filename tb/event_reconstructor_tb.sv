@@ -1162,6 +1162,107 @@ module event_reconstructor_tb;
     expect_all_registers();
   endtask
 
+  // Print bursts beside a full-rate image stream into one partition
+  // Eight keys of one partition take their prior images again in turn, so no image gives an event. From the same
+  // cycle prints of random keys among them at price 777, which no image shows, are offered at a fixed pattern, each
+  // until it is taken. Every image frees the records of its key, and the model gives how many it found.
+  task automatic run_print_bursts();
+    bit [8:0] instrument;
+    bit side;
+    int part;
+    int count;
+    int periods [6];
+    int lengths [6];
+    int key;
+    int first;
+    int last;
+    int beyond;
+    depth_image image;
+    longint base;
+    longint first_print;
+    longint start;
+    longint planned;
+    longint span;
+    longint bound;
+    longint waits_before;
+    part = 2;
+    count = 1000;
+    first = 50;
+    last = 999;
+    periods = '{16, 32, 4, 8, 16, 32};
+    lengths = '{4, 4, 1, 1, 1, 1};
+    ready_mode = 0;
+
+    // Fill eight books at 1,000
+    $display("print bursts: eight books in partition %0d", part);
+    for (int k = 0; k < 8; k++) begin
+      instrument = 9'(64 * part + 7 * k);
+      side = 1'(k);
+      image = new(instrument, side);
+      for (int r = 0; r < RANK_COUNT; r++) image.set_level(r, 32'(10000 + 16 * k + r), 32'd1000);
+      shaper.remember(image);
+      plan_image(image);
+    end
+    drain("print bursts, books", 2000);
+
+    foreach (periods[variant]) begin
+      if (lengths[variant] > 1) $display("print bursts: %0d images, %0d prints every %0d cycles", count,
+                                         lengths[variant], periods[variant]);
+      else $display("print bursts: %0d images, one print every %0d cycles", count, periods[variant]);
+      base = plan.images_planned;
+      first_print = prints_accepted;
+      waits_before = print_wait_cycles;
+      for (int n = 0; n < count; n++) begin
+        key = n % 8;
+        instrument = 9'(64 * part + 7 * key);
+        side = 1'(key);
+        image = shaper.current(instrument, side);
+        plan.add_image(image.pack());
+      end
+
+      // Offer prints from the cycle the stream starts until its last image is taken
+      start = cycle;
+      planned = 0;
+      while (images_done < base + count) begin
+        if ((cycle - start) % periods[variant] < lengths[variant]) begin
+          key = random.below(8);
+          instrument = 9'(64 * part + 7 * key);
+          side = 1'(key);
+          plan.add_print_after(pack_print(instrument, side, 32'd777, 32'd1), base);
+          planned++;
+        end
+        @(negedge clk);
+      end
+      drain("print bursts", 8000);
+      if (prints_accepted - first_print != planned) begin
+        fail($sformatf("print bursts: %0d prints taken, planned %0d", prints_accepted - first_print, planned));
+      end
+
+      // Bound the span by two cycles an image and one for each record or event beyond two
+      // The extra cycles are counted from eight images before the span, more than the top takes ahead of the
+      // partition, so that an image whose search falls within the span is never left out.
+      beyond = 0;
+      for (int i = first - 8; i < last; i++) begin
+        if (image_records[base + i] > 2) beyond += image_records[base + i] - 2;
+        if (image_events[base + i] > 2) beyond += image_events[base + i] - 2;
+      end
+      bound = 2 * (last - first) + beyond;
+      span = image_accept_cycle[base + last] - image_accept_cycle[base + first];
+      $display("print bursts: images %0d to %0d in %0d cycles at img_ (%0.3f an image), bound %0d with %0d records beyond two, %0d prints, %0d cycles with a print waiting at trd_",
+               first + 1, last + 1, span, real'(span) / real'(last - first), bound, beyond,
+               prints_accepted - first_print, print_wait_cycles - waits_before);
+      if (span > bound) begin
+        fail($sformatf("print bursts: images %0d to %0d took %0d cycles with %0d prints every %0d cycles, above %0d",
+                       first + 1, last + 1, span, lengths[variant], periods[variant], bound));
+      end
+    end
+
+    // Confirm that no print was dropped
+    if (model.read_register(REG_DROPS + 8'(part)) != 0) fail("bench: the model dropped a print of the bursts");
+    expect_register("DROPS after the bursts", REG_DROPS + 8'(part), 32'd0);
+    expect_all_registers();
+  endtask
+
   // Cycles from the acceptance of the image last planned to its first event on evt_
   task automatic measure_latency(string what, output longint latency);
     longint accepted;
@@ -4248,6 +4349,7 @@ module event_reconstructor_tb;
       "kept_record_age": return 20000;
       "held_record_reads": return 20000;
       "two_prints_between_images": return 20000;
+      "print_bursts": return 40000;
       default: return 0;
     endcase
   endfunction
@@ -4300,6 +4402,7 @@ module event_reconstructor_tb;
       "kept_record_age": return 29;
       "held_record_reads": return 30;
       "two_prints_between_images": return 31;
+      "print_bursts": return 32;
       default: return -1;
     endcase
   endfunction
@@ -4348,6 +4451,7 @@ module event_reconstructor_tb;
   always begin wait (test_started == 29); run_kept_record_age(); finish_test(); end
   always begin wait (test_started == 30); run_held_record_reads(); finish_test(); end
   always begin wait (test_started == 31); run_two_prints_between_images(); finish_test(); end
+  always begin wait (test_started == 32); run_print_bursts(); finish_test(); end
 
   // Split +test into the tests of the run, separated by '+'
   function automatic void split_tests(string names, ref string tests [$]);
