@@ -849,17 +849,12 @@ module event_reconstructor_tb;
   endfunction
 
   // Shift images with extra ADD events, two of each key in a row
-  // With prints, a print of the pair's key stands between the two images of every pair, at the first image's
-  // rank-3 price in even rounds of the key and at a price that no image shows in odd ones. The second image then finds
-  // that record, and a record at rank 3, which the shifts keep shown, is kept and found again by the next pair's
-  // first image.
   function automatic void plan_shift_images(int count, int partitions [$], int keys, int events,
-                                            ref int turn [bit [9:0]], input bit with_prints = 0);
+                                            ref int turn [bit [9:0]]);
     bit [8:0] instrument;
     bit side;
     bit [9:0] key;
     depth_image image;
-    depth_image prior;
     int pick;
     bit shifted_out;
     for (int i = 0; i < count; i++) begin
@@ -869,14 +864,6 @@ module event_reconstructor_tb;
       key = {instrument, side};
       if (!turn.exists(key)) turn[key] = 0;
       shifted_out = turn[key][0];
-
-      // Plan a print between the pair's images
-      if (with_prints && i % 2 == 1) begin
-        prior = shaper.current(instrument, side);
-        if ((turn[key] / 2) % 2 == 0) plan_print(instrument, side, prior.price[3], 32'd1, 0);
-        else plan_print(instrument, side, shaper.next_fresh_price(prior), 32'd1, 0);
-      end
-
       image = shifted_out ? shaper.shift_out(instrument, side) : shaper.shift_in(instrument, side);
       turn[key]++;
 
@@ -885,6 +872,46 @@ module event_reconstructor_tb;
         shaper.raise(image, (shifted_out ? 0 : 1) + (2 * extra + i) % 7, 32'd3);
       end
       plan_image(image);
+    end
+  endfunction
+
+  // Same-key pairs of shift images in one partition, with one or two prints before every image
+  // In pairs of the first kind, the print before the first image stands at the prior rank-3 price, which the shifts
+  // keep shown, and the print before the second image at a price that no image shows. The first image keeps its
+  // record and the second, in the next slot, finds it again beside the new one. In pairs of the other kind, two prints
+  // at unshown prices go before each image. No image finds more than two records or gives more than two events.
+  function automatic void plan_burst_pairs(int count, int part, ref int turn [bit [9:0]], ref int between [$]);
+    bit [8:0] instrument;
+    bit side;
+    bit [9:0] key;
+    depth_image image;
+    depth_image prior;
+    int pair;
+    longint base;
+    base = plan.images_planned;
+    for (int i = 0; i < count; i++) begin
+      pair = i / 2;
+      instrument = 9'(64 * part + 3 * (pair % 4) + 2);
+      side = 1'(pair % 4);
+      key = {instrument, side};
+      if (!turn.exists(key)) turn[key] = 0;
+      prior = shaper.current(instrument, side);
+
+      // Plan the prints before the image, the kinds alternating with a change of step every four pairs
+      if ((pair + pair / 4) % 2 == 1) begin
+        plan.add_print_after(pack_print(instrument, side, shaper.next_fresh_price(prior), 32'd1), base + i);
+        plan.add_print_after(pack_print(instrument, side, shaper.next_fresh_price(prior), 32'd1), base + i);
+        between.push_back(2);
+      end else begin
+        plan.add_print_after(pack_print(instrument, side, (i % 2 == 0) ? prior.price[3] :
+                                        shaper.next_fresh_price(prior), 32'd1), base + i);
+        between.push_back(1);
+      end
+
+      image = turn[key][0] ? shaper.shift_out(instrument, side) : shaper.shift_in(instrument, side);
+      turn[key]++;
+      if (!image.prices_distinct()) fail($sformatf("bench built an image with repeated prices for %0d", instrument));
+      plan.add_image_after_prints(image.pack());
     end
   endfunction
 
@@ -897,6 +924,8 @@ module event_reconstructor_tb;
     longint base;
     longint prints_before;
     int count;
+    int between [$];
+    longint waits_before;
     far = '{7};
     near = '{6, 7};
     all_partitions = '{0, 1, 2, 3, 4, 5, 6, 7};
@@ -910,16 +939,20 @@ module event_reconstructor_tb;
     end
     drain("burst fill");
 
-    // Two events an image into partition 7, in same-key pairs with prints
-    $display("burst: %0d images in same-key pairs with a print between the two of each pair", count);
+    // Two events an image into partition 7, in same-key pairs with one or two prints before every image
+    $display("burst: %0d images in same-key pairs with one or two prints before every image", count);
     base = plan.images_planned;
     prints_before = prints_accepted;
-    plan_shift_images(count, far, 4, 2, turn, 1);
+    between.delete();
+    waits_before = print_wait_cycles;
+    plan_burst_pairs(count, far[0], turn, between);
     drain("burst two events");
-    if (prints_accepted - prints_before != count / 2) begin
+    if (prints_accepted - prints_before != count * 3 / 2) begin
       fail($sformatf("bench: %0d prints among the burst's images, planned %0d", prints_accepted - prints_before,
-                     count / 2));
+                     count * 3 / 2));
     end
+    check_stream("burst two events", base, count, prints_before, between, 2, 2);
+    $display("burst two events: %0d cycles with a print waiting at trd_", print_wait_cycles - waits_before);
     $display("FIGURE burst_cycles_per_image %0.3f", cycles_per_image(base + 16, base + count - 1));
 
     // Four events an image into one partition
