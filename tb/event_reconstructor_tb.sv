@@ -1061,30 +1061,38 @@ module event_reconstructor_tb;
     expect_all_registers();
   endtask
 
+  // Prints taken before each image of a planned run and after the image before it, the first image's from first_print
+  function automatic void count_prints_between(longint base, int count, longint first_print, ref int taken [$]);
+    longint next_print;
+    next_print = first_print;
+    taken.delete();
+    for (int i = 0; i < count; i++) begin
+      taken.push_back(0);
+      while (next_print < print_accept_cycle.size() && print_accept_cycle[next_print] <= image_accept_cycle[base + i]) begin
+        taken[i]++;
+        next_print++;
+      end
+    end
+  endfunction
+
   // Judge a planned stream of images from its port record and the model
   // Each image must follow exactly its planned number of prints, taken after the image before it and at the latest
   // in its own cycle, and may find at most most_records records and give at most most_events events.
   function automatic void check_stream(string what, longint base, int count, longint first_print,
                                        int between [$], int most_records, int most_events);
-    longint next_print;
-    int taken;
+    int taken [$];
     int gaps [3];
     int found [3];
     int beyond;
-    next_print = first_print;
     gaps = '{0, 0, 0};
     found = '{0, 0, 0};
     beyond = 0;
+    count_prints_between(base, count, first_print, taken);
     for (int i = 0; i < count; i++) begin
-      taken = 0;
-      while (next_print < print_accept_cycle.size() && print_accept_cycle[next_print] <= image_accept_cycle[base + i]) begin
-        taken++;
-        next_print++;
+      if (taken[i] != between[i]) begin
+        fail($sformatf("%s: image %0d followed %0d prints, planned %0d", what, i + 1, taken[i], between[i]));
       end
-      if (taken != between[i]) begin
-        fail($sformatf("%s: image %0d followed %0d prints, planned %0d", what, i + 1, taken, between[i]));
-      end
-      if (taken < 3) gaps[taken]++;
+      if (taken[i] < 3) gaps[taken[i]]++;
       if (image_records[base + i] < 3) found[image_records[base + i]]++;
       else beyond++;
       if (image_records[base + i] > most_records || image_events[base + i] > most_events) begin
@@ -1210,6 +1218,8 @@ module event_reconstructor_tb;
     int first;
     int last;
     int beyond;
+    int crowded;
+    int taken [$];
     depth_image image;
     longint base;
     longint first_print;
@@ -1272,17 +1282,22 @@ module event_reconstructor_tb;
       end
 
       // Bound the span by two cycles an image and one for each record or event beyond two
-      // The extra cycles are counted from eight images before the span, more than the top takes ahead of the
-      // partition, so that an image whose search falls within the span is never left out.
+      // An image delayed by its records can let a third print of a burst in before the next image, which the rate
+      // does not cover, so each print beyond two between two images adds a cycle as well. The extra cycles are counted
+      // from eight images before the span, more than the top takes ahead of the partition, so that no image whose
+      // search falls within the span is left out.
+      count_prints_between(base, count, first_print, taken);
       beyond = 0;
+      crowded = 0;
       for (int i = first - 8; i < last; i++) begin
         if (image_records[base + i] > 2) beyond += image_records[base + i] - 2;
         if (image_events[base + i] > 2) beyond += image_events[base + i] - 2;
+        if (taken[i] > 2) crowded += taken[i] - 2;
       end
-      bound = 2 * (last - first) + beyond;
+      bound = 2 * (last - first) + beyond + crowded;
       span = image_accept_cycle[base + last] - image_accept_cycle[base + first];
-      $display("print bursts: images %0d to %0d in %0d cycles at img_ (%0.3f an image), bound %0d with %0d records beyond two, %0d prints, %0d cycles with a print waiting at trd_",
-               first + 1, last + 1, span, real'(span) / real'(last - first), bound, beyond,
+      $display("print bursts: images %0d to %0d in %0d cycles at img_ (%0.3f an image), bound %0d with %0d records and %0d prints beyond two, %0d prints, %0d cycles with a print waiting at trd_",
+               first + 1, last + 1, span, real'(span) / real'(last - first), bound, beyond, crowded,
                prints_accepted - first_print, print_wait_cycles - waits_before);
       if (span > bound) begin
         fail($sformatf("print bursts: images %0d to %0d took %0d cycles with %0d prints every %0d cycles, above %0d",
