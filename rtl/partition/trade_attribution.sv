@@ -89,7 +89,11 @@ module trade_attribution #(
   logic                   read_side;
   logic                   read_tag;
   logic [ENTRIES-1:0]     read_candidates;
+  logic [ENTRIES-1:0]     read_mask_issued;
+  logic [ENTRIES-1:0]     read_mask_freed;
   logic [ENTRIES-1:0]     read_mask_next;
+  logic                   read_free;
+  logic                   read_busy_next;
   logic [ENTRIES-1:0]     read_first_candidates;
   logic [ENTRIES-1:0]     read_pending;
   logic                   read_found;
@@ -436,15 +440,20 @@ module trade_attribution #(
   assign read_issue = read_found & read_room;
 
   // Drop an entry that the engine frees before it is read, since a freed record is not written back
+  // Whether the head record is freed is known late in the cycle, so it selects between two read sets and two
+  // busy flags that are formed without it.
   always_comb begin
-    read_mask_next = read_candidates;
+    read_mask_issued = read_candidates;
     if (read_issue) begin
-      read_mask_next[read_index] = 1'b0;
+      read_mask_issued[read_index] = 1'b0;
     end
-    if (attribute && !keep && queue_side[0] == read_side_now) begin
-      read_mask_next[queue_address[0]] = 1'b0;
-    end
+    read_mask_freed = read_mask_issued;
+    read_mask_freed[queue_address[0]] = 1'b0;
   end
+
+  assign read_free = attribute & (queue_side[0] == read_side_now) & ~keep;
+  assign read_mask_next = read_free ? read_mask_freed : read_mask_issued;
+  assign read_busy_next = read_free ? |read_mask_freed : |read_mask_issued;
 
   // Clock the read set only while a search starts or its reads last
   clock_gate u_read_gate (
@@ -469,7 +478,7 @@ module trade_attribution #(
       read_side <= 1'b0;
       read_tag <= 1'b0;
     end else begin
-      read_busy <= |read_mask_next;
+      read_busy <= read_busy_next;
       read_side <= read_side_now;
       read_tag <= read_tag_now;
     end
