@@ -508,8 +508,8 @@ Throughput and latency
 A partition processes one image every two cycles while each image gives at most
 two events and has at most two visible records. This holds for a same-key image
 in the next slot and with one or two prints between consecutive images. A
-partition holds four prints from acceptance until the images before them have
-been searched, which at the full image rate limits it to about one print an
+partition holds eight prints from acceptance until the image before each has
+started its search, which at the full image rate is enough for two prints an
 image. The event path of a
 partition passes one event per cycle, so an image with more events holds the
 partition for one cycle for each event beyond two. An image with more than two

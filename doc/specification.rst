@@ -99,7 +99,7 @@ handshakes across the spine use credits. A credit is one pulse, worth one slot.
      - in, out
      - scan chains, stitched after synthesis
 
-After reset the partition returns three image credits and four print credits,
+After reset the partition returns three image credits and eight print credits,
 one per cycle, and the top returns six event credits to it.
 
 Pipeline
@@ -319,7 +319,7 @@ Top
    * - ``trade_steer``
      - a port register that takes every accepted print before any decode (from
        release 1.3 every kept print, see Discarded prints), then
-       the same skid entry and launch register as for images, four credits per
+       the same skid entry and launch register as for images, eight credits per
        partition, image-count stamp, ``trd_ready`` from registers alone
    * - ``event_merge``
      - six-entry event queue per partition, round-robin choice of up to four

@@ -20,8 +20,8 @@ module print_slots (
   output logic        trd_credit
 );
 
-  localparam int SLOTS = 4;
-  localparam logic [2:0] STARTUP_CREDITS = 3'd4;
+  localparam int SLOTS = 8;
+  localparam logic [3:0] STARTUP_CREDITS = 4'd8;
 
   logic             arrival_valid;
   logic [5:0]       arrival_instrument;
@@ -39,10 +39,10 @@ module print_slots (
   logic [SLOTS-1:0]       slot_load;
   logic [SLOTS-1:0]       slot_clk;
 
-  logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
-  logic [2:0]       occupancy;
-  logic [2:0]       startup_count;
+  logic [2:0]       write_pointer;
+  logic [2:0]       read_pointer;
+  logic [3:0]       occupancy;
+  logic [3:0]       startup_count;
 
   // Port register
   always_ff @(posedge clk) begin
@@ -71,7 +71,7 @@ module print_slots (
 
   // Slot writes
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    assign slot_load[s] = arrival_valid & (write_pointer == 2'(unsigned'(s)));
+    assign slot_load[s] = arrival_valid & (write_pointer == 3'(unsigned'(s)));
 
     clock_gate u_slot_gate (
       .clk       (clk),
@@ -105,37 +105,37 @@ module print_slots (
   // Pointers and occupancy
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
-      occupancy <= 3'd0;
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      occupancy <= 4'd0;
     end else begin
       if (arrival_valid) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 3'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_pointer + 3'd1;
       end
-      occupancy <= occupancy + 3'(arrival_valid) - 3'(pop);
+      occupancy <= occupancy + 4'(arrival_valid) - 4'(pop);
     end
   end
 
   // Head print
-  assign head_valid = occupancy != 3'd0;
+  assign head_valid = occupancy != 4'd0;
   assign head_instrument = slot_instrument[read_pointer];
   assign head_side = slot_side[read_pointer];
   assign head_price = slot_price[read_pointer];
   assign head_quantity = slot_quantity[read_pointer];
   assign head_image_count = slot_image_count[read_pointer];
 
-  // Credits, four after reset and then one per print applied
+  // Credits, eight after reset and then one per print applied
   always_ff @(posedge clk) begin
     if (rst) begin
       startup_count <= STARTUP_CREDITS;
       trd_credit <= 1'b0;
     end else begin
-      trd_credit <= pop | (startup_count != 3'd0);
-      if (!pop && startup_count != 3'd0) begin
-        startup_count <= startup_count - 3'd1;
+      trd_credit <= pop | (startup_count != 4'd0);
+      if (!pop && startup_count != 4'd0) begin
+        startup_count <= startup_count - 4'd1;
       end
     end
   end
@@ -158,8 +158,8 @@ module print_slots (
     end
   end
 
-  // The sender holds at most four prints, so a fifth is a credit fault upstream
+  // The sender holds at most eight prints, so a ninth is a credit fault upstream
   slot_overflow : assert property (@(posedge clk) disable iff (rst || !checks_armed)
-    !(arrival_valid && !pop && occupancy == 3'(unsigned'(SLOTS))));
+    !(arrival_valid && !pop && occupancy == 4'(unsigned'(SLOTS))));
 
 endmodule

@@ -22,10 +22,10 @@ module trade_steer (
   output logic [7:0]      launch_image_count
 );
 
-  localparam logic [2:0] CREDITS = 3'd4;
+  localparam logic [3:0] CREDITS = 4'd8;
 
   logic [7:0]      credit_pulse;
-  logic [7:0][2:0] credit_count;
+  logic [7:0][3:0] credit_count;
   logic [7:0]      has_credit;
   logic [7:0]      consume;
   logic            armed;
@@ -105,7 +105,7 @@ module trade_steer (
   // Launch from the skid entry first, else straight from the port
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      has_credit[p] = credit_count[p] != 3'd0;
+      has_credit[p] = credit_count[p] != 4'd0;
     end
   end
 
@@ -191,9 +191,9 @@ module trade_steer (
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
       if (reset) begin
-        credit_count[p] <= 3'd0;
+        credit_count[p] <= 4'd0;
       end else begin
-        credit_count[p] <= credit_count[p] + {2'b0, credit_pulse[p]} - {2'b0, consume[p]};
+        credit_count[p] <= credit_count[p] + {3'b0, credit_pulse[p]} - {3'b0, consume[p]};
       end
     end
   end
