@@ -305,7 +305,7 @@ CLOCK_GATE_RUNS ?= workload burst latency same_key trades backpressure registers
 	ring_reset_sweep core_reset_sweep merge_rotation print_behind_image record_life ring_read_core_reset \
 	discard_mix discard_full_side discard_registers discard_core_reset discard_workload record_order same_key_pairs \
 	prints_between_images full_side_records older_entries other_side_image every_full_side \
-	reset_held_records kept_record_age held_record_reads
+	reset_held_records kept_record_age held_record_reads two_prints_between_images print_bursts
 CLOCK_GATE_BENCH := model/reconstructor_model_pkg.sv tests/cases/hand_cases_pkg.sv tb/bench_pkg.sv \
 	tb/event_reconstructor_tb.sv tests/clock_gates/clock_gate_check.sv
 
