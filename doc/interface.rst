@@ -507,17 +507,18 @@ Throughput and latency
 
 A partition processes one image every two cycles while each image gives at most
 two events and has at most two visible records. This holds for a same-key image
-in the next slot and with one or two prints between consecutive images. A
-partition holds eight prints from acceptance until the image before each has
-started its search, which at the full image rate is enough for two prints an
-image. The event path of a
-partition passes one event per cycle, so an image with more events holds the
-partition for one cycle for each event beyond two. An image with more than two
-events and more than two visible records holds it for at most the sum of this
-cost and that of its records (see Trade attribution). The top accepts one image
-per cycle when consecutive images go to partitions that can take them. With
-images spread over four or more partitions, that holds at up to four events per
-image.
+in the next slot and with one or two prints between consecutive images. For a
+same-key image in the next slot, the records of its key that the image ahead
+still holds count among its visible records for this cost, also those that the
+image ahead frees. A partition holds eight prints from acceptance until the
+image before each has started its search, which at the full image rate is enough
+for two prints an image. The event path of a partition passes one event per
+cycle, so an image with more events holds the partition for one cycle for each
+event beyond two. An image with more than two events and more than two visible
+records holds it for at most the sum of this cost and that of its records (see
+Trade attribution). The top accepts one image per cycle when consecutive images
+go to partitions that can take them. With images spread over four or more
+partitions, that holds at up to four events per image.
 
 From the cycle an image is accepted at ``img_`` to the cycle its first event is
 on ``evt_data`` with ``evt_valid`` high takes at most 16 cycles, when nothing else

@@ -190,7 +190,9 @@ write.
 Trade records. The records of an image are read, attributed and written back
 one per cycle. A same-key image in the next slot searches while the image ahead
 still attributes its records, and takes their quantity and age from the
-write-back (see Record engine).
+write-back (see Record engine). It reads every record that the image ahead holds
+at its search, also those that the image ahead then frees, since that image
+decides only as it attributes them, and each read takes a cycle.
 
 Trade records
 -------------
