@@ -12,6 +12,7 @@ module event_reconstructor_tb;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int RING_GAP = 16;
   localparam int RECORD_GUARD = 54;
+  localparam int PRINT_CREDITS = 8;
   localparam int MERGE_WAIT_CYCLES = 24;
 
   // Ports
@@ -3382,13 +3383,18 @@ module event_reconstructor_tb;
 
   // Prints held at a partition whose events cannot leave
   // Images of partition 3 back up behind evt_ready held low, so the partition's prints wait for them and keep
-  // its four credits. Discarded prints must still pass one a cycle, and kept ones then fill the credits and stall.
+  // its eight credits. Discarded prints must still pass one a cycle, and kept ones then fill the credits and stall.
   task automatic run_discard_stall();
     bit [8:0] key;
     depth_image image;
     longint first;
     longint start;
     longint stalls_before;
+    longint kept_before;
+    longint kept_taken;
+    int rank;
+    int stalled_count;
+    bit [31:0] stalled_quantity [RANK_COUNT];
     $display("discard mix: prints at a partition held by backpressure");
     key = 9'(64 * 3 + 9);
     image = shaper.full_book(key, 1'b0);
@@ -3403,6 +3409,7 @@ module event_reconstructor_tb;
     if (evt_valid !== 1'b1) fail("bench: no events held by the stall");
 
     // Two kept prints wait in the partition, then discarded prints pass one a cycle
+    kept_before = prints_accepted - prints_discarded;
     plan_print(key, 0, image.price[0], 5, 0);
     plan_print(key, 0, image.price[1], 6, 0);
     first = prints_accepted + 2;
@@ -3421,19 +3428,34 @@ module event_reconstructor_tb;
     end
 
     // Kept prints run out of credits, and discarded ones wait among them
+    // Send four kept prints beyond the credits after the two already held, more than the top's port register, skid
+    // entry and launch register can take besides, so that kept prints wait at trd_ with discarded ones between them.
     stalls_before = discarded_after_stall;
-    for (int i = 0; i < 6; i++) begin
-      plan_print(key, 0, image.price[2 + i], 32'(3 + i), 0);
-      plan_discarded(key, 0, image.price[2 + i], 32'(4 + i), 1);
-      if (i % 2 == 1) plan_discarded(key, 0, image.price[i], 0, 0);
+    stalled_count = PRINT_CREDITS + 4;
+    foreach (stalled_quantity[r]) stalled_quantity[r] = 0;
+    for (int i = 0; i < stalled_count; i++) begin
+      rank = 2 + i % (RANK_COUNT - 2);
+      plan_print(key, 0, image.price[rank], 32'(3 + i), 0);
+      stalled_quantity[rank] += 32'(3 + i);
+      plan_discarded(key, 0, image.price[rank], 32'(4 + i), 1);
+      if (i % 2 == 1) plan_discarded(key, 0, image.price[i % RANK_COUNT], 0, 0);
     end
     wait_cycles(100);
+
+    // Check that the port stalls only once the credits are taken
+    kept_taken = prints_accepted - prints_discarded - kept_before;
+    $display("discard mix: %0d of %0d kept prints taken before the port stalled", kept_taken, stalled_count + 2);
     if (trd_ready !== 1'b0 || trd_valid !== 1'b1) fail("bench: no print waits at the stalled port");
+    if (kept_taken < PRINT_CREDITS) begin
+      fail($sformatf("port stalled after %0d kept prints to a partition with %0d credits", kept_taken, PRINT_CREDITS));
+    end
 
     // Release the events, then lower every level to attribute the kept prints
+    // Each level falls by its rank plus one beyond the quantity of the stalled prints at its price, so those are
+    // attributed in full and the two held before them in part.
     ready_mode = 0;
     image = image.copy();
-    for (int r = 0; r < RANK_COUNT; r++) image.quantity[r] -= 32'(r + 1);
+    for (int r = 0; r < RANK_COUNT; r++) image.quantity[r] -= 32'(r + 1) + stalled_quantity[r];
     shaper.remember(image);
     plan_image(image);
     drain("stall", 6000);
