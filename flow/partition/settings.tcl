@@ -117,7 +117,7 @@ set synthesis_dont_use {
 
 # Placement and repair
 # Flops and clock gates stay in the first Vt, and scan flops stay scan flops.
-set place_density 0.60
+set place_density 0.58
 set layout_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDFL* ICG* FAx1*
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
