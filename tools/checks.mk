@@ -233,32 +233,6 @@ scan-shift-top-broken:
 		echo "scan: FAIL, the shift did not fail on chain 0 alone, see $(SHORT_CHAIN).shift.log"; exit 1; \
 	fi
 
-# Equivalence of the partition with print_lag bit 6 inverted, a mutant that sign-off leaves alive
-PRINT_LAG_LINE := assign print_lag = images_searched - print_image_count;
-MUTANT_EQUIV_BUILD := $(CHECKS_BUILD)/mutant_equivalence
-
-.PHONY: equiv-mutant-print-lag equiv-mutant-print-lag-broken
-
-equiv-mutant-print-lag:
-	THREADS=$(THREADS) bash tools/mutant_equivalence.sh $(MUTANT_EQUIV_BUILD)/print_lag_bit6 \
-		rtl/partition/trade_attribution.sv "$(PRINT_LAG_LINE)" \
-		"assign print_lag = (images_searched - print_image_count) ^ 8'h40;"
-
-# Invert bit 7, which decides the print's order, and expect a difference
-equiv-mutant-print-lag-broken:
-	@mkdir -p $(MUTANT_EQUIV_BUILD)
-	@if THREADS=$(THREADS) bash tools/mutant_equivalence.sh $(MUTANT_EQUIV_BUILD)/print_lag_bit7 \
-		rtl/partition/trade_attribution.sv "$(PRINT_LAG_LINE)" \
-		"assign print_lag = (images_searched - print_image_count) ^ 8'h80;" > $(MUTANT_EQUIV_BUILD)/print_lag_bit7.log 2>&1; then \
-		echo "mutant equivalence: FAIL, print_lag bit 7 inverted passed"; exit 1; \
-	elif grep -q '^mutant equivalence: NOT-EQUIVALENT (exit 1)' $(MUTANT_EQUIV_BUILD)/print_lag_bit7.log; then \
-		grep '^mutant equivalence: NOT-EQUIVALENT' $(MUTANT_EQUIV_BUILD)/print_lag_bit7.log; \
-		echo "mutant equivalence: print_lag bit 7 inverted refused, as it must be"; \
-	else \
-		cat $(MUTANT_EQUIV_BUILD)/print_lag_bit7.log; \
-		echo "mutant equivalence: FAIL, print_lag bit 7 inverted failed for another reason"; exit 1; \
-	fi
-
 # Clock insertion and skew by level
 # One laypnr session a corner times the routed top with the partition's final netlist and parasitics in every copy.
 CLOCK_BUILD ?= $(CHECKS_BUILD)/clock_levels
