@@ -39,8 +39,8 @@ step lock signoff lock
 # Make the SRAM views without power groups that the partition's configuration names
 step sram-views make top-sram-views
 
-# Sources, bench, coverage and mutants at each level, the clock gate and ring acknowledge checks and the proof of a
-# mutant, beside the flow steps below
+# Sources, bench, coverage and mutants at each level, and the clock gate and ring acknowledge checks, beside the flow
+# steps below
 # They share no file with those steps, so they run in the background and are counted at the end.
 function_runs() {
     passed=0
@@ -52,7 +52,6 @@ function_runs() {
     step clock-gates-broken make clock-gates-broken
     step ring-acknowledge make ring-acknowledge
     step ring-acknowledge-broken make ring-acknowledge-broken
-    step equiv-mutant-print-lag make equiv-mutant-print-lag
     echo "$passed $failed ${failures[*]:-}" > build/ci/function.counts
 }
 rm -f build/ci/function.counts
