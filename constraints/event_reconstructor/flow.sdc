@@ -17,10 +17,6 @@ set_input_delay {*}$core_outside -max 395 [get_ports {img_valid img_data*}]
 set_input_delay {*}$core_outside -max 485 [get_ports {trd_valid trd_data*}]
 set_input_delay {*}$core_outside -max 440 [get_ports evt_ready]
 set_output_delay {*}$core_outside -min -50 [get_ports {img_ready trd_ready evt_valid evt_data*}]
-
-# Give the inputs' hold 10 ps in hand at the port registers
-# Sign-off's extraction read one input path 5.6 ps shorter at FF than the flow's did, and it missed hold by 1.5 ps.
-set_input_delay {*}$core_outside -min -10 [get_ports {img_valid img_data* trd_valid trd_data* evt_ready}]
 set_output_delay {*}$core_outside -min -50 $core_scan_out
 
 # scan_en only changes with the chains shifting under the 10 ns shift clock, and test_mode only between tests, so

@@ -6,6 +6,12 @@ open_corners $results/10_detail_route.odb
 set block [ord::get_db_block]
 time_with_tree
 
+# Start the core inputs' hold 10 ps earlier in this stage
+# Sign-off's timing read one input path into a port register 5.6 ps shorter at FF than this stage did, and the path
+# missed hold by 1.5 ps. The margin is added here alone, so that the clock tree and the routes before this stage,
+# and with them the port registers' clock arrivals, stay as they were.
+set_input_delay {*}$::core_outside -min -10 [get_ports {img_valid img_data* trd_valid trd_data* evt_ready}]
+
 # Extract the routes as sign-off does and time them
 # The router's own extraction reads the long spine wires faster than OpenROAD's, which sign-off runs, so each round
 # writes the DEF and times the SPEF that OpenROAD makes of it.
