@@ -1,43 +1,43 @@
 name,figure,value
-book_partition,bench_burst_cycles_per_image,2
+book_partition,bench_burst_cycles_per_image,2.49
 book_partition,bench_four_event_cycles_per_image_one_partition,4
 book_partition,bench_four_event_cycles_per_image_two_partitions,1.975
 book_partition,bench_images_per_kcycle,1000
 book_partition,bench_latency_cycles,78
 book_partition,bench_workload_from_ns,166.4
 book_partition,bench_workload_to_ns,1929.2
-book_partition,cell_area_um2,8027.6
+book_partition,cell_area_um2,8209.69
 book_partition,core_area_um2,23903
 book_partition,die_area_um2,24616.2
 book_partition,excepted_endpoints,0
 book_partition,exceptions,2
-book_partition,hold_slack_ns,0.003447
+book_partition,hold_slack_ns,0.008888
 book_partition,period_ns,0.8889
-book_partition,power_mw,31.0378
-book_partition,setup_slack_ns,0.013793
-book_partition,synth_cells,39785
-book_partition,timed_endpoints,47668
-book_partition,wire_length_um,629181
-event_reconstructor,bench_burst_cycles_per_image,2
+book_partition,power_mw,30.8343
+book_partition,setup_slack_ns,0.021704
+book_partition,synth_cells,40279
+book_partition,timed_endpoints,48956
+book_partition,wire_length_um,614143
+event_reconstructor,bench_burst_cycles_per_image,2.49
 event_reconstructor,bench_four_event_cycles_per_image_one_partition,4
 event_reconstructor,bench_four_event_cycles_per_image_two_partitions,1.975
 event_reconstructor,bench_images_per_kcycle,1000
 event_reconstructor,bench_latency_cycles,78
 event_reconstructor,bench_workload_from_ns,166.4
 event_reconstructor,bench_workload_to_ns,1929.2
-event_reconstructor,cell_area_um2,5012.68
+event_reconstructor,cell_area_um2,4981.71
 event_reconstructor,core_area_um2,248732
 event_reconstructor,die_area_um2,251383
-event_reconstructor,excepted_endpoints,2848
+event_reconstructor,excepted_endpoints,2864
 event_reconstructor,exceptions,14
-event_reconstructor,hold_slack_ns,0.009535
+event_reconstructor,hold_slack_ns,0.010468
 event_reconstructor,max_delays_ns,10.8889
 event_reconstructor,period_ns,0.8889
-event_reconstructor,power_mw,272.54
-event_reconstructor,setup_slack_ns,0.034147
-event_reconstructor,synth_cells,15709
-event_reconstructor,timed_endpoints,30061
-event_reconstructor,wire_length_um,1.01727e+06
+event_reconstructor,power_mw,270.42
+event_reconstructor,setup_slack_ns,0.01168
+event_reconstructor,synth_cells,15956
+event_reconstructor,timed_endpoints,30093
+event_reconstructor,wire_length_um,1.01612e+06
 event_reconstructor_eco,bench_burst_cycles_per_image,2
 event_reconstructor_eco,bench_four_event_cycles_per_image_one_partition,4
 event_reconstructor_eco,bench_four_event_cycles_per_image_two_partitions,1.975
