@@ -206,3 +206,16 @@ top_mutants_07d5484,07d5484,top,signoff,,,,,,,"--only mutants on top layout 20 w
 release_clean_1eb6626,1eb6626,both,signoff,34.1,,9.5,,0,,"clean make signoff in 1 h 50 min: 13 pass, 1 fails (top release run on the latency goal alone, 29 passed with drc and record 22 of 22); both layouts rebuilt byte for byte; partition SIGNOFF PASS under the release bars, 29 checks, record 21 of 21; every own check passes; ir-peak 1.947% and 1.997%"
 ci_1eb6626,1eb6626,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 18 steps pass in 22 min 36 s beside the clean sign-off run"
 ci_c81b434,c81b434,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 18 steps pass in 25 min 39 s; mutants on the widened bench: partition 29 of 30 and 18 of 20, top 30 of 30 and 19 of 20 (2 more proved equivalent)"
+partition_layout_10a,7654480,partition,detail_route,-93.4,-8628,13.6,,1379,8058.0,"second print mended, 60% placement density: 2,757 tracks over 115% at global route; detailed routing stopped with 1,379 markers near the queue update's arithmetic; stopped"
+partition_layout_10b,7654480,partition,final,-18.3,-356.4,20.0,,0,8122.2,"57% density: routed with no marker; the routed repair stalled at read_busy (-18.3 ps) and the queue update's bypass (-15.6 ps)"
+partition_layout_10c,3a4dd9c,partition,global_route,-54.5,-1469.1,17.9,,,,"read-busy flag formed ahead of the keep decision, 60%: 2,875 tracks over 115%; stopped for the slot change"
+partition_layout_10d,3a4dd9c,partition,global_route,-144.5,-49908.2,9.4,,,,"57%: the event queue's write data behind its hold buffers; stopped"
+partition_layout_10e,9a1aee8,partition,global_route,-12.6,-109.2,16.0,,,,"eight print slots, 60%: 2,647 tracks over 115%, one gcell edge short beside the trade directory; stopped once layout 10 closed"
+partition_layout_10,fc4373d,partition,final,10.4,0,9.3,0,0,8209.7,"58% density: 2,131 tracks over 115% at global route, no marker, three routed repair rounds; 52,428 cells"
+top_layout_21,fc4373d,top,final,13.2,0,4.1,,0,4791.6,"on partition layout 10: 36,392 cells, SLVT 25.0%, no marker; flat timing +10.4 ps SS setup, +9.3 ps FF hold, views within 0.42 ps of flat timing"
+partition_record_fc4373d,fc4373d,partition,signoff,21.7,,8.9,,0,8209.7,"--record on partition layout 10: SIGNOFF FAIL on the burst goal alone (2.49 against 2.0), 27 passed; 40,279 synthesized cells, 52,428 placed; 30.83 mW; IR 0.31% and 0.28%; mutants 30 of 30 and 18 of 20; coverage 578 of 578 lines, 244 of 244 branches"
+top_record_layout_21,fc4373d,top,signoff,20.3,,-1.5,,,4791.6,"--record without drc on top layout 21: SIGNOFF FAIL, 25 passed; slack (FF hold -1.5 ps from trd_data[40] into a port register), levels (the partition's run FAIL on the burst goal); open on the latency goal; 269.65 mW"
+top_layout_22,84d6aef,top,final,3.8,0,5.9,,0,4981.7,"core inputs' hold 10 ps earlier in the flow's constraints, every stage again: 38,192 cells; flat timing +8.2 ps SS setup, +9.3 ps FF hold"
+top_record_layout_22,84d6aef,top,signoff,11.7,,10.5,,,4981.7,"--record without drc on top layout 22: SIGNOFF FAIL, 25 passed; clocks (port registers 50.8 ps from their mean at SS, 203 of 3,480 over 44.4 ps), levels; open on the latency goal; 270.42 mW"
+top_layout_23,fff38cc,top,final,2.3,0,9.3,,0,4744.4,"the same margin in route repair alone, on layout 21's detailed route: 36,430 cells, SLVT 25.0%, no marker; sign-off --only slack,clocks: SS setup +2.6 ps, FF hold +9.6 ps, port registers 36.9 ps from their mean"
+top_record_layout_23,fff38cc,top,signoff,2.6,,9.6,,,4744.5,"--record without drc on top layout 23: SIGNOFF FAIL, 26 passed; levels (the partition's run FAIL on the burst goal); open on the latency goal; 269.47 mW; IR 0.91% and 0.89%; port registers 36.9 ps from their mean at SS; mutants 29 of 30 and 19 of 20 (2 more proved equivalent)"
