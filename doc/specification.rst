@@ -648,11 +648,11 @@ The first synthesis sets the sizes. The plan estimated 26,000 cells for the
 partition and 14,000 for the top's own logic. With a match window of 8 the
 partition came to 40,566 cells, and with the smallest allowed window of 4 to
 37,590, so the window is 4. With the trade records' repairs and the trade
-directory's clock gates the partition is about 53% over its estimate.
-About 11,200 of its cells are flip-flops, because the image slots and the
-pipeline carry the 512-bit image through the stages that need it, and every
-flip-flop of the kit's scan library drives only an inverted output, so nearly
-every flop brings an inverter with it. The planned sizes are corrected as
+directory's clock gates and its eight print slots the partition is about 55%
+over its estimate. About 11,500 of its cells are flip-flops, because the image
+slots and the pipeline carry the 512-bit image through the stages that need it,
+and every flip-flop of the kit's scan library drives only an inverted output, so
+nearly every flop brings an inverter with it. The planned sizes are corrected as
 follows.
 
 .. list-table::
@@ -664,23 +664,23 @@ follows.
      - Corrected plan
    * - ``book_partition``
      - 26,000
-     - 39,785 (11,219 flip-flops)
+     - 40,279 (11,539 flip-flops)
      - 40,000
    * - ``event_reconstructor``, own logic
      - 14,000
-     - 15,709 (4,844 flip-flops)
+     - 15,956 (4,852 flip-flops)
      - 16,000
    * - whole design, unique
      - 40,000
-     - 55,494
+     - 56,235
      - 56,000
 
 Placement adds port buffers, and the clock tree and hold repair add more. The
 SRAMs hold their inputs 50 ps past the clock, so at the fast corner each SRAM
 input needs two or three of the kit's hold buffers, and the routed partition
-holds about 52,000 cells and the placed design about 455,000, against the
-222,000 of the plan. These figures come from the sign-off runs of the clean
-``make signoff`` at 1eb6626 (*Clock gates on the trade directory*).
+holds about 52,400 cells and the placed design about 456,000, against the
+222,000 of the plan. These figures come from the runs with ``--record`` at
+fc4373d and fff38cc (*Two prints between images*).
 
 The scan chains are stitched by location after global placement, where the
 equivalence check and the early sign-off see them. Each level stitches them

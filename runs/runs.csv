@@ -219,3 +219,6 @@ top_layout_22,84d6aef,top,final,3.8,0,5.9,,0,4981.7,"core inputs' hold 10 ps ear
 top_record_layout_22,84d6aef,top,signoff,11.7,,10.5,,,4981.7,"--record without drc on top layout 22: SIGNOFF FAIL, 25 passed; clocks (port registers 50.8 ps from their mean at SS, 203 of 3,480 over 44.4 ps), levels; open on the latency goal; 270.42 mW"
 top_layout_23,fff38cc,top,final,2.3,0,9.3,,0,4744.4,"the same margin in route repair alone, on layout 21's detailed route: 36,430 cells, SLVT 25.0%, no marker; sign-off --only slack,clocks: SS setup +2.6 ps, FF hold +9.6 ps, port registers 36.9 ps from their mean"
 top_record_layout_23,fff38cc,top,signoff,2.6,,9.6,,,4744.5,"--record without drc on top layout 23: SIGNOFF FAIL, 26 passed; levels (the partition's run FAIL on the burst goal); open on the latency goal; 269.47 mW; IR 0.91% and 0.89%; port registers 36.9 ps from their mean at SS; mutants 29 of 30 and 19 of 20 (2 more proved equivalent)"
+release_clean_5dc80d9,5dc80d9,both,signoff,2.6,,9.6,,0,,"clean make signoff in 1 h 55 min (clone of 84b0a77 brought to 5dc80d9 before the release runs): 12 pass, 2 fail; partition SIGNOFF FAIL on the listed burst goal alone, 28 passed with drc, record 21 of 21; top SIGNOFF FAIL on the listed latency goal and levels, 28 passed with drc, record 22 of 22; final DEFs equal layouts 10 and 23; every own check passes; ir-peak 1.731% and 1.737%"
+ci_5dc80d9,5dc80d9,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 17 steps pass in 35 min 21 s beside the clean sign-off run"
+ci_84d6aef,84d6aef,both,ci,,,,,,,".ci/run: 17 of 18 steps pass in 29 min 29 s; the proof of the print_lag bit 6 mutant fails, since the mutant now differs from the design"
