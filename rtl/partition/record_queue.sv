@@ -1,4 +1,4 @@
-// Record queue with write-back bypass
+// Record queue
 
 module record_queue (
   input  logic            clk,
@@ -12,11 +12,8 @@ module record_queue (
   input  logic [31:0]     load_price,
   input  logic [31:0]     load_quantity,
   input  logic            pop,
-  input  logic            write_valid,
-  input  logic            write_side,
-  input  logic [5:0]      write_address,
-  input  logic [31:0]     write_quantity,
-  input  logic            write_aged,
+  input  logic            carry,
+  input  logic [31:0]     carry_quantity,
   output logic [1:0]      count,
   output logic [2:0]      entry_valid,
   output logic [2:0]      entry_side,
@@ -35,6 +32,14 @@ module record_queue (
   logic [DEPTH-1:0][31:0] entry_price;
   logic [DEPTH-1:0][31:0] entry_quantity;
 
+  logic [DEPTH-1:0]       shift_valid;
+  logic [DEPTH-1:0]       shift_tag;
+  logic [DEPTH-1:0]       shift_aged;
+  logic [DEPTH-1:0]       shift_side;
+  logic [DEPTH-1:0][5:0]  shift_address;
+  logic [DEPTH-1:0][31:0] shift_price;
+  logic [DEPTH-1:0][31:0] shift_quantity;
+
   logic [DEPTH-1:0]       next_valid;
   logic [DEPTH-1:0]       next_tag;
   logic [DEPTH-1:0]       next_aged;
@@ -42,9 +47,10 @@ module record_queue (
   logic [DEPTH-1:0][5:0]  next_address;
   logic [DEPTH-1:0][31:0] next_price;
   logic [DEPTH-1:0][31:0] next_quantity;
-  logic [DEPTH-1:0]       bypass_hit;
 
   logic [1:0]             kept;
+  logic [1:0]             carry_position;
+  int                     behind;
   logic                   queue_clk;
 
   // Entries that stay after the pop
@@ -54,37 +60,67 @@ module record_queue (
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       if (load && kept == 2'(unsigned'(i))) begin
-        next_valid[i] = 1'b1;
-        next_tag[i] = load_tag;
-        next_aged[i] = load_aged;
-        next_side[i] = load_side;
-        next_address[i] = load_address;
-        next_price[i] = load_price;
-        next_quantity[i] = load_quantity;
+        shift_valid[i] = 1'b1;
+        shift_tag[i] = load_tag;
+        shift_aged[i] = load_aged;
+        shift_side[i] = load_side;
+        shift_address[i] = load_address;
+        shift_price[i] = load_price;
+        shift_quantity[i] = load_quantity;
       end else if (pop && i < DEPTH - 1) begin
-        next_valid[i] = entry_valid[i+1];
-        next_tag[i] = entry_tag[i+1];
-        next_aged[i] = entry_aged[i+1];
-        next_side[i] = entry_side[i+1];
-        next_address[i] = entry_address[i+1];
-        next_price[i] = entry_price[i+1];
-        next_quantity[i] = entry_quantity[i+1];
+        shift_valid[i] = entry_valid[i+1];
+        shift_tag[i] = entry_tag[i+1];
+        shift_aged[i] = entry_aged[i+1];
+        shift_side[i] = entry_side[i+1];
+        shift_address[i] = entry_address[i+1];
+        shift_price[i] = entry_price[i+1];
+        shift_quantity[i] = entry_quantity[i+1];
       end else begin
-        next_valid[i] = entry_valid[i] & ~pop;
-        next_tag[i] = entry_tag[i];
-        next_aged[i] = entry_aged[i];
-        next_side[i] = entry_side[i];
-        next_address[i] = entry_address[i];
-        next_price[i] = entry_price[i];
-        next_quantity[i] = entry_quantity[i];
+        shift_valid[i] = entry_valid[i] & ~pop;
+        shift_tag[i] = entry_tag[i];
+        shift_aged[i] = entry_aged[i];
+        shift_side[i] = entry_side[i];
+        shift_address[i] = entry_address[i];
+        shift_price[i] = entry_price[i];
+        shift_quantity[i] = entry_quantity[i];
       end
     end
   end
 
-  // Take the quantity and age that the engine writes to the same entry in this cycle
+  // Place a carried head behind the records of its own image and ahead of those of the next image
+  // The records of one image are contiguous and only two images hold records, so the position is the number of
+  // entries left with the head's tag. A pop with a carry leaves at most two entries, so the carried record fits.
+  assign carry_position = 2'(shift_valid[0] & (shift_tag[0] == entry_tag[0]))
+                          + 2'(shift_valid[1] & (shift_tag[1] == entry_tag[0]));
+
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      bypass_hit[i] = write_valid & (next_side[i] == write_side) & (next_address[i] == write_address);
+      behind = (i > 0) ? i - 1 : 0;
+      if (carry && carry_position == 2'(unsigned'(i))) begin
+        next_valid[i] = 1'b1;
+        next_tag[i] = ~entry_tag[0];
+        next_aged[i] = 1'b1;
+        next_side[i] = entry_side[0];
+        next_address[i] = entry_address[0];
+        next_price[i] = entry_price[0];
+        next_quantity[i] = carry_quantity;
+      end else if (carry && carry_position < 2'(unsigned'(i))) begin
+        next_valid[i] = shift_valid[behind];
+        next_tag[i] = shift_tag[behind];
+        next_aged[i] = shift_aged[behind];
+        next_side[i] = shift_side[behind];
+        next_address[i] = shift_address[behind];
+        next_price[i] = shift_price[behind];
+        next_quantity[i] = shift_quantity[behind];
+      end else begin
+        next_valid[i] = shift_valid[i];
+        next_tag[i] = shift_tag[i];
+        next_aged[i] = shift_aged[i];
+        next_side[i] = shift_side[i];
+        next_address[i] = shift_address[i];
+        next_price[i] = shift_price[i];
+        next_quantity[i] = shift_quantity[i];
+      end
     end
   end
 
@@ -94,7 +130,7 @@ module record_queue (
       count <= 2'd0;
       entry_valid <= '0;
     end else begin
-      count <= kept + 2'(load);
+      count <= kept + 2'(load) + 2'(carry);
       entry_valid <= next_valid;
     end
   end
@@ -111,11 +147,11 @@ module record_queue (
   always_ff @(posedge queue_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       entry_tag[i] <= next_tag[i];
-      entry_aged[i] <= bypass_hit[i] ? write_aged : next_aged[i];
+      entry_aged[i] <= next_aged[i];
       entry_side[i] <= next_side[i];
       entry_address[i] <= next_address[i];
       entry_price[i] <= next_price[i];
-      entry_quantity[i] <= bypass_hit[i] ? write_quantity : next_quantity[i];
+      entry_quantity[i] <= next_quantity[i];
     end
   end
 
@@ -144,8 +180,11 @@ module record_queue (
     end
   end
 
-  // Reads are issued only with room for their data
+  // Reads are issued only with room for their data, and a carry replaces its own pop
   queue_overflow : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !(load && kept == 2'(unsigned'(DEPTH))));
+
+  carry_room : assert property (@(posedge clk) disable iff (rst || !checks_armed)
+    carry |-> pop && (kept + 2'(load)) < 2'(unsigned'(DEPTH)));
 
 endmodule

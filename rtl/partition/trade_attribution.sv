@@ -89,11 +89,7 @@ module trade_attribution #(
   logic                   read_side;
   logic                   read_tag;
   logic [ENTRIES-1:0]     read_candidates;
-  logic [ENTRIES-1:0]     read_mask_issued;
-  logic [ENTRIES-1:0]     read_mask_freed;
   logic [ENTRIES-1:0]     read_mask_next;
-  logic                   read_free;
-  logic                   read_busy_next;
   logic [ENTRIES-1:0]     read_first_candidates;
   logic [ENTRIES-1:0]     read_pending;
   logic                   read_found;
@@ -110,17 +106,14 @@ module trade_attribution #(
   logic                   flight_side;
   logic                   flight_tag;
   logic                   flight_aged;
-  logic                   flight_hit;
-  logic                   flight_aged_now;
   logic [5:0]             flight_address;
   logic [63:0]            flight_data;
-  logic [31:0]            flight_quantity;
 
-  logic                   last_write_valid;
-  logic                   last_write_side;
-  logic [5:0]             last_write_address;
-  logic [31:0]            last_write_quantity;
-  logic                   last_write_keep;
+  logic [ENTRIES-1:0]     carry_mask;
+  logic                   carry_side;
+  logic                   carry_clk;
+  logic                   carry_hit;
+  logic                   carry;
 
   logic [1:0]             queue_count;
   logic [2:0]             queue_valid;
@@ -400,28 +393,29 @@ module trade_attribution #(
     end
   end
 
-  // Read issue, lowest entry first, with room in the queue for the data
-  assign read_candidates = search_start ? search_match : read_mask;
-  assign read_room = (queue_count + 2'(flight_valid)) < QUEUE_DEPTH;
-  assign read_side_now = search_start ? s5_side : read_side;
-  assign read_tag_now = search_start ? images_searched[0] : read_tag;
-
-  // Read the records that this image frees first
-  // Records that the engine still holds belong to the image ahead, which is of this key where they match, and
-  // leaves them kept or freed, so they count as aged before their age bits are written back.
+  // Entries that the engine holds on the side of the image in stage 5
   always_comb begin
     read_pending = '0;
-    if (flight_valid && flight_side == read_side_now) begin
+    if (flight_valid && flight_side == s5_side) begin
       read_pending[flight_address] = 1'b1;
     end
     for (int i = 0; i < 3; i++) begin
-      if (queue_valid[i] && queue_side[i] == read_side_now) begin
+      if (queue_valid[i] && queue_side[i] == s5_side) begin
         read_pending[queue_address[i]] = 1'b1;
       end
     end
   end
 
-  assign read_first_candidates = read_candidates & (directory_aged[read_side_now] | read_pending);
+  // Read issue, lowest entry first, with room in the queue for the data
+  // A search leaves out the records that the engine holds, since they belong to the image ahead, which frees them or
+  // carries them to this image.
+  assign read_candidates = search_start ? (search_match & ~read_pending) : read_mask;
+  assign read_room = (queue_count + 2'(flight_valid)) < QUEUE_DEPTH;
+  assign read_side_now = search_start ? s5_side : read_side;
+  assign read_tag_now = search_start ? images_searched[0] : read_tag;
+
+  // Read the records that earlier images kept first
+  assign read_first_candidates = read_candidates & directory_aged[read_side_now];
 
   entry_priority_encoder u_read_encoder (
     .requests (read_candidates),
@@ -439,21 +433,12 @@ module trade_attribution #(
 
   assign read_issue = read_found & read_room;
 
-  // Drop an entry that the engine frees before it is read, since a freed record is not written back
-  // Whether the head record is freed is known late in the cycle, so it selects between two read sets and two
-  // busy flags that are formed without it.
   always_comb begin
-    read_mask_issued = read_candidates;
+    read_mask_next = read_candidates;
     if (read_issue) begin
-      read_mask_issued[read_index] = 1'b0;
+      read_mask_next[read_index] = 1'b0;
     end
-    read_mask_freed = read_mask_issued;
-    read_mask_freed[queue_address[0]] = 1'b0;
   end
-
-  assign read_free = attribute & (queue_side[0] == read_side_now) & ~keep;
-  assign read_mask_next = read_free ? read_mask_freed : read_mask_issued;
-  assign read_busy_next = read_free ? |read_mask_freed : |read_mask_issued;
 
   // Clock the read set only while a search starts or its reads last
   clock_gate u_read_gate (
@@ -478,7 +463,7 @@ module trade_attribution #(
       read_side <= 1'b0;
       read_tag <= 1'b0;
     end else begin
-      read_busy <= read_busy_next;
+      read_busy <= |read_mask_next;
       read_side <= read_side_now;
       read_tag <= read_tag_now;
     end
@@ -502,36 +487,32 @@ module trade_attribution #(
     end
   end
 
-  // Write-back of the previous cycle, which a read in that cycle did not see
-  always_ff @(posedge clk) begin
+  // Records held for the image ahead that the search of the image in stage 5 found
+  clock_gate u_carry_gate (
+    .clk       (clk),
+    .enable    (search_start),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
     if (rst) begin
-      last_write_valid <= 1'b0;
+      carry_mask <= '0;
+      carry_side <= 1'b0;
     end else begin
-      last_write_valid <= attribute;
+      carry_mask <= search_match & read_pending;
+      carry_side <= s5_side;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (attribute) begin
-      last_write_side <= queue_side[0];
-      last_write_address <= queue_address[0];
-      last_write_quantity <= write_quantity;
-      last_write_keep <= keep;
-    end
-  end
+  // Carry a record that the image ahead keeps to the next image, which found it, in place of a read
+  // The head record is held, so in the cycle of a search it counts among the search's held records when it matches.
+  assign carry_hit = search_start ? (search_match[queue_address[0]] & (queue_side[0] == s5_side))
+                                  : (carry_mask[queue_address[0]] & (queue_side[0] == carry_side));
+  assign carry = attribute & keep & carry_hit;
 
-  // Take the record's quantity and age from that write-back
   assign flight_data = buffer_read_data[flight_side];
-  assign flight_hit = last_write_valid & (last_write_side == flight_side) & (last_write_address == flight_address);
-
-  always_comb begin
-    flight_quantity = flight_data[31:0];
-    flight_aged_now = flight_aged;
-    if (flight_hit) begin
-      flight_quantity = last_write_quantity;
-      flight_aged_now = last_write_keep;
-    end
-  end
 
   // Registered records
   record_queue u_record_queue (
@@ -540,17 +521,14 @@ module trade_attribution #(
     .scan_en        (scan_en),
     .load           (flight_valid),
     .load_tag       (flight_tag),
-    .load_aged      (flight_aged_now),
+    .load_aged      (flight_aged),
     .load_side      (flight_side),
     .load_address   (flight_address),
     .load_price     (flight_data[63:32]),
-    .load_quantity  (flight_quantity),
+    .load_quantity  (flight_data[31:0]),
     .pop            (attribute),
-    .write_valid    (attribute),
-    .write_side     (queue_side[0]),
-    .write_address  (queue_address[0]),
-    .write_quantity (write_quantity),
-    .write_aged     (keep),
+    .carry          (carry),
+    .carry_quantity (write_quantity),
     .count          (queue_count),
     .entry_valid    (queue_valid),
     .entry_side     (queue_side),
