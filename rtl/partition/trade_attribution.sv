@@ -109,9 +109,9 @@ module trade_attribution #(
   logic [5:0]             flight_address;
   logic [63:0]            flight_data;
 
-  logic [ENTRIES-1:0]     carry_mask;
-  logic                   carry_side;
-  logic                   carry_clk;
+  logic [5:0]             searched_instrument;
+  logic                   same_key;
+  logic                   same_key_now;
   logic                   carry_hit;
   logic                   carry;
 
@@ -487,29 +487,24 @@ module trade_attribution #(
     end
   end
 
-  // Records held for the image ahead that the search of the image in stage 5 found
-  clock_gate u_carry_gate (
-    .clk       (clk),
-    .enable    (search_start),
-    .reset     (rst),
-    .scan_en   (scan_en),
-    .gated_clk (carry_clk)
-  );
+  // Key of the latest search, and whether it is the key of the search before
+  assign same_key_now = (s5_instrument == searched_instrument) & (s5_side == read_side);
 
-  always_ff @(posedge carry_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
-      carry_mask <= '0;
-      carry_side <= 1'b0;
-    end else begin
-      carry_mask <= search_match & read_pending;
-      carry_side <= s5_side;
+      searched_instrument <= 6'd0;
+      same_key <= 1'b0;
+    end else if (search_start) begin
+      searched_instrument <= s5_instrument;
+      same_key <= same_key_now;
     end
   end
 
-  // Carry a record that the image ahead keeps to the next image, which found it, in place of a read
-  // The head record is held, so in the cycle of a search it counts among the search's held records when it matches.
-  assign carry_hit = search_start ? (search_match[queue_address[0]] & (queue_side[0] == s5_side))
-                                  : (carry_mask[queue_address[0]] & (queue_side[0] == carry_side));
+  // Carry a record that the image ahead keeps to the next image in place of a read, where that image has the same key
+  // and has searched
+  // The records in the engine at a search are those of the image searched before it, so the head record is carried
+  // in the cycle of a same-key search, and later while its tag differs from that of the latest search.
+  assign carry_hit = search_start ? same_key_now : (same_key & (read_tag != head_tag));
   assign carry = attribute & keep & carry_hit;
 
   assign flight_data = buffer_read_data[flight_side];
