@@ -368,8 +368,8 @@ of the side was stored after that image (for example 65 prints of one side with
 no image of the side between them) is the print dropped. It then counts in the
 ``DROPS`` register of its partition and is never attributed.
 
-An image takes one extra cycle for each record beyond two that its search finds,
-and holds its partition for that time.
+An image takes one extra cycle for each of its visible records beyond two, and
+holds its partition for that time.
 
 Order of prints and images
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -507,12 +507,10 @@ Throughput and latency
 
 A partition processes one image every two cycles while each image gives at most
 two events and has at most two visible records. This holds for a same-key image
-in the next slot and with one or two prints between consecutive images. For a
-same-key image in the next slot, the records of its key that the image ahead
-still holds count among its visible records for this cost, also those that the
-image ahead frees. A partition holds eight prints from acceptance until the
-image before each has started its search, which at the full image rate is enough
-for two prints an image. The event path of a partition passes one event per
+in the next slot and with one or two prints between consecutive images. A
+partition holds eight prints from acceptance until the image before each has
+started its search, which at the full image rate is enough for two prints an
+image. The event path of a partition passes one event per
 cycle, so an image with more events holds the partition for one cycle for each
 event beyond two. An image with more than two events and more than two visible
 records holds it for at most the sum of this cost and that of its records (see

@@ -189,10 +189,10 @@ write.
 
 Trade records. The records of an image are read, attributed and written back
 one per cycle. A same-key image in the next slot searches while the image ahead
-still attributes its records, and takes their quantity and age from the
-write-back (see Record engine). It reads every record that the image ahead holds
-at its search, also those that the image ahead then frees, since that image
-decides only as it attributes them, and each read takes a cycle.
+still attributes its records. It does not read the records that the image ahead
+holds at its search. The image ahead carries each of them that it keeps into
+the record queue for the next image and frees the others (see Record engine),
+so the records it frees cost the next image no read.
 
 Trade records
 -------------
@@ -240,14 +240,13 @@ it.
 Record engine
 ~~~~~~~~~~~~~
 
-In stage 5 the engine takes the image's match set (the directory search) and
-issues one read per cycle, clearing each entry from the set as it reads it. It
-reads the entries with the age bit set first and the others after them, lowest
-entry first in each group. An entry that the engine still holds for the image
-ahead counts as aged in this order, because that image is of the same key
-wherever the entry matches, and it leaves the record kept with its age bit set
-or freed. Data registered one cycle after the read is
-attributed in the next cycle, starting in stage 7. For a record at price ``x``
+In stage 5 the engine takes the image's match set (the directory search),
+leaves out the entries that it still holds for the image ahead, and issues one
+read per cycle, clearing each entry from the set as it reads it. It reads the
+entries with the age bit set first and the others after them, lowest entry
+first in each group. Data registered one cycle after the read enters the record
+queue (three entries, records of at most two images) and is attributed from its
+head, starting in stage 7. For a record at price ``x``
 the engine finds the first non-empty prior rank ``j`` with price ``x``. It
 attributes ``u = min(quantity, decrease_j - e_j)`` and adds ``u`` to ``e_j``.
 The rest, ``quantity - u``, is written back to the entry in the same cycle. It
@@ -258,14 +257,22 @@ bit, so a record is attributed by at most two images of its key, and an image
 takes quantity at a price from the records that it frees before the others.
 
 A same-key image in the next slot searches while the image ahead still
-attributes, so its reads can meet that image's write-backs. A read in the cycle
-of a write-back takes the written quantity and age one cycle later, and a
-record read or queued before a write-back takes them on a match. An entry that
-is freed before it is read leaves the image's read set. Print stores are not compared,
-because a print never takes an entry that is in an image's match set.
+attributes. The entries that the engine holds at the search (in flight from the
+buffer or in the queue) belong to the image searched before it, and the search
+registers whether its key is that image's. When the image ahead keeps its head
+record after a search of the same key, or in the cycle of that search, the
+queue takes the record back with the rest as its quantity, the age bit set and
+the next image's tag. It goes behind the remaining records of the image ahead
+and ahead of every record that the next image reads, so an image still takes
+quantity from its aged records first. The record is also written back, and the
+next image frees it, since it is aged. A freed record of the image ahead leaves
+the queue and is never read again. No read therefore meets a write-back of the
+same entry, and print stores are not compared, because a print never takes an
+entry that is in an image's match set.
 
-The engine needs ``k`` cycles for ``k`` records and the slot has two, so an image
-with more than two records holds the pipeline for ``k - 2`` cycles.
+The engine attributes one record a cycle and the slot has two, so an image with
+``k`` visible records, ``k`` above two, holds the pipeline for ``k - 2``
+cycles. Its visible records are those it reads and those carried to it.
 
 Memories
 --------
