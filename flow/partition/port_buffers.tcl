@@ -127,7 +127,8 @@ proc size_input_buffers {cells} {
 
 # Keep each input's buffer at its pin, once every input has one
 # Repair moved even buffers that it could not otherwise touch along late paths, so each is locked in place; repair may
-# still size it, as the reset's and the valid flags' buffers need.
+# still size it, as the reset's and the valid flags' buffers need. Hold repair put its delay cells between a pin and
+# its buffer, up to 7.2 um from the pin, so the net from the pin to the buffer is left untouched as well.
 proc keep_input_buffers {} {
   set kept 0
   foreach entry [input_buffers] {
@@ -136,9 +137,10 @@ proc keep_input_buffers {} {
       error "place: input [$bterm getName] has no buffer of its own to keep"
     }
     $buffer setPlacementStatus LOCKED
+    [$bterm getNet] setDoNotTouch 1
     incr kept
   }
-  puts "place: $kept input buffers locked at their pins"
+  puts "place: $kept input buffers locked at their pins, their pins' nets left untouched"
 }
 
 # Fail where an input's net reaches a cell farther from the pin than the reach
