@@ -309,6 +309,51 @@ puts [format "vt: %d SLVT cells to LVT, %d of %d cells left SLVT (%.1f%%)" $swap
   [expr {100.0 * $slvt_left / $logic_cells}]]
 report_corners "after the Vt swap"
 
+# Slow the cells of an output path that still misses hold at FF
+# On one layout hold repair left trd_ready 3.4 ps short at FF, on a path already padded up to the port's buffer, in
+# every round. The cell nearest the port on the worst early path that keeps 20 ps of setup slack goes one flavor
+# slower (SLVT to LVT, LVT to RVT), and the path is read again, until every output keeps the hold margin. The flavors
+# share outline and pins, so the wires stay.
+proc slow_output_hold_paths {} {
+  global hold_margin
+  set swapped 0
+  for {set step 0} {$step < 24} {incr step} {
+    set paths [find_timing_paths -path_delay min -scene fast -to [all_outputs] -slack_max $hold_margin \
+      -group_path_count 1]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set chosen ""
+    foreach point [lreverse [get_property [lindex $paths 0] points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [llength [get_cells -quiet -of_objects $pin]] != 1} {
+        continue
+      }
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack] || $slack < 20} {
+        continue
+      }
+      if {[string match *_ASAP7_75t_SL $master]} {
+        set chosen [list [get_full_name [get_cells -of_objects $pin]] [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]]
+        break
+      } elseif {[string match *_ASAP7_75t_L $master]} {
+        set chosen [list [get_full_name [get_cells -of_objects $pin]] [string map {_ASAP7_75t_L _ASAP7_75t_R} $master]]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts "vt: no cell with setup slack to slow on the early path to [get_full_name [get_property [lindex $paths 0] endpoint]]"
+      break
+    }
+    replace_cell {*}$chosen
+    incr swapped
+  }
+  puts "vt: $swapped cells on output paths short of the hold margin made one flavor slower"
+}
+slow_output_hold_paths
+report_corners "after slowing output hold paths"
+
 report_area repaired
 set markers 0
 if {[file exists $results/10_route_repair_drc.rpt]} {
