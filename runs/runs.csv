@@ -222,3 +222,11 @@ top_record_layout_23,fff38cc,top,signoff,2.6,,9.6,,,4744.5,"--record without drc
 release_clean_5dc80d9,5dc80d9,both,signoff,2.6,,9.6,,0,,"clean make signoff in 1 h 55 min (clone of 84b0a77 brought to 5dc80d9 before the release runs): 12 pass, 2 fail; partition SIGNOFF FAIL on the listed burst goal alone, 28 passed with drc, record 21 of 21; top SIGNOFF FAIL on the listed latency goal and levels, 28 passed with drc, record 22 of 22; final DEFs equal layouts 10 and 23; every own check passes; ir-peak 1.731% and 1.737%"
 ci_5dc80d9,5dc80d9,both,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 17 steps pass in 35 min 21 s beside the clean sign-off run"
 ci_84d6aef,84d6aef,both,ci,,,,,,,".ci/run: 17 of 18 steps pass in 29 min 29 s; the proof of the print_lag bit 6 mutant fails, since the mutant now differs from the design"
+partition_layout_11a,e9cbe7c,partition,global_route,,,,1,,,"carried records with a 64-entry carried set, 58% density: global route ended with one gcell edge short, 2,707 tracks over 115%, 143% near 82.1, 50.2 um; stopped"
+partition_layout_11b,b4847f2,partition,global_route,,,,1,,,"carry decided from the searches' keys, 58%: one gcell edge short, 3,610 tracks over 115%, 144% near 75.2, 47.9 um; stopped"
+partition_layout_11c,b4847f2,partition,global_route,,,,1,,,"56%: global route ended with an edge short; stopped"
+partition_layout_11d,b4847f2,partition,global_route,-122.9,-64944.7,19.0,0,,,"57%: 141% near 69.5, 49.0 um; SS setup after the global route's repair at the queue update's writes into the north store; stopped"
+partition_layout_11e,b4847f2,partition,detail_route,-97.6,-6995.0,12.7,,1444,,"58% with the global route accepting overflow: 1,444 markers at the detailed route's seventh iteration; stopped"
+partition_layout_11f,b4847f2,partition,eco,10.8,0,8.1,0,0,,"58% and 45% density over x 64 to 87 um, y 40 to 58 um in global placement: no edge short, no marker, routed repair in four rounds; the final stage refused six inputs reaching hold-repair cells 6.6 to 7.2 um from their pins"
+partition_layout_11g,b4847f2,partition,global_route,,,,1,,,"as 11f with a second region over x 80 to 97 um, y 158 to 176 um: an edge short, 156% near 87.8, 167.6 um; stopped"
+partition_layout_11,1e548cb,partition,final,11.0,0,8.3,0,0,8256.2,"as 11f with each input's pin net left untouched: inputs within 5.9 um, no marker, routed repair in four rounds; 53,320 cells, 63.2%"

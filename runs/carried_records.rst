@@ -1,0 +1,104 @@
+Carried records
+===============
+
+On the design of 6711506 (partition layout 10, top layout 23), the bench's
+burst took 2.49 cycles an image against the goal of 2.0. Its stream has 160
+images in same-key pairs with one or two prints before every image. In a pair
+whose first image frees its two records, the second image, in the next slot,
+searched while the engine still held those two records and read them beside
+its own two new prints, one a cycle, since the first image decides whether it
+frees a record only as it attributes it in stage 7. The image behind the pair
+then waited two cycles at its search.
+
+Mend
+----
+
+A search now leaves out the entries that the engine holds (e9cbe7c). They
+always belong to the image searched before it. When that image keeps such a
+record and the two searches had the same key, the record queue takes the
+record back, aged, with its new quantity and the next image's tag, behind the
+remaining records of the image ahead and ahead of the next image's reads. A
+record that the image ahead frees costs the next image nothing. Since no read
+can meet a write-back of the same entry any more, the queue's write-back
+bypass and the flight's take-over of the last write are gone.
+
+The first form registered the matched held entries as a 64-entry set. Its
+layout left global-route overflow, and b4847f2 decides the carry from the
+two searches' keys and the head record's tag instead.
+
+Four trial mutants of the mend, each run on the bench's same-key, trade and
+record tests and not committed, were caught: a carried record placed at the
+queue's tail (``same_key``), a carried record not aged (``same_key``,
+``same_key_pairs``), no carry (``same_key``, ``record_order``,
+``same_key_pairs``) and no carry outside the search's cycle (``same_key``,
+``record_order``, ``same_key_pairs``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 6711506
+     - b4847f2
+   * - ``burst``, ``burst_cycles_per_image`` (goal at most 2.0)
+     - 2.490
+     - 2.000
+   * - ``two_prints_between_images``, two prints before every image
+     - 757
+     - 757
+   * - ``print_bursts``, four prints every 16 and every 32 cycles
+     - 1,905 and 1,901 (at the bounds)
+     - 1,905 and 1,901 (at the bounds)
+
+Every bench run passes on b4847f2 under ``make clock-gates``' check. The
+partition's bench, coverage and mutant groups pass in a run of their own on
+b4847f2, with the same two control survivors as before (README, *Open
+items*).
+
+Layout runs
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Run
+     - Commit
+     - Result
+   * - partition 11a
+     - e9cbe7c, 58%
+     - global route ended with one gcell edge short of tracks (2,707 tracks
+       over 115%, 143% near 82.1, 50.2 um, between the queue update's
+       arithmetic and the event FIFO); stopped
+   * - partition 11b
+     - b4847f2, 58%
+     - the same, 3,610 tracks over 115%, 144% near 75.2, 47.9 um; stopped
+   * - partition 11c
+     - b4847f2, 56%
+     - the same; stopped
+   * - partition 11d
+     - b4847f2, 57%
+     - global route passed (141% near 69.5, 49.0 um) at SS setup -122.9 ps
+       after its repair (the queue update's writes into the north store);
+       stopped
+   * - partition 11e
+     - b4847f2, 58%, the global route accepting overflow
+     - SS setup -97.6 ps after the global route's repair; the detailed route
+       still had 1,444 markers at its seventh iteration; stopped
+   * - partition 11f
+     - b4847f2, 58%, 45% density over x 64 to 87 um, y 40 to 58 um during
+       global placement
+     - the region's cell area fell from 32.8% to 17.0%; global route with no
+       edge short, SS setup -36.9 ps after its repair, no marker, routed
+       repair at SS setup +10.8 ps and FF hold +8.1 ps; the final stage
+       refused six inputs whose nets reached hold-repair cells 6.6 to 7.2 um
+       from their pins
+   * - partition 11g
+     - b4847f2, as 11f with a second region over x 80 to 97 um, y 158 to
+       176 um
+     - global route ended with an edge short (156% near 87.8, 167.6 um);
+       stopped
+   * - partition 11
+     - 1e548cb, as 11f with each input's pin net left untouched
+     - every input's net within 5.9 um; no marker; routed repair in four
+       rounds: SS setup +11.0 ps, FF hold +8.3 ps, 53,320 cells, 63.2%
