@@ -2,6 +2,7 @@
 
 source flow/top/open_top.tcl
 source tools/layout_hooks.tcl
+source flow/top/clock_trunk.tcl
 open_corners $results/10_detail_route.odb
 set block [ord::get_db_block]
 time_with_tree
@@ -240,8 +241,100 @@ proc route_markers_again {} {
   }
 }
 
-# Repair until timing is met, at most twice
+# Move the clock drivers of port registers far from the registers' mean one flavor towards it
+# After routing, the port registers behind ten leaf pads of one layout arrived up to 48.3 ps after the mean of every
+# register at SS, against 44.4 ps (5% of the period). Each driver with a port register farther than the window from
+# the mean goes one flavor faster or slower, or the driver ahead of it where it has no flavor left, the mean is read
+# again, and the rounds stop when none moves. The flavors share outline and pins, so no wire changes.
+proc flavor_step {master direction} {
+  set order {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
+  foreach flavor $order {
+    if {[string match *$flavor $master]} {
+      set index [expr {[lsearch $order $flavor] + $direction}]
+      if {$index < 0 || $index >= [llength $order]} {
+        return ""
+      }
+      return [string range $master 0 end-[string length $flavor]][lindex $order $index]
+    }
+  }
+  return ""
+}
+
+proc pull_port_leaves {window rounds} {
+  global port_leaf_cells
+  set port_leaf_cells {}
+  set clock_pins [port_registers]
+  set registers {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[string match {*DF*} [get_property [$pin instance] ref_name]]} {
+      lappend registers $pin
+    }
+  }
+  set swapped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set all_times [lmap pin $registers { clock_arrival $pin slow }]
+    set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+    set times {}
+    set drivers {}
+    foreach pin $clock_pins {
+      set arrival [clock_arrival $pin slow]
+      lappend times $arrival
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] == 1} {
+        dict lappend drivers [get_full_name [get_cells -of_objects $driver]] $arrival
+      }
+    }
+    set moved 0
+    set stepped {}
+    dict for {cell arrivals} $drivers {
+      set late [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+      set early [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
+      if {$late > $window} {
+        set offset $late
+      } elseif {$early < -$window} {
+        set offset $early
+      } else {
+        continue
+      }
+      # Step the driver ahead of a driver that has no flavor left in that direction, once a round
+      set direction [expr {$offset > 0 ? 1 : -1}]
+      set target [flavor_step [get_property [get_cells $cell] ref_name] $direction]
+      if {$target eq ""} {
+        set input [get_pins -quiet -of_objects [get_cells $cell] -filter "direction == input"]
+        set parent [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"]
+        if {[llength $input] != 1 || [llength $parent] != 1} {
+          continue
+        }
+        set cell [get_full_name [get_cells -of_objects $parent]]
+        if {[dict exists $stepped $cell]} {
+          continue
+        }
+        set target [flavor_step [get_property [get_cells $cell] ref_name] $direction]
+        if {$target eq ""} {
+          continue
+        }
+      }
+      dict set stepped $cell 1
+      lappend port_leaf_cells $cell
+      replace_cell $cell $target
+      incr moved
+    }
+    puts [format "clock: port leaf round %d, %d registers at %.1f ps mean, port registers %+.1f to %+.1f ps, %d drivers moved a flavor" \
+      $round [llength $registers] $mean [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}] $moved]
+    incr swapped $moved
+    if {$moved == 0} {
+      break
+    }
+  }
+  return $swapped
+}
+
+# Repair until timing is met, at most twice, once the port registers' leaves are drawn in
+# The leaves' window lies 8 ps inside sign-off's 44.4 ps.
 set met [time_as_signed_off 0]
+pull_port_leaves 36.0 6
+report_corners "port leaves drawn in"
+set met [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0}]
 for {set round 1} {$round <= 2 && !$met} {incr round} {
   repair_round
   set met [time_as_signed_off $round]
@@ -286,7 +379,7 @@ foreach inst [$block getInsts] {
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt_gates
     }
-  } elseif {[string match *_ASAP7_75t_SL [$master getName]]} {
+  } elseif {[string match *_ASAP7_75t_SL [$master getName]] && [$inst getName] ni $port_leaf_cells} {
     lappend fast [list [output_slack $inst] $inst]
   }
 }
