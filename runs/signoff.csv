@@ -1,23 +1,23 @@
 name,figure,value
-book_partition,bench_burst_cycles_per_image,2.49
+book_partition,bench_burst_cycles_per_image,2
 book_partition,bench_four_event_cycles_per_image_one_partition,4
 book_partition,bench_four_event_cycles_per_image_two_partitions,1.975
 book_partition,bench_images_per_kcycle,1000
 book_partition,bench_latency_cycles,78
 book_partition,bench_workload_from_ns,166.4
 book_partition,bench_workload_to_ns,1929.2
-book_partition,cell_area_um2,8209.69
+book_partition,cell_area_um2,8256.17
 book_partition,core_area_um2,23903
 book_partition,die_area_um2,24616.2
 book_partition,excepted_endpoints,0
 book_partition,exceptions,2
-book_partition,hold_slack_ns,0.008888
+book_partition,hold_slack_ns,0.007967
 book_partition,period_ns,0.8889
-book_partition,power_mw,30.8343
-book_partition,setup_slack_ns,0.021704
-book_partition,synth_cells,40279
-book_partition,timed_endpoints,48956
-book_partition,wire_length_um,614143
+book_partition,power_mw,30.9829
+book_partition,setup_slack_ns,0.016757
+book_partition,synth_cells,40202
+book_partition,timed_endpoints,48820
+book_partition,wire_length_um,647635
 event_reconstructor,bench_burst_cycles_per_image,2.49
 event_reconstructor,bench_four_event_cycles_per_image_one_partition,4
 event_reconstructor,bench_four_event_cycles_per_image_two_partitions,1.975
