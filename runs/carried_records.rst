@@ -102,3 +102,100 @@ Layout runs
      - 1e548cb, as 11f with each input's pin net left untouched
      - every input's net within 5.9 um; no marker; routed repair in four
        rounds: SS setup +11.0 ps, FF hold +8.3 ps, 53,320 cells, 63.2%
+   * - top 24
+     - 45eb15c, on partition layout 11
+     - every stage from global placement ran again. Hold repair left
+       ``trd_ready`` at FF hold -3.4 ps in every round, and the new output
+       hold step took it to +2.1 ps. SS setup +4.9 ps, 37,759 cells, SLVT
+       25.0%. Sign-off's slack group passed (+10.3 ps, +2.7 ps), and its
+       clocks group failed: 99 of 3,480 port registers were more than
+       44.4 ps from the mean of every register, the worst the event merge's
+       credit counters at +48.3 ps behind ten leaf pads
+   * - top 25
+     - bd20067
+     - route repair moved 59 clock drivers one flavor towards the mean
+       before its rounds (-28.0 to +41.6 ps). SS setup +5.1 ps, FF hold
+       +8.4 ps, 37,754 cells, SLVT 25.2%, no marker. Sign-off's clocks
+       group passed
+
+Record runs
+-----------
+
+The partition's run with ``--record`` on layout 11 (1e548cb) passed 27
+checks, drc among them. Its goals group failed only on the burst goal's
+pending row, which the run read before a0334a8 removed it::
+
+  PASS  mutants      2 of 2 items passed, 3898 s
+  FAIL  goals        3 of 4 items passed, 0 s
+          fail pending/bench_burst_cycles_per_image: nothing fails under the pending row book_partition:goals:bench_burst_cycles_per_image: remove the row
+  SIGNOFF FAIL book_partition (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fc4373d
+     - 1e548cb
+   * - burst cycles an image
+     - 2.49
+     - 2
+   * - partition setup and hold (SS, FF)
+     - +21.7 ps, +8.9 ps
+     - +16.8 ps, +8.0 ps
+   * - partition synthesized cells, placed cells
+     - 40,279, 52,428
+     - 40,202, 53,320
+   * - partition power at the workload
+     - 30.83 mW
+     - 30.98 mW
+   * - partition IR, VDD and VSS
+     - 0.31%, 0.28%
+     - 0.28%, 0.27%
+   * - partition coverage, lines and branches
+     - 578, 244 at 100%
+     - 589, 239 at 100%
+   * - partition mutants (all, control)
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+
+The control survivors are the two of the earlier runs, a print written ahead
+that is written again and the drop's wait for the engine (README, *Open
+items*).
+
+The top's run with ``--record`` on layout 25 (bd20067), every check but drc,
+was open on the latency goal and failed on levels, which reads the
+partition's run above::
+
+  PASS  mutants      2 of 2 items passed, 2848 s
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail book_partition: build/signoff/book_partition/report.json says FAIL
+  OPEN  goals        2 of 3 items passed, 0 s
+  SIGNOFF FAIL event_reconstructor (not signed off): 26 passed; failed: levels; open: goals; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fff38cc
+     - bd20067
+   * - top setup and hold
+     - +2.6 ps, +9.6 ps
+     - +10.4 ps, +3.0 ps
+   * - top port registers about every register's mean (SS)
+     - +36.9 ps
+     - +41.5 ps, 0 of 3,480 over
+   * - top power at the workload
+     - 269.47 mW
+     - 272.97 mW
+   * - top IR from the bumps
+     - 0.91%, 0.89%
+     - 0.99%, 0.96%
+   * - top coverage, lines and branches
+     - 100%
+     - 994, 391 at 100%
+   * - top mutants (all, control)
+     - 29 of 30, 19 of 20 (2 more proved equivalent)
+     - 29 of 30, 20 of 20
+
+The one survivor is the start-up count's bit 3 inverted, reasoned equal
+(README, *Open items*).

@@ -230,3 +230,7 @@ partition_layout_11e,b4847f2,partition,detail_route,-97.6,-6995.0,12.7,,1444,,"5
 partition_layout_11f,b4847f2,partition,eco,10.8,0,8.1,0,0,,"58% and 45% density over x 64 to 87 um, y 40 to 58 um in global placement: no edge short, no marker, routed repair in four rounds; the final stage refused six inputs reaching hold-repair cells 6.6 to 7.2 um from their pins"
 partition_layout_11g,b4847f2,partition,global_route,,,,1,,,"as 11f with a second region over x 80 to 97 um, y 158 to 176 um: an edge short, 156% near 87.8, 167.6 um; stopped"
 partition_layout_11,1e548cb,partition,final,11.0,0,8.3,0,0,8256.2,"as 11f with each input's pin net left untouched: inputs within 5.9 um, no marker, routed repair in four rounds; 53,320 cells, 63.2%"
+partition_record_layout_11,1e548cb,partition,signoff,16.8,,8.0,,0,8256.2,"--record on partition layout 11: 27 passed with drc; goals failed only on the burst goal's pending row, which the run read before a0334a8 removed it; burst 2 cycles an image; 30.98 mW; IR 0.28% and 0.27%; 40,202 synthesized cells; coverage 589 lines and 239 branches at 100%; mutants 30 of 30 and 18 of 20"
+top_layout_24,45eb15c,top,final,4.9,0,2.1,0,0,5151.1,"on partition layout 11, every stage from global placement: 37,759 cells, SLVT 25.0%; FF hold -3.4 ps at trd_ready before the output hold step, +2.1 ps after it; sign-off --only slack,clocks: slack passes (+10.3 ps, +2.7 ps), clocks fails with 99 of 3,480 port registers over 44.4 ps, worst +48.3 ps"
+top_layout_25,bd20067,top,final,5.1,0,8.4,0,0,5151.4,"route repair draws the port registers' leaves in (59 drivers a flavor, -28.0..+41.6 ps about every register's mean): 37,754 cells, SLVT 25.2%, no marker; sign-off --only clocks passes"
+top_record_layout_25,bd20067,top,signoff,10.4,,3.0,,,5151.4,"--record without drc on top layout 25: SIGNOFF FAIL, 26 passed; levels (the partition's run FAIL on the stale pending row); open on the latency goal; 272.97 mW; IR 0.99% and 0.96%; port registers +41.5 ps about every register's mean at SS, 0 of 3,480 over; mutants 29 of 30 and 20 of 20"

@@ -18,26 +18,26 @@ book_partition,setup_slack_ns,0.016757
 book_partition,synth_cells,40202
 book_partition,timed_endpoints,48820
 book_partition,wire_length_um,647635
-event_reconstructor,bench_burst_cycles_per_image,2.49
+event_reconstructor,bench_burst_cycles_per_image,2
 event_reconstructor,bench_four_event_cycles_per_image_one_partition,4
 event_reconstructor,bench_four_event_cycles_per_image_two_partitions,1.975
 event_reconstructor,bench_images_per_kcycle,1000
 event_reconstructor,bench_latency_cycles,78
 event_reconstructor,bench_workload_from_ns,166.4
 event_reconstructor,bench_workload_to_ns,1929.2
-event_reconstructor,cell_area_um2,4744.46
+event_reconstructor,cell_area_um2,5151.41
 event_reconstructor,core_area_um2,248732
 event_reconstructor,die_area_um2,251383
 event_reconstructor,excepted_endpoints,2864
 event_reconstructor,exceptions,14
-event_reconstructor,hold_slack_ns,0.00957
+event_reconstructor,hold_slack_ns,0.003028
 event_reconstructor,max_delays_ns,10.8889
 event_reconstructor,period_ns,0.8889
-event_reconstructor,power_mw,269.475
-event_reconstructor,setup_slack_ns,0.002568
-event_reconstructor,synth_cells,15956
+event_reconstructor,power_mw,272.971
+event_reconstructor,setup_slack_ns,0.010395
+event_reconstructor,synth_cells,15924
 event_reconstructor,timed_endpoints,30093
-event_reconstructor,wire_length_um,1.01027e+06
+event_reconstructor,wire_length_um,1.01403e+06
 event_reconstructor_eco,bench_burst_cycles_per_image,2
 event_reconstructor_eco,bench_four_event_cycles_per_image_one_partition,4
 event_reconstructor_eco,bench_four_event_cycles_per_image_two_partitions,1.975
