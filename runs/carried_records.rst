@@ -199,3 +199,30 @@ partition's run above::
 
 The one survivor is the start-up count's bit 3 inverted, reasoned equal
 (README, *Open items*).
+
+Clean sign-off
+--------------
+
+A clean clone of 586387e with an empty ``build/`` ran ``make signoff``. Before
+the top's release run read the records, the clone was brought to f3f7fe6,
+which adds only the top's record in ``runs/`` and the README. Both final DEFs
+equal those of partition layout 11 and top layout 25. In 2 h 24 min, 13 steps
+passed and 1 failed::
+
+  signoff: partition-signoff: SIGNOFF PASS book_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff: top-signoff: SIGNOFF FAIL event_reconstructor (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+  signoff: failed steps: top-signoff
+
+The top fails on the listed latency goal alone, and passes drc, levels and
+its record (22 of 22). Every own check passes:
+
+* flat timing: SS setup +1.4 ps, FF hold +8.3 ps, views within 0.36 ps
+* handoff: the SS model +0.22 ps at most
+* both scan shifts and xcheck
+* targets: 4,606 and 4,661 hold buffers, SLVT 25.2% at the top
+* grid IR and clock levels
+* ir-peak: VDD 1.812%, VSS 1.831% against 3%
+
+``make targets`` read the top's power from ``runs/signoff.csv`` before the
+clone was brought to f3f7fe6, and printed layout 23's 269.48 mW; the top's
+record run reads 272.97 mW.

@@ -234,3 +234,4 @@ partition_record_layout_11,1e548cb,partition,signoff,16.8,,8.0,,0,8256.2,"--reco
 top_layout_24,45eb15c,top,final,4.9,0,2.1,0,0,5151.1,"on partition layout 11, every stage from global placement: 37,759 cells, SLVT 25.0%; FF hold -3.4 ps at trd_ready before the output hold step, +2.1 ps after it; sign-off --only slack,clocks: slack passes (+10.3 ps, +2.7 ps), clocks fails with 99 of 3,480 port registers over 44.4 ps, worst +48.3 ps"
 top_layout_25,bd20067,top,final,5.1,0,8.4,0,0,5151.4,"route repair draws the port registers' leaves in (59 drivers a flavor, -28.0..+41.6 ps about every register's mean): 37,754 cells, SLVT 25.2%, no marker; sign-off --only clocks passes"
 top_record_layout_25,bd20067,top,signoff,10.4,,3.0,,,5151.4,"--record without drc on top layout 25: SIGNOFF FAIL, 26 passed; levels (the partition's run FAIL on the stale pending row); open on the latency goal; 272.97 mW; IR 0.99% and 0.96%; port registers +41.5 ps about every register's mean at SS, 0 of 3,480 over; mutants 29 of 30 and 20 of 20"
+release_clean_f3f7fe6,f3f7fe6,both,signoff,10.4,,3.0,,0,,"clean make signoff in 2 h 24 min (clone of 586387e brought to f3f7fe6 before the top's release run): 13 pass, 1 fails; partition SIGNOFF PASS, 29 passed, record 21 of 21; top SIGNOFF FAIL on the listed latency goal alone, 29 passed with drc and levels, record 22 of 22; final DEFs equal layouts 11 and 25; every own check passes, flat SS +1.4 ps FF +8.3 ps; ir-peak 1.812% and 1.831%"
